@@ -1,0 +1,502 @@
+Pontoon-LVD specification
+=========================
+
+Pontoon-LVD is a parallel list Viterbi decoder for the CCSDS rate-1/2,
+constraint-length-7 convolutional code, plain or punctured to 2/3, 3/4, 5/6 or
+7/8. It decodes terminated frames of 32 to 256 trellis steps at one step every
+two cycles of an 80 MHz clock, keeps the four best paths into every state, and
+returns the best of the four paths into state 0 whose 16-bit CRC passes. The
+hardened top ``lvd`` is built in sky130hd around eight survivor SRAMs and four
+copies of one hardened partition, ``lvd_acs``, which each hold 16 of the 64
+trellis states.
+
+This document is the specification. Ports, registers and the outcome of every
+conflict are in the interface description. The reference model in ``model/``
+implements everything below bit for bit, and the testbench checks the RTL
+against it.
+
+Code and symbols
+----------------
+
+Generators and trellis
+~~~~~~~~~~~~~~~~~~~~~~
+
+The encoder is the CCSDS K=7 code with G1 = 171 and G2 = 133 (octal), as
+given in CCSDS TM Synchronization and Channel Coding, section 3. With input
+``u`` and the six previous inputs ``u1`` (newest) to ``u6`` (oldest):
+
+* c1 = u ^ u1 ^ u2 ^ u3 ^ u6
+* c2 = u ^ u2 ^ u3 ^ u5 ^ u6
+
+At rate 1/2 the transmitted second symbol is the inverse of c2, as the
+standard's basic code does. The punctured codes transmit c2 without inversion.
+
+A state is the last six inputs with the newest in bit 5, so ``s = {u1, u2, u3,
+u4, u5, u6}``. State s' has the two predecessors 2(s' mod 32) + d for d = 0
+and 1, and the input that entered s' is s'[5]. The code pair of the branch
+from predecessor d into s' is
+
+* c1 = s'[5] ^ s'[4] ^ s'[3] ^ s'[2] ^ d
+* c2 = s'[5] ^ s'[3] ^ s'[2] ^ s'[0] ^ d
+
+so the two branches into a state always carry complementary pairs.
+
+Puncturing
+~~~~~~~~~~
+
+Each pattern is a sequence of steps, each of which keeps c1, c2 or both. A
+frame's pattern starts afresh at its first step. Within a step c1 is sent
+before c2.
+
+=====  ======  =======================================
+rate   period  symbols kept per step (1 = c1, 2 = c2)
+=====  ======  =======================================
+1/2    1       12
+2/3    2       12, 2
+3/4    3       12, 2, 1
+5/6    5       12, 2, 1, 2, 1
+7/8    7       12, 2, 2, 2, 1, 2, 1
+=====  ======  =======================================
+
+A frame of N steps at a rate with period P and K kept symbols per period sends
+S = K * floor(N/P) plus the symbols of the first N mod P steps of the pattern.
+For example, a 256-step frame at rate 7/8 sends 8 x 36 + 5 = 293 symbols in
+147 beats, since the first four steps of the pattern keep 2 + 1 + 1 + 1.
+
+Soft symbols and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A soft symbol y is 4-bit offset binary: 0 is the strongest 0 and 15 the
+strongest 1. Its hard decision is y[3] and its confidence is
+``|2y - 15| >> 1``, from 0 to 7. The metric of a hypothesis bit h is the
+confidence when h differs from the hard decision and 0 otherwise. A punctured
+position gives 0 to both hypotheses. A step's branch metric for the code pair
+(c1, c2) is the sum of the two symbol metrics, 0 to 14, taken against c1 and
+against the transmitted form of c2 (inverted at rate 1/2). Lower metrics are
+better.
+
+The front end sends the four step metrics to every partition as ``bm_data``,
+metric of pair {c1, c2} = p in bits 4p+3 to 4p. The partitions use the
+uninverted pair labels of the trellis, so the inversion at rate 1/2 is applied
+once, in the front end.
+
+Frames and CRC
+~~~~~~~~~~~~~~
+
+A frame of N steps carries N - 6 data bits b0 to b(N-7), then six zero tail
+bits that return the encoder to state 0. The encoder starts in state 0. The
+last 16 data bits are the CRC of the first N - 22: CRC-16 with the generator
+x^16 + x^12 + x^5 + 1, preset to all ones, no final inversion, first bit and
+register MSB first (the CRC of CCSDS TM Synchronization and Channel Coding,
+section 9). The CRC is sent MSB first.
+
+N runs from 32 to 256. The upper bound keeps a frame inside one bank half. The
+lower bound leaves ten bits besides the CRC, gives the list its four distinct
+paths into state 0 (26 free inputs), and keeps the traceback of a frame, its
+selection and its output within the 2N cycles that the next frame's
+recursion takes (see Throughput).
+
+List ACS
+--------
+
+Metrics and list order
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every state keeps a list of L = 4 path metrics, sorted best first (rank 0 to
+3). Metrics are 9-bit and modulo 512. Metric a is better than b when a - b,
+taken modulo 512, has bit 8 set; equal metrics are a tie.
+
+For state s' the two candidate lists are the lists of its predecessors, each
+entry plus the branch metric of its branch. The merge keeps the best four of
+these eight in order. On a tie the entry from predecessor 0 goes first, and
+within one predecessor the order is kept, so a merge never reorders entries
+of one list. The result is the new list of s'.
+
+Decision words
+~~~~~~~~~~~~~~
+
+Each step gives every state a 4-bit decision word. Bit r names the
+predecessor d of rank r. Because the merge keeps the order within each
+predecessor, the rank that rank r came from in predecessor d is the number of
+lower ranks with the same bit. For example, word 0b0110 means rank 0 from
+predecessor 0 rank 0, rank 1 from predecessor 1 rank 0, rank 2 from
+predecessor 1 rank 1 and rank 3 from predecessor 0 rank 1.
+
+Start values and the modulo bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the start of a frame, rank 0 of state 0 holds 0 and every other entry holds
+128. The metric register resets to these values, and the step that ends a
+frame loads them in place of its merge result, so the next frame starts in the
+next step.
+
+Modulo comparison is exact while any two values compared differ by less than
+256. A step adds at most 14. The best metrics of two states that share a
+predecessor after six steps differ by at most 6 x 14 = 84, and rank 3 of a
+state lies at most 8 x 14 = 112 above its rank 0, since eight steps give every
+state more than four paths with real history. Two candidates in one merge
+therefore differ by at most 84 + 112 + 14 = 210.
+
+The start penalty must keep a path without real history below every real one
+until real paths fill the list, which takes until step 8, and must keep the
+bound. A real path's metric at step k is at most 14k, and a penalised one at
+least 128. Through step 8, 14 x 8 = 112 < 128, so the penalised entries stay
+last. At the first step they are compared against real ones, the distance is
+at most 128 + 14 = 142, within 255. Any penalty from 113 to 143 works; 128 is
+one bit. The model checks the bound on random frames and on worst-case inputs
+(every symbol at full confidence against the path) at every step.
+
+Traceback and selection
+-----------------------
+
+Rows
+~~~~
+
+Decision words are stored one row per trellis step. Bank b holds the words of
+states 8b to 8b+7, state 8b+j in bits 4j+3 to 4j. A frame in bank half h
+writes its step k to row 256h + k. Frames alternate halves, starting with half
+0 after a core reset.
+
+Tracers
+~~~~~~~
+
+After the frame's last row is written, four tracers start from state 0 at
+ranks 0 to 3 and walk the rows from N-1 down to 0, one row a cycle. At row k a
+tracer in state s with rank r reads the word w of s, takes d = w[r], sets its
+new rank to the number of bits of w[r-1:0] equal to d, emits bit s[5] as the
+frame's input of step k, and moves to state {s[4:0], d}. The first six bits
+emitted are tail bits and are zero by construction.
+
+CRC while tracing
+~~~~~~~~~~~~~~~~~
+
+The bits reach the CRC in reverse order, b(N-7) first. A frame passes when
+C(x) + I(x) x^(N-22) is a multiple of g(x), where C is the N - 6 data bits
+with b0 as the highest power and I the preset. Reversing the bit order turns g
+into its reciprocal x^16 + x^11 + x^4 + 1, so each tracer runs a 16-bit
+register, cleared at the start, with that polynomial, fed b(N-7) down to b0
+with b0 to b15 inverted (the preset), MSB first. The candidate passes when the
+register ends at zero. The model checks this against the forward CRC on
+random data.
+
+Selection
+~~~~~~~~~
+
+The output is the lowest-ranked candidate whose CRC passes. When none passes,
+or the frame was cut short (see Framing), the output is candidate 0 and
+``m_axis_tuser`` is 1 on every beat of the frame.
+
+Output packing
+~~~~~~~~~~~~~~
+
+The output carries b0 to b(N-7) in ceil((N-6)/8) bytes, b(8j) in bit 7 of byte
+j. The last byte is padded with zeros. For example, N = 256 gives 250 bits in
+32 bytes, the last holding b248 and b249 in bits 7 and 6.
+
+Front end
+---------
+
+Symbol input
+~~~~~~~~~~~~
+
+A beat carries two symbols, the first in ``sym_data[3:0]``. The input register
+at the pins takes a beat when ``sym_valid`` and ``sym_ready`` are both high at
+a rising edge of ``clk``. Beats go into a 16-beat FIFO of flip-flops.
+``sym_ready`` is registered and high while the FIFO can take two more beats,
+so a beat in the input register always has room.
+
+Framing
+~~~~~~~
+
+A beat with ``sym_first`` set opens a frame. At that moment the front end
+latches the active frame length and rate into the frame's descriptor, which
+travels with the frame to the sequencer, its bank half, the traceback, the CRC
+and the output. Nothing downstream reads the live configuration, so a
+configuration change takes effect at the next ``sym_first``.
+
+A frame takes ceil(S/2) beats. When S is odd the second symbol of the last
+beat is ignored. The next beat must carry ``sym_first``:
+
+* A beat without ``sym_first`` that arrives when no frame is open is dropped,
+  and so is every following beat until one carries ``sym_first``. After a core
+  reset the front end starts in this state.
+* A beat with ``sym_first`` that arrives before the open frame has all its
+  beats cuts that frame short. The frame's remaining steps are decoded with
+  every symbol punctured (metric 0), the frame is delivered at its full length
+  with ``m_axis_tuser`` set and counted as failed, and the new beat then opens
+  the next frame.
+
+Step sequencer
+~~~~~~~~~~~~~~
+
+The sequencer issues a trellis step (``step_start`` with the step's
+``bm_data``) every second cycle while the depuncturer holds the step's symbols
+and the frame's bank half is free. The step that ends a frame also carries
+``step_last``. Steps of consecutive frames follow with no gap.
+
+Survivor memory and read pipeline
+---------------------------------
+
+Each bank is a ``sky130_sram_2kbyte_1rw1r_32x512_8``. Port 0 only writes and
+port 1 only reads. Decision words reach every bank through a write register
+beside port 0, at the same latency W = 2 cycles from the partition's decision
+register to the SRAM's capture edge.
+
+The traceback read takes exactly four cycles from the row address register to
+the tracer registers, at every bank:
+
+====  ===================================================================
+edge  register that loads
+====  ===================================================================
+1     row address register, in the crossbar core
+2     the SRAM's address capture (address flight takes this cycle)
+3     bank read register beside port 1, after the SRAM's data appears
+      following the falling edge; it loads only in the cycle after a read
+4     crossbar register, all 256 bits at the crossbar core
+5     tracer registers and the candidate buffer bit (select and tracer)
+====  ===================================================================
+
+A frame's first read comes at least W + 1 cycles after its last decision
+load, so its last row is in the bank, and no row is read in the cycle in which
+it is written. A bank half is free once the traceback of the frame that used
+it has read its last row.
+
+Throughput
+----------
+
+The recursion takes two cycles a step, so a frame of N steps takes 2N cycles
+of the ACS and frames follow with no gap. Traceback takes N cycles plus about
+ten of pipeline, and selection and output ceil((N-6)/8) cycles more while the
+sink is ready, together about 1.2N + 20 cycles, which is below 2N for every
+legal N. The decoder therefore sustains 40 decoded bits per microsecond at
+80 MHz, counted as N per frame with tail and CRC included, and measured from
+one ``m_axis_tlast`` transfer to the next over whole frames in steady state.
+
+A stalled sink stalls the next traceback, then the recursion once both bank
+halves hold decoded frames, and then ``sym_ready`` once the FIFO fills. No
+frame is lost.
+
+Configuration, counters and the ring
+------------------------------------
+
+The register ring node holds the frame length and rate, and snapshots of two
+frame counters, in the ``ring_clk`` domain. Its packet format and registers
+are in the interface description.
+
+Crossings
+~~~~~~~~~
+
+Configuration passes to the core, and counter snapshots and the core's active
+configuration pass back, through four-phase request and acknowledge
+handshakes on two-flop synchronizers. The sender holds its data register
+stable while its request is high, and the receiver captures it under the
+synchronized request. Held data registers have no reset. The core range-checks
+what it takes and ignores an illegal value. A handshake returns to idle when
+either side is reset. One more two-flop synchronizer carries the core's
+``ready`` level (out of reset) to the ring node.
+
+Configuration validity
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each side has a configuration-valid flag, cleared by its own reset.
+
+* The core sets its flag when it captures a configuration from the ring. It
+  sends its active configuration and its flag with every counter snapshot,
+  which it repeats continuously.
+* The ring node, after its reset, loads its registers from the first snapshot
+  that it receives if that snapshot's flag is set, and otherwise from the
+  defaults (length 256, rate 1/2). If the core is not out of reset it loads
+  the defaults at once. It then sets its flag.
+* The ring node sends its configuration to the core after each register write
+  and whenever a snapshot shows the core without a valid configuration, but
+  only while its own flag is set.
+
+So at power-up, with both resets released, the ring loads the defaults, the
+core fetches them, and ``sym_ready`` rises. Neither side ever takes the other's
+unreset registers.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are asserted
+low asynchronously and released through a two-flop synchronizer in their own
+domain. Each must stay low for at least 16 ``clk`` cycles and 4 ``ring_clk``
+cycles (200 ns at the nominal clocks), so that every synchronizer and
+handshake on both sides sees it.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears the FIFO, the ACS (metric registers to the start values),
+the traceback, the candidate buffer and the counters, and drops every frame
+in flight. While it is asserted ``sym_ready`` and ``m_axis_tvalid`` are low. A
+packet being sent is cut without ``m_axis_tlast``. After release the core
+fetches the ring's configuration and holds ``sym_ready`` low until it has it,
+then drops beats until one carries ``sym_first``. The ring node keeps its
+registers and keeps forwarding, and its counter snapshots read zero once the
+core has sent a new one.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset holds ``ring_out_valid`` low and leaves the core decoding with
+its active configuration. After release the node reloads its registers from
+the core as above. It neither parses nor forwards until the reload has
+finished and ``ring_in_valid`` has then been low for a cycle, so a packet cut
+by the reset is never passed on and a write cannot be overwritten by the
+reload.
+
+Both resets
+~~~~~~~~~~~
+
+Each side behaves as above. The ring node loads the defaults if the core is
+still in reset or has no valid configuration, so after any order of release
+both sides hold the same configuration.
+
+Scan and test mode
+------------------
+
+Every flip-flop is a mux-D scan flip-flop. In ``test_mode`` the reset
+synchronizers pass their reset input straight through, the clock gates are
+held open by their test enable while ``scan_en`` is high, and the banks' chip
+selects are held inactive. Each partition has two chains. The top brings them
+out as ``scan_in[7:0]`` and ``scan_out[7:0]`` (chain c of partition p on bit
+2p + c), beside its own core chains on bits 8 to 10 and its ring chain on bit
+11. No chain mixes clock domains or ends on a synchronizer's first stage, and
+no chain is longer than 1,100 flip-flops. The scan mode ``shift`` runs both
+clocks at 20 MHz.
+
+Clocking
+--------
+
+``clk`` (80 MHz) feeds the partitions, both ports of every bank and the top's
+core logic. ``ring_clk`` (20 MHz, asynchronous to ``clk``) feeds only the
+ring node. In each partition the candidate register and the metric and
+decision registers have their own clock gates, enabled on alternate cycles,
+so both recursion stages are single-cycle paths with no exception.
+
+Timing is signed off at ss, 1.60 V, 100 C with 5% OCV and 0.4 ns setup
+uncertainty, and hold also at ff with 50 ps uncertainty.
+
+Floorplan
+---------
+
+Die
+~~~
+
+The outline is an L: a bounding box of about 3,050 x 2,700 um with a notch of
+about 1,380 x 1,550 um in the north-east, where the demodulator sits. The
+west arm holds the four partitions and the south arm the survivor memory.
+
+Partition
+~~~~~~~~~
+
+The partition holds about 16,000 cells, about 157,000 um2 at 50% utilization
+for a core of about 314,000 um2, so it is a square of about 560 um. Its list
+buses take 3 x 576 = 1,728 pins and the rest about 95. Every pin sits on the
+partition's own east and south edges, because the die edge or the notch lies
+beyond the other two in some placement. The east edge offers 560 / 0.68 = 823
+met3 tracks and the south edge 560 / 0.46 + 560 / 0.92 = 1,825 met2 and met4
+tracks. About a third of the list entries go east and the rest south, which
+uses near 70% of each edge. The one pin order serves all four orientations.
+
+Cluster and spine
+~~~~~~~~~~~~~~~~~
+
+The partitions sit as a 2 x 2 cluster: P0 north-west (R0), P1 north-east
+(MY), P2 south-west (MX) and P3 south-east (R180), so each copy's own east and
+south edges face a cross-shaped spine. P0 and P3 exchange nothing, and P1 and
+P2 exchange both ways through the spine centre, the longest crossings at
+about 1.7 mm. About 820 wires cross the vertical arm and 740 the horizontal
+arm, which at roughly 60% of the met2 to met5 tracks needs an arm about 510 um
+wide and 400 um high. The cluster is about 1,630 x 1,520 um. Plain channels
+between partitions stay under 40 um.
+
+Survivor memory
+~~~~~~~~~~~~~~~
+
+The south arm holds, from south to north, a strip with the southern banks'
+write registers and the output and ring logic, the southern row of four banks
+with read data up, a crossbar channel about 120 um high, the northern row of
+four banks mirrored with read data down, and a north strip with the northern
+banks' write registers. The channel holds the bank read registers and, at its
+centre, the crossbar core with the crossbar register, tracers, CRC, candidate
+buffer and output selection. Banks stand about 60 um apart so that read
+addresses reach each bank's side and far edge. Each partition's two banks are
+the ones nearest its decision pins. The front end sits at the inner corner of
+the L, under the symbol pins on the notch's south edge. Decoded data and the
+ring leave on the die's south edge below the crossbar core.
+
+Routing and supply
+~~~~~~~~~~~~~~~~~~
+
+Partitions route on met1 to met4 with supply straps on met4. The top routes on
+met1 to met5 with vertical met4 and horizontal met5 straps that join the
+partitions' and banks' met4 supply pins where they cross. The top is fed at
+its outer edges.
+
+Budgets
+-------
+
+Recursion crossing
+~~~~~~~~~~~~~~~~~~
+
+The path from a partition's metric register through the top and into another
+partition's candidate register is one cycle of 12.5 ns:
+
+===========================================  =======
+share                                        ns
+===========================================  =======
+sender: metric register to ``list_out``      2.0
+top crossing with repeaters                  4.0
+receiver: list input to candidate register   6.1
+setup uncertainty                            0.4
+===========================================  =======
+
+So every partition input carries 6.0 ns of input delay after the mean clock
+arrival (2.0 + 4.0), and every output 10.1 ns of output delay (12.5 - 2.0 -
+0.4), the same for every port and in all four placements. Hold at the ports is
+judged with 0 ns minimum delays. In ``shift`` the period is 50 ns and the same
+delays apply.
+
+Top ports
+~~~~~~~~~
+
+``sym_valid``, ``sym_data`` and ``sym_first`` arrive 5.0 ns after the clock,
+and ``m_axis_tready`` does as well. The ``m_axis_`` outputs and ``sym_ready``
+carry 6.2 ns of output delay. Ring ports carry 50% of the 50 ns ``ring_clk``
+period. Minimum delays are 0 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The partitions' clock pins lie within 100 ps of each other. Port registers lie
+within 300 ps of their mean arrival in a partition and 500 ps at the top. The
+top's registers on partition paths are balanced to the partitions' own
+insertion delay.
+
+Traceback read
+~~~~~~~~~~~~~~
+
+Address flight takes one cycle to the farthest bank, about 1.4 mm from the
+crossbar core. The SRAM's data, from its typical view only with a 10% derate,
+reaches the bank read register after the falling edge. The bank-to-crossbar
+flight takes one cycle, and select and tracer one more.
+
+Supply
+~~~~~~
+
+Static IR drop is held to 3% per rail in all: 1.0% inside a partition and
+2.0% at the top, with each SRAM taken at 5 mW.
+
+Utilization
+~~~~~~~~~~~
+
+Partitions start at 50% and the top's logic regions at 46%.
+
+List depth
+~~~~~~~~~~
+
+The list depth is a parameter from 2 to 4. The first synthesis counts cells at
+depth 4, and the depth that comes nearest 16,000 cells per partition is kept.
+The choice and its count are recorded with the runs.
