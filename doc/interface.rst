@@ -66,9 +66,10 @@ sink is ready.
 Register ring
 ~~~~~~~~~~~~~
 
-The ring is a daisy chain of nodes. Every byte that enters ``ring_in`` at a
-rising edge of ``ring_clk`` leaves ``ring_out`` six edges later, with
-``ring_out_valid`` set, while the node is forwarding. There is no
+The ring is a daisy chain of nodes. A byte sampled from ``ring_in`` at
+rising edge k of ``ring_clk`` is driven on ``ring_out``, with
+``ring_out_valid`` set, from edge k + 5, so the next node samples it at edge
+k + 6. This holds while the node is forwarding. There is no
 back-pressure. A packet is a run of exactly four bytes with ``ring_in_valid``
 high, with at least one idle cycle before and after it:
 
@@ -183,7 +184,9 @@ at the start of cycle t + 2, with ``dec_valid`` high for that one cycle. A
 step with ``step_last`` loads the metric register with the start values and
 still delivers its decisions. The metric register resets to the start values,
 which depend on ``part_index``: entry (0, 0) of copy 0 is 0, every other entry
-of every copy is 128.
+of every copy is 128. The strap is taken through a register, so ``list_out``
+shows these values from the first rising edge of ``clk`` after ``rst_n``
+falls.
 
 Conflicts
 ---------

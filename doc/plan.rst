@@ -304,9 +304,12 @@ Each side has a configuration-valid flag, cleared by its own reset.
   sends its active configuration and its flag with every counter snapshot,
   which it repeats continuously.
 * The ring node, after its reset, loads its registers from the first snapshot
-  that it receives if that snapshot's flag is set, and otherwise from the
-  defaults (length 256, rate 1/2). If the core is not out of reset it loads
-  the defaults at once. It then sets its flag.
+  that the core starts after the node's reset if that snapshot's flag is set,
+  and otherwise from the
+  defaults (length 256, rate 1/2). A snapshot already in flight when the node
+  was reset can predate the core's configuration, so it is not used. If the
+  core is not out of reset the node loads the defaults at once. It then sets
+  its flag.
 * The ring node sends its configuration to the core after each register write
   and whenever a snapshot shows the core without a valid configuration, but
   only while its own flag is set.

@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work
+started, by working concrete cases through it. A second reading added the two
+reset cases at the end (S1 and S2). Each row gives the failing case, the fix
+that the specification now carries, and the test or run that covers it. Bench
+runs are named by their ``+test`` argument, and model checks are in
+``model/check_model.py``.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - G2 inverted at every rate: a noiseless rate-3/4 frame decodes with 25
+       to 36 bit errors in 60 on all four candidates, so every punctured
+       frame fails its CRC.
+     - G2 inverted at rate 1/2 only (Code and symbols).
+     - bench ``rates`` (noiseless and noisy frames at every rate); model
+       check of noiseless frames at every rate
+   * - R2
+     - A 1-bit forward CRC after traceback holds the candidate buffer 548
+       cycles of a 512-cycle frame and sustains 37.4 Mb/s.
+     - CRC computed while tracing, in reverse order with the reciprocal
+       polynomial, and one byte a cycle out.
+     - bench ``workload`` (``decoded_mbps`` at least 40); model check of the
+       reverse CRC against the forward one
+   * - R3
+     - Frames found only by counting steps: a ring reset pushes the default
+       length into a core decoding 120-step frames, and a late length change
+       puts every later frame out of step.
+     - ``sym_first`` marks a frame's first beat, the descriptor is latched
+       when it opens, and a ring reset does not touch the core.
+     - bench ``ring_reset`` and ``ring`` (configuration change during a
+       frame), each followed by correct frames
+   * - R4
+     - A core reset in mid-frame resumes counting at the next beat, and a beat
+       in the first cycle after release is decoded with reset defaults.
+     - Beats are dropped until ``sym_first``. The core fetches the ring's
+       configuration after release and holds ``sym_ready`` low until it has
+       it.
+     - bench ``core_reset`` (reset in mid-traffic, beat offered in the first
+       cycle after release)
+   * - R5
+     - One live configuration serves units working on different frames: a
+       length change makes the older frame's traceback start at the wrong
+       row.
+     - A frame descriptor travels with the frame to every unit.
+     - bench ``short`` (alternating lengths and rates back to back)
+   * - R6
+     - Near and far banks written at different latencies, so the far bank is
+       read before its last row arrives or read and written on one row in
+       one cycle.
+     - Equal write latency W = 2 to every bank, first read at least W + 1
+       cycles after the last decision load, half freed only after its last
+       row is read.
+     - bench ``short`` (shortest frames back to back, 256 then 128 steps);
+       assertion in ``lvd_bank`` that no row is read and written in one
+       cycle
+   * - R7
+     - A ring reset released inside a packet passes its remaining bytes on,
+       and the next node reads one of them as a header.
+     - After release the node neither parses nor forwards until
+       ``ring_in_valid`` has been low for a cycle, and only four-byte runs
+       are packets.
+     - bench ``ring_reset`` (release in each byte of a passing packet)
+   * - R8
+     - 1,821 pins against 1,680 slots on two inner edges, and one pin map
+       cannot serve all four copies.
+     - Every pin on the own east and south edges, about a third of the list
+       entries east, near 70% of each edge.
+     - placed partition with pin access checked; top global route with the
+       four copies (next milestone)
+   * - R9
+     - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
+     - Arms sized from the cut counts, about 510 and 400 um, cluster about
+       1,630 x 1,520 um.
+     - top placement now; global-route congestion map of the top (next
+       milestone)
+   * - S1
+     - After both resets each side waits for the other's configuration, or
+       the two exchange unreset registers (a legal random value such as 137
+       steps at rate 5/6 passes the range check).
+     - A configuration-valid flag on each side, cleared by its own reset.
+       The ring loads defaults when the core is in reset or has none, and
+       answers the core only while its own flag is set.
+     - bench ``both_resets`` (both at minimum length, each release order)
+   * - S2
+     - The reload after a ring reset returns the old length after a new
+       write has been accepted, so the ring reads 256 while the core decodes
+       with 128, and the next core reset fetches 256.
+     - The node parses and forwards only after the reload has finished and
+       ``ring_in_valid`` has then been low for a cycle.
+     - bench ``ring_reset`` (packet in the first cycles after release) and
+       ``both_resets`` (reset at every offset across a transfer)
+
+Lesser
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - The 9-bit bound was not worked for the first eight steps of a frame.
+     - Start penalty 128 (113 to 143 works), metric register resets to the
+       start values.
+     - model check of the bound on random and worst-case inputs
+   * - L2
+     - 250 bits do not fill whole bytes and there is no ``tkeep``.
+     - N - 6 bits out, first bit in the MSB, last byte zero-padded.
+     - bench ``short`` (lengths 33 to 40)
+   * - L3
+     - Lengths above 256 carry into the bank-half bit, and short ones leave
+       no room for the CRC and tail.
+     - Legal lengths 32 to 256; the register ignores others.
+     - bench ``ring`` (lengths 31, 257, 0 and 511 written)
+   * - L4
+     - A punctured frame can end in mid-beat.
+     - A frame starts on a new beat, its pattern starts afresh, an unused
+       second symbol is ignored.
+     - bench ``rates`` (odd symbol counts at the punctured rates)
+   * - L5
+     - Throughput measured from the first symbol reads 39.8 Mb/s for a
+       design that holds 40.
+     - Measured from ``m_axis_tlast`` to ``m_axis_tlast`` in steady state.
+     - bench ``workload``
+   * - L6
+     - A 3-cycle core reset falls between two ``ring_clk`` samples, and a
+       capture during a ring reset mixes two lengths into a third.
+     - Minimum reset lengths of 16 ``clk`` and 4 ``ring_clk`` cycles, held
+       data registers without reset, range check in the core.
+     - bench ``both_resets`` (resets at the minimum length, at every offset
+       across a transfer)
+   * - L7
+     - The SRAM model drives unknown read data after every rising edge.
+     - Bank read registers load only in the cycle after a read.
+     - four-state reset simulation (next milestone); gate-level runs of the
+       bench
+   * - L8
+     - The SRAM views' 0.04 ns input slew limit cannot be met from more than
+       about 10 um at ss.
+     - A strong driver beside each pin, and the pins listed with the SDC's
+       limit where they still miss.
+     - sign-off electrical check (next milestone)
+   * - L9
+     - Read address pins sit on each bank's side and far edge.
+     - Gaps of about 60 um between banks carry them.
+     - top placement and route
+   * - L10
+     - Without top repeaters the sender drives 1.7 mm alone.
+     - Sender share 2.0 ns, top 4.0 ns with repeaters counted in the top's
+       cells.
+     - flat timing with the worst crossing named (next milestone)
+   * - L11
+     - Gated port registers in a partition spread 270 to 330 ps from the
+       mean against 300 ps.
+     - Clock gates placed and the tree built to hold the limit.
+     - sign-off clocks check and the skew script (next milestone)
+   * - L12
+     - A front end at the north strip's east end puts ``bm_data`` 3.6 mm
+       from P0.
+     - Front end at the inner corner of the L.
+     - top placement
+   * - L13
+     - A core reset during output leaves the sink a packet without
+       ``m_axis_tlast``.
+     - The interface description states it and the frame processor discards
+       the partial packet.
+     - bench ``core_reset`` (reset during output)
