@@ -139,12 +139,13 @@ therefore differ by at most 84 + 112 + 14 = 210.
 
 The start penalty must keep a path without real history below every real one
 until real paths fill the list, which takes until step 8, and must keep the
-bound. A real path's metric at step k is at most 14k, and a penalised one at
-least 128. Through step 8, 14 x 8 = 112 < 128, so the penalised entries stay
-last. At the first step they are compared against real ones, the distance is
-at most 128 + 14 = 142, within 255. Any penalty from 113 to 143 works; 128 is
-one bit. The model checks the bound on random frames and on worst-case inputs
-(every symbol at full confidence against the path) at every step.
+bound. A real path's metric at step k is at most 14k and a penalised one at
+least the penalty, so through step 8 (14 x 8 = 112) a penalty of 113 or more
+keeps the penalised entries last. The widest merge between a penalised entry
+and a real one also comes at step 8, at the penalty plus 112, which stays
+below 256 for a penalty of 143 or less. We use 128, which is one bit. The
+model checks the bound on random frames and on worst-case inputs (every
+symbol at full confidence against the path) at every step.
 
 Traceback and selection
 -----------------------
@@ -221,8 +222,8 @@ beat is ignored. The next beat must carry ``sym_first``:
   and so is every following beat until one carries ``sym_first``. After a core
   reset the front end starts in this state.
 * A beat with ``sym_first`` that arrives before the open frame has all its
-  beats cuts that frame short. The frame's remaining steps are decoded with
-  every symbol punctured (metric 0), the frame is delivered at its full length
+  beats cuts that frame short. The frame's missing symbols are taken as
+  punctured (metric 0), the frame is delivered at its full length
   with ``m_axis_tuser`` set and counted as failed, and the new beat then opens
   the next frame.
 
