@@ -45,16 +45,24 @@ module lvd_acs #(
     end
   end
 
+  // Both gates stay open while reset is asserted, so that the gated registers see clock
+  // edges and take their reset values even when rst_n is low from power-up on.
+  logic add_enable;
+  logic merge_enable;
+
+  assign add_enable = step_start || !rst_n;
+  assign merge_enable = step_merge || !rst_n;
+
   lvd_clock_gate u_gate_add (
     .clk         (clk),
-    .enable      (step_start),
+    .enable      (add_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_add)
   );
 
   lvd_clock_gate u_gate_merge (
     .clk         (clk),
-    .enable      (step_merge),
+    .enable      (merge_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_merge)
   );
