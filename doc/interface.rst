@@ -154,10 +154,10 @@ port                dir  width  meaning
 ``bm_data``         in   16     metric of code pair p in bits 4p+3:4p
 ``step_start``      in   1      first cycle of a step
 ``step_last``       in   1      with ``step_start``: the step ends its frame
-``list_lo``         in   576    predecessor lists of local states 0 to 7
-``list_hi``         in   576    predecessor lists of local states 8 to 15
-``list_out``        out  576    this copy's lists
-``dec_data``        out  64     decision words
+``list_lo``         in   432    predecessor lists of local states 0 to 7
+``list_hi``         in   432    predecessor lists of local states 8 to 15
+``list_out``        out  432    this copy's lists
+``dec_data``        out  48     decision words
 ``dec_valid``       out  1      ``dec_data`` is new this cycle
 ``scan_en``         in   1      scan shift enable
 ``test_mode``       in   1      test mode
@@ -165,9 +165,10 @@ port                dir  width  meaning
 ``scan_out``        out  2      chain outputs
 ==================  ===  =====  ===================================================
 
-Entry (i, r), rank r of local state i, sits in bits 9(4i + r) + 8 to
-9(4i + r) of a list bus. Bit 4i + r of ``dec_data`` is the decision bit of
-rank r of local state i. Local state i takes its predecessors from entries 2i
+The widths are those of list depth 3. At depth L, entry (i, r), rank r of
+local state i, sits in bits 9(Li + r) + 8 to 9(Li + r) of a list bus, and bit
+Li + r of ``dec_data`` is the decision bit of rank r of local state i.
+Local state i takes its predecessors from entries 2i
 and 2i + 1 of ``list_lo`` when i < 8, and from entries 2i - 16 and 2i - 15 of
 ``list_hi`` otherwise. At the top, P0 and P2 take ``list_lo`` from P0 and
 ``list_hi`` from P1, and P1 and P3 take ``list_lo`` from P2 and ``list_hi``

@@ -4,8 +4,9 @@ Pontoon-LVD specification
 Pontoon-LVD is a parallel list Viterbi decoder for the CCSDS rate-1/2,
 constraint-length-7 convolutional code, plain or punctured to 2/3, 3/4, 5/6 or
 7/8. It decodes terminated frames of 32 to 256 trellis steps at one step every
-two cycles of an 80 MHz clock, keeps the four best paths into every state, and
-returns the best of the four paths into state 0 whose 16-bit CRC passes. The
+two cycles of an 80 MHz clock, keeps the three best paths into every state,
+and returns the best of the three paths into state 0 whose 16-bit CRC passes.
+The
 hardened top ``lvd`` is built in sky130hd around eight survivor SRAMs and four
 copies of one hardened partition, ``lvd_acs``, which each hold 16 of the 64
 trellis states.
@@ -91,7 +92,7 @@ register MSB first (the CRC of CCSDS TM Synchronization and Channel Coding,
 section 9). The CRC is sent MSB first.
 
 N runs from 32 to 256. The upper bound keeps a frame inside one bank half. The
-lower bound leaves ten bits besides the CRC, gives the list its four distinct
+lower bound leaves ten bits besides the CRC, gives the list its three distinct
 paths into state 0 (26 free inputs), and keeps the traceback of a frame, its
 selection and its output within the 2N cycles that the next frame's
 recursion takes (see Throughput).
@@ -102,25 +103,25 @@ List ACS
 Metrics and list order
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every state keeps a list of L = 4 path metrics, sorted best first (rank 0 to
-3). Metrics are 9-bit and modulo 512. Metric a is better than b when a - b,
+Every state keeps a list of L = 3 path metrics, sorted best first (rank 0 to
+2). The list depth follows from trial synthesis (see List depth). Metrics are 9-bit and modulo 512. Metric a is better than b when a - b,
 taken modulo 512, has bit 8 set; equal metrics are a tie.
 
 For state s' the two candidate lists are the lists of its predecessors, each
-entry plus the branch metric of its branch. The merge keeps the best four of
-these eight in order. On a tie the entry from predecessor 0 goes first, and
+entry plus the branch metric of its branch. The merge keeps the best three of
+these six in order. On a tie the entry from predecessor 0 goes first, and
 within one predecessor the order is kept, so a merge never reorders entries
 of one list. The result is the new list of s'.
 
 Decision words
 ~~~~~~~~~~~~~~
 
-Each step gives every state a 4-bit decision word. Bit r names the
+Each step gives every state a 3-bit decision word. Bit r names the
 predecessor d of rank r. Because the merge keeps the order within each
 predecessor, the rank that rank r came from in predecessor d is the number of
-lower ranks with the same bit. For example, word 0b0110 means rank 0 from
-predecessor 0 rank 0, rank 1 from predecessor 1 rank 0, rank 2 from
-predecessor 1 rank 1 and rank 3 from predecessor 0 rank 1.
+lower ranks with the same bit. For example, word 0b010 means rank 0 from
+predecessor 0 rank 0, rank 1 from predecessor 1 rank 0 and rank 2 from
+predecessor 0 rank 1.
 
 Start values and the modulo bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -132,9 +133,9 @@ next step.
 
 Modulo comparison is exact while any two values compared differ by less than
 256. A step adds at most 14. The best metrics of two states that share a
-predecessor after six steps differ by at most 6 x 14 = 84, and rank 3 of a
+predecessor after six steps differ by at most 6 x 14 = 84, and rank 2 of a
 state lies at most 8 x 14 = 112 above its rank 0, since eight steps give every
-state more than four paths with real history. Two candidates in one merge
+state more than three paths with real history. Two candidates in one merge
 therefore differ by at most 84 + 112 + 14 = 210.
 
 The start penalty must keep a path without real history below every real one
@@ -154,15 +155,16 @@ Rows
 ~~~~
 
 Decision words are stored one row per trellis step. Bank b holds the words of
-states 8b to 8b+7, state 8b+j in bits 4j+3 to 4j. A frame in bank half h
+states 8b to 8b+7, state 8b+j in bits 3j+2 to 3j, and bits 31 to 24 are
+written as zero. A frame in bank half h
 writes its step k to row 256h + k. Frames alternate halves, starting with half
 0 after a core reset.
 
 Tracers
 ~~~~~~~
 
-After the frame's last row is written, four tracers start from state 0 at
-ranks 0 to 3 and walk the rows from N-1 down to 0, one row a cycle. At row k a
+After the frame's last row is written, three tracers start from state 0 at
+ranks 0 to 2 and walk the rows from N-1 down to 0, one row a cycle. At row k a
 tracer in state s with rank r reads the word w of s, takes d = w[r], sets its
 new rank to the number of bits of w[r-1:0] equal to d, emits bit s[5] as the
 frame's input of step k, and moves to state {s[4:0], d}. The first six bits
@@ -388,21 +390,27 @@ Floorplan
 Die
 ~~~
 
-The outline is an L: a bounding box of about 3,050 x 2,700 um with a notch of
-about 1,380 x 1,550 um in the north-east, where the demodulator sits. The
-west arm holds the four partitions and the south arm the survivor memory.
+The outline is an L, with a notch in the north-east where the demodulator
+sits. The west arm holds the four partitions and the south arm the survivor
+memory. The south arm's width is set by the two rows of four banks (4 x 683.1
+um plus three 60 um gaps and the margins, about 3,000 um), and its height by
+the two bank rows, the crossbar channel and the two register strips, about
+1,150 um. The west arm is as wide as the partition cluster and rises above
+the south arm by the cluster's height. The flow derives the exact outline from
+these sizes, and the runs record it.
 
 Partition
 ~~~~~~~~~
 
-The partition holds about 16,000 cells, about 157,000 um2 at 50% utilization
-for a core of about 314,000 um2, so it is a square of about 560 um. Its list
-buses take 3 x 576 = 1,728 pins and the rest about 95. Every pin sits on the
-partition's own east and south edges, because the die edge or the notch lies
-beyond the other two in some placement. The east edge offers 560 / 0.68 = 823
-met3 tracks and the south edge 560 / 0.46 + 560 / 0.92 = 1,825 met2 and met4
+At list depth 3 the partition synthesizes to about 15,000 cells and 97,000
+um2, and scan flip-flops add about 8,000 um2. At 50% utilization that gives a
+core of about 210,000 um2, a square of about 460 um. Its list buses take
+3 x 432 = 1,296 pins and the rest 77. Every pin sits on the partition's own
+east and south edges, because the die edge or the notch lies beyond the other
+two in some placement. At 460 um the east edge offers 460 / 0.68 = 676 met3
+tracks and the south edge 460 / 0.46 + 460 / 0.92 = 1,500 met2 and met4
 tracks. About a third of the list entries go east and the rest south, which
-uses near 70% of each edge. The one pin order serves all four orientations.
+uses near 63% of each edge. The one pin order serves all four orientations.
 
 Cluster and spine
 ~~~~~~~~~~~~~~~~~
@@ -411,9 +419,10 @@ The partitions sit as a 2 x 2 cluster: P0 north-west (R0), P1 north-east
 (MY), P2 south-west (MX) and P3 south-east (R180), so each copy's own east and
 south edges face a cross-shaped spine. P0 and P3 exchange nothing, and P1 and
 P2 exchange both ways through the spine centre, the longest crossings at
-about 1.7 mm. About 820 wires cross the vertical arm and 740 the horizontal
-arm, which at roughly 60% of the met2 to met5 tracks needs an arm about 510 um
-wide and 400 um high. The cluster is about 1,630 x 1,520 um. Plain channels
+about 1.5 mm. At list depth 3 about 615 wires cross the vertical arm and 555
+the horizontal arm (three quarters of the depth-4 counts of 820 and 740),
+which at roughly 60% of the met2 to met5 tracks needs an arm about 380 um wide
+and 300 um high. The cluster is then about 1,300 x 1,220 um. Plain channels
 between partitions stay under 40 um.
 
 Survivor memory
@@ -501,6 +510,8 @@ Partitions start at 50% and the top's logic regions at 46%.
 List depth
 ~~~~~~~~~~
 
-The list depth is a parameter from 2 to 4. The first synthesis counts cells at
-depth 4, and the depth that comes nearest 16,000 cells per partition is kept.
-The choice and its count are recorded with the runs.
+The list depth is a parameter from 2 to 4, and the depth that comes nearest
+16,000 cells per partition is kept. The first synthesis through the flow gave
+23,034 cells (144,076 um2) at depth 4 and 14,986 cells (97,160 um2) at depth
+3, so the decoder keeps three paths into each state. The runs record both
+syntheses.
