@@ -255,7 +255,7 @@ edge  register that loads
 2     the SRAM's address capture (address flight takes this cycle)
 3     bank read register beside port 1, after the SRAM's data appears
       following the falling edge; it loads only in the cycle after a read
-4     crossbar register, all 256 bits at the crossbar core
+4     crossbar register, all 192 decision bits at the crossbar core
 5     tracer registers and the candidate buffer bit (select and tracer)
 ====  ===================================================================
 

@@ -39,8 +39,8 @@ def check_examples():
         problems.append("CRC of '123456789' is not 0x29B1")
     if (model.symbol_count(256, 4), model.beat_count(256, 4)) != (293, 147):
         problems.append("256 steps at 7/8 do not give 293 symbols in 147 beats")
-    if [model.source_rank(0b0110, rank) for rank in range(4)] != [(0, 0), (1, 0), (1, 1), (0, 1)]:
-        problems.append("decision word 0b0110 does not map as in the example")
+    if [model.source_rank(0b010, rank) for rank in range(3)] != [(0, 0), (1, 0), (0, 1)]:
+        problems.append("decision word 0b010 does not map as in the example")
     data = [0] * 248 + [1, 1]
     packed = model.pack_bytes(data)
     if len(packed) != model.output_length(256) or len(packed) != 32 or packed[-1] != 0xC0:
@@ -101,11 +101,20 @@ def check_crc(frames, traced):
 
 # (b) modulo bound
 
+STEP_METRIC_MAX = 14
+GAP_STEPS = 6
+FILL_STEPS = 8
+BEST_GAP_LIMIT = GAP_STEPS * STEP_METRIC_MAX
+LIST_WIDTH_LIMIT = FILL_STEPS * STEP_METRIC_MAX
+
+
 class BoundReport:
     def __init__(self):
         self.frames = 0
         self.steps = 0
         self.spread = 0
+        self.best_gap = 0
+        self.list_width = 0
         self.problem = None
 
 
@@ -118,6 +127,19 @@ def check_bound_frame(metrics_sequence, report):
     steps = len(metrics_sequence)
     for index, metrics in enumerate(metrics_sequence):
         last = index == steps - 1
+
+        # terms of the modulo bound, on the lists entering this step
+        if index >= GAP_STEPS:
+            gap = max(abs(exact.lists[state][0] - exact.lists[state + 1][0]) for state in range(0, model.STATES, 2))
+            report.best_gap = max(report.best_gap, gap)
+            if gap > BEST_GAP_LIMIT and report.problem is None:
+                report.problem = "best metrics of two predecessors %d apart after %d steps" % (gap, index)
+        if index >= FILL_STEPS:
+            width = max(entries[-1] - entries[0] for entries in exact.lists)
+            report.list_width = max(report.list_width, width)
+            if width > LIST_WIDTH_LIMIT and report.problem is None:
+                report.problem = "rank %d lies %d above rank 0 after %d steps" % (exact.depth - 1, width, index)
+
         for state in range(model.STATES):
             zero, one = exact.candidates(state, metrics)
             spread = max(zero + one) - min(zero + one)
@@ -174,8 +196,11 @@ def check_bound(scale):
     for steps, rate, symbols in bound_inputs(rng, scale):
         check_bound_frame(model.branch_metrics(symbols, steps, rate), report)
     limit = 1 << (model.METRIC_BITS - 1)
-    summary = "%d frames, %d steps, largest merge spread %d (limit %d)" % (
-        report.frames, report.steps, report.spread, limit)
+    summary = (
+        "%d frames, %d steps at depth %d, largest predecessor gap %d (bound %d), rank %d width %d (bound %d), "
+        "merge spread %d (limit %d)" % (
+            report.frames, report.steps, model.LIST_DEPTH, report.best_gap, BEST_GAP_LIMIT, model.LIST_DEPTH - 1,
+            report.list_width, LIST_WIDTH_LIMIT, report.spread, limit))
     if report.problem:
         return False, report.problem + "; " + summary
     return True, summary + ", modulo merge equals integer merge, penalised entries stay last"
@@ -257,7 +282,9 @@ def check_faults():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--fault", choices=sorted(FAULTS))
+    parser.add_argument("--depth", type=int, choices=(2, 3, 4), default=model.LIST_DEPTH)
     arguments = parser.parse_args()
+    model.LIST_DEPTH = arguments.depth
     if arguments.fault:
         plant(arguments.fault)
         print("planted fault %s" % arguments.fault)

@@ -23,8 +23,8 @@ class Frame:
         self.symbols = model.channel(self.sent, sigma, rng)
         self.beats = model.to_beats(self.symbols)
         self.sent_beats = len(self.beats) if sent_beats is None else sent_beats
-        received = model.from_beats(self.beats[:self.sent_beats], min(2 * self.sent_beats, len(self.symbols)))
-        self.result = model.decode(received, steps, rate)
+        self.received = model.from_beats(self.beats[:self.sent_beats], min(2 * self.sent_beats, len(self.symbols)))
+        self.result = model.decode(self.received, steps, rate)
 
     @property
     def winner(self):
@@ -79,6 +79,14 @@ def all_fail(frame):
     return frame.winner == model.WINNER_NONE
 
 
+# A decoder that kept one path too many would pass this frame
+def fails_one_rank_short(frame):
+    if not all_fail(frame):
+        return False
+    deeper = model.decode(frame.received, frame.steps, frame.rate, depth=model.LIST_DEPTH + 1)
+    return deeper.winner == model.LIST_DEPTH
+
+
 def any_outcome(frame):
     return True
 
@@ -116,7 +124,7 @@ def lists_set():
     frames = []
     for rate, steps, sigma in ((0, 64, 0.9), (2, 90, 0.7)):
         seed = 3000 + 1000 * rate
-        for accept in (wins_at(1), wins_at(2), wins_at(3), all_fail, all_fail):
+        for accept in (wins_at(1), wins_at(2), all_fail, fails_one_rank_short):
             frame = search(steps, rate, sigma, seed, accept)
             frames.append(frame)
             seed = frame.seed + 1

@@ -4,7 +4,7 @@ import math
 from dataclasses import dataclass
 
 STATES = 64
-LIST_DEPTH = 4
+LIST_DEPTH = 3
 METRIC_BITS = 9
 START_PENALTY = 128
 TAIL_BITS = 6
@@ -215,14 +215,15 @@ def branch_metrics(symbols, steps, rate):
 class ListAcs:
     """Metric registers of all 64 states. A metric width of 0 gives plain integers."""
 
-    def __init__(self, metric_bits=None, penalty=None):
+    def __init__(self, metric_bits=None, penalty=None, depth=None):
         self.metric_bits = METRIC_BITS if metric_bits is None else metric_bits
         self.penalty = START_PENALTY if penalty is None else penalty
+        self.depth = LIST_DEPTH if depth is None else depth
         self.mask = (1 << self.metric_bits) - 1 if self.metric_bits else -1
         self.lists = self.start_lists()
 
     def start_lists(self):
-        lists = [[self.penalty & self.mask] * LIST_DEPTH for _ in range(STATES)]
+        lists = [[self.penalty & self.mask] * self.depth for _ in range(STATES)]
         lists[0][0] = 0
         return lists
 
@@ -242,7 +243,7 @@ class ListAcs:
         merged = []
         word = 0
         next_zero = next_one = 0
-        for rank in range(LIST_DEPTH):
+        for rank in range(self.depth):
             if self.better(one[next_one], zero[next_zero]):
                 merged.append(one[next_one])
                 word |= 1 << rank
@@ -313,9 +314,9 @@ class FrameResult:
     output: list
 
 
-def decode(symbols, steps, rate):
+def decode(symbols, steps, rate, depth=None):
     """Decodes one frame from its received symbols. Fewer symbols than the frame needs mean a cut frame."""
-    acs = ListAcs()
+    acs = ListAcs(depth=depth)
     cut = len(symbols) < symbol_count(steps, rate)
     rows = []
     for index, metrics in enumerate(branch_metrics(symbols, steps, rate)):
@@ -323,7 +324,7 @@ def decode(symbols, steps, rate):
 
     candidates = []
     passes = []
-    for rank in range(LIST_DEPTH):
+    for rank in range(acs.depth):
         inputs, register = trace(rows, rank)
         candidates.append(inputs[:data_length(steps)])
         passes.append(register == 0)
@@ -331,6 +332,6 @@ def decode(symbols, steps, rate):
     if cut:
         winner = WINNER_CUT
     else:
-        winner = next((rank for rank in range(LIST_DEPTH) if passes[rank]), WINNER_NONE)
-    chosen = candidates[winner] if winner < LIST_DEPTH else candidates[0]
-    return FrameResult(candidates, passes, winner, winner >= LIST_DEPTH, pack_bytes(chosen))
+        winner = next((rank for rank in range(acs.depth) if passes[rank]), WINNER_NONE)
+    chosen = candidates[winner] if winner < acs.depth else candidates[0]
+    return FrameResult(candidates, passes, winner, winner >= acs.depth, pack_bytes(chosen))

@@ -27,9 +27,10 @@ module lvd (
   output logic [11:0] scan_out
 );
 
-  localparam int LIST_DEPTH = 4;
+  localparam int LIST_DEPTH = 3;
   localparam int LIST_WIDTH = 16 * LIST_DEPTH * 9;
   localparam int DECISION_WIDTH = 16 * LIST_DEPTH;
+  localparam int BANK_WIDTH = 8 * LIST_DEPTH;
 
   // Resets
   logic core_rst_n;
@@ -214,108 +215,126 @@ module lvd (
 
   // Survivor banks
   // Bank b holds states 8b to 8b + 7, so partition p writes banks 2p and 2p + 1.
-  logic       rd_en;
-  logic [8:0] rd_addr;
-  logic [7:0][31:0] rd_data;
+  logic                       rd_en;
+  logic [8:0]                 rd_addr;
+  logic [7:0][BANK_WIDTH-1:0] rd_data;
 
-  lvd_bank u_bank0 (
+  lvd_bank #(
+    .WIDTH (BANK_WIDTH)
+  ) u_bank0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .wr_en     (dec_valid[0]),
     .wr_addr   (wr_addr),
-    .wr_data   (dec_data[0][31:0]),
+    .wr_data   (dec_data[0][BANK_WIDTH-1:0]),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data[0])
   );
 
-  lvd_bank u_bank1 (
+  lvd_bank #(
+    .WIDTH (BANK_WIDTH)
+  ) u_bank1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .wr_en     (dec_valid[0]),
     .wr_addr   (wr_addr),
-    .wr_data   (dec_data[0][63:32]),
+    .wr_data   (dec_data[0][DECISION_WIDTH-1:BANK_WIDTH]),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data[1])
   );
 
-  lvd_bank u_bank2 (
+  lvd_bank #(
+    .WIDTH (BANK_WIDTH)
+  ) u_bank2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .wr_en     (dec_valid[1]),
     .wr_addr   (wr_addr),
-    .wr_data   (dec_data[1][31:0]),
+    .wr_data   (dec_data[1][BANK_WIDTH-1:0]),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data[2])
   );
 
-  lvd_bank u_bank3 (
+  lvd_bank #(
+    .WIDTH (BANK_WIDTH)
+  ) u_bank3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .wr_en     (dec_valid[1]),
     .wr_addr   (wr_addr),
-    .wr_data   (dec_data[1][63:32]),
+    .wr_data   (dec_data[1][DECISION_WIDTH-1:BANK_WIDTH]),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data[3])
   );
 
-  lvd_bank u_bank4 (
+  lvd_bank #(
+    .WIDTH (BANK_WIDTH)
+  ) u_bank4 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .wr_en     (dec_valid[2]),
     .wr_addr   (wr_addr),
-    .wr_data   (dec_data[2][31:0]),
+    .wr_data   (dec_data[2][BANK_WIDTH-1:0]),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data[4])
   );
 
-  lvd_bank u_bank5 (
+  lvd_bank #(
+    .WIDTH (BANK_WIDTH)
+  ) u_bank5 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .wr_en     (dec_valid[2]),
     .wr_addr   (wr_addr),
-    .wr_data   (dec_data[2][63:32]),
+    .wr_data   (dec_data[2][DECISION_WIDTH-1:BANK_WIDTH]),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data[5])
   );
 
-  lvd_bank u_bank6 (
+  lvd_bank #(
+    .WIDTH (BANK_WIDTH)
+  ) u_bank6 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .wr_en     (dec_valid[3]),
     .wr_addr   (wr_addr),
-    .wr_data   (dec_data[3][31:0]),
+    .wr_data   (dec_data[3][BANK_WIDTH-1:0]),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data[6])
   );
 
-  lvd_bank u_bank7 (
+  lvd_bank #(
+    .WIDTH (BANK_WIDTH)
+  ) u_bank7 (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .test_mode (test_mode),
     .wr_en     (dec_valid[3]),
     .wr_addr   (wr_addr),
-    .wr_data   (dec_data[3][63:32]),
+    .wr_data   (dec_data[3][DECISION_WIDTH-1:BANK_WIDTH]),
     .rd_en     (rd_en),
     .rd_addr   (rd_addr),
     .rd_data   (rd_data[7])
   );
 
   // Traceback and output
-  lvd_traceback u_traceback (
+  lvd_traceback #(
+    .LIST_DEPTH (LIST_DEPTH)
+  ) u_traceback (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .trace_valid   (trace_valid),

@@ -4,7 +4,7 @@
 // every state adds the metrics, merges its two candidate lists, and the metric and
 // decision registers load the result, or the start values when the step ends a frame.
 module lvd_acs #(
-  parameter int LIST_DEPTH = 4
+  parameter int LIST_DEPTH = 3
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

@@ -5,7 +5,7 @@
 // is a one-hot select over its candidates and only pairs with j + k < LIST_DEPTH
 // need a comparator.
 module lvd_acs_merge #(
-  parameter int LIST_DEPTH = 4
+  parameter int LIST_DEPTH = 3
 ) (
   input  logic [LIST_DEPTH-1:0][8:0] zero_list,
   input  logic [LIST_DEPTH-1:0][8:0] one_list,

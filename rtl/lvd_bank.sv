@@ -1,21 +1,27 @@
 // One survivor bank: SRAM with its write register and read register
-module lvd_bank (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        wr_en,
-  input  logic [8:0]  wr_addr,
-  input  logic [31:0] wr_data,
-  input  logic        rd_en,
-  input  logic [8:0]  rd_addr,
-  output logic [31:0] rd_data
+module lvd_bank #(
+  parameter int WIDTH = 24
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+  input  logic             wr_en,
+  input  logic [8:0]       wr_addr,
+  input  logic [WIDTH-1:0] wr_data,
+  input  logic             rd_en,
+  input  logic [8:0]       rd_addr,
+  output logic [WIDTH-1:0] rd_data
 );
 
-  logic        write_enable;
-  logic [8:0]  write_address;
-  logic [31:0] write_data;
-  logic        read_pending;
-  logic [31:0] sram_data;
+  logic             write_enable;
+  logic [8:0]       write_address;
+  logic [WIDTH-1:0] write_data;
+  logic             read_pending;
+  logic [31:0]      sram_write_data;
+  // Row bits above WIDTH are written as zero and never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]      sram_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Write register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -30,12 +36,14 @@ module lvd_bank (
     end
   end
 
+  assign sram_write_data = 32'(write_data);
+
   lvd_sram u_sram (
     .clk           (clk),
     .test_mode     (test_mode),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_data),
+    .write_data    (sram_write_data),
     .read_enable   (rd_en),
     .read_address  (rd_addr),
     .read_data     (sram_data)
@@ -51,7 +59,7 @@ module lvd_bank (
     end else begin
       read_pending <= rd_en;
       if (read_pending) begin
-        rd_data <= sram_data;
+        rd_data <= sram_data[WIDTH-1:0];
       end
     end
   end

@@ -25,7 +25,9 @@ module lvd_sram (
     .wmask0 (4'hF),
     .addr0  (write_address),
     .din0   (write_data),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (read_select_n),
     .addr1  (read_address),

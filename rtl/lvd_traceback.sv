@@ -1,52 +1,58 @@
-// Traceback of a decoded frame from the survivor banks, CRC check of the four
+// Traceback of a decoded frame from the survivor banks, CRC check of the three
 // list candidates, selection and output. We read one row a cycle from the
-// frame's last step down to step 0, and four tracers walk the rows from state 0
-// at ranks 0 to 3 while their CRC registers and candidate buffers take the bits.
+// frame's last step down to step 0, and three tracers walk the rows from state 0
+// at ranks 0 to 2 while their CRC registers and candidate buffers take the bits.
 // The lowest rank that passes is sent, and a new trace is taken only once the
 // previous frame's last byte has left.
-module lvd_traceback (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         trace_valid,
-  output logic         trace_ready,
-  input  logic [8:0]   trace_length,
-  input  logic         trace_half,
-  input  logic         trace_cut,
-  output logic         release_valid,
-  output logic         release_half,
-  output logic         rd_en,
-  output logic [8:0]   rd_addr,
-  input  logic [255:0] rd_data,
-  output logic         m_axis_tvalid,
-  input  logic         m_axis_tready,
-  output logic [7:0]   m_axis_tdata,
-  output logic         m_axis_tlast,
-  output logic         m_axis_tuser,
-  output logic         count_pass,
-  output logic         count_fail
+module lvd_traceback #(
+  parameter int LIST_DEPTH = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     trace_valid,
+  output logic                     trace_ready,
+  input  logic [8:0]               trace_length,
+  input  logic                     trace_half,
+  input  logic                     trace_cut,
+  output logic                     release_valid,
+  output logic                     release_half,
+  output logic                     rd_en,
+  output logic [8:0]               rd_addr,
+  input  logic [64*LIST_DEPTH-1:0] rd_data,
+  output logic                     m_axis_tvalid,
+  input  logic                     m_axis_tready,
+  output logic [7:0]               m_axis_tdata,
+  output logic                     m_axis_tlast,
+  output logic                     m_axis_tuser,
+  output logic                     count_pass,
+  output logic                     count_fail
 );
 
-  logic         busy;
-  logic         accept;
-  logic [7:0]   first_row;
-  logic [7:0]   last_bit_next;
-  logic         frame_cut;
-  logic [7:0]   last_bit;
-  logic         row_last;
-  logic         row_invert;
-  logic [2:0]   valid_pipe;
-  logic [2:0]   last_pipe;
-  logic [2:0]   invert_pipe;
-  logic         step;
-  logic [255:0] crossbar;
-  logic [3:0]   decoded_bits;
-  logic [3:0]   passed;
-  logic         select_pending;
-  logic [1:0]   select_rank;
-  logic         frame_fail;
-  logic [4:0]   byte_index;
-  logic [7:0]   byte_data;
-  logic         output_done;
+  localparam int L = LIST_DEPTH;
+  localparam int RANK_WIDTH = $clog2(L);
+
+  logic                  busy;
+  logic                  accept;
+  logic [7:0]            first_row;
+  logic [7:0]            last_bit_next;
+  logic                  frame_cut;
+  logic [7:0]            last_bit;
+  logic                  row_last;
+  logic                  row_invert;
+  logic [2:0]            valid_pipe;
+  logic [2:0]            last_pipe;
+  logic [2:0]            invert_pipe;
+  logic                  step;
+  logic [64*L-1:0]       crossbar;
+  logic [L-1:0]          decoded_bits;
+  logic [L-1:0]          passed;
+  logic                  select_pending;
+  logic [RANK_WIDTH-1:0] pass_rank;
+  logic [RANK_WIDTH-1:0] select_rank;
+  logic                  frame_fail;
+  logic [4:0]            byte_index;
+  logic [7:0]            byte_data;
+  logic                  output_done;
 
   // Trace request
   assign trace_ready = !busy;
@@ -131,6 +137,8 @@ module lvd_traceback (
 
   // Crossbar register
   // The bank read registers hold between reads, so we load without an enable.
+  // The banks send only their 8L used bits, which puts the word of state s
+  // in bits Ls + L - 1 to Ls.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crossbar <= '0;
@@ -142,9 +150,10 @@ module lvd_traceback (
   // Tracers and their CRC
   // The six tail bits come first and are zero, and zeros leave a cleared CRC
   // register at zero, so the CRC takes every bit of the frame.
-  for (genvar r = 0; r < 4; r++) begin : g_rank
+  for (genvar r = 0; r < L; r++) begin : g_rank
     lvd_tracer #(
-      .START_RANK (2'(r))
+      .LIST_DEPTH (L),
+      .START_RANK (r)
     ) u_tracer (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -165,7 +174,9 @@ module lvd_traceback (
     );
   end
 
-  lvd_candidate_buffer u_candidate_buffer (
+  lvd_candidate_buffer #(
+    .LIST_DEPTH (L)
+  ) u_candidate_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
     .shift        (step),
@@ -174,6 +185,16 @@ module lvd_traceback (
     .byte_index   (byte_index),
     .byte_data    (byte_data)
   );
+
+  // Lowest passing rank
+  always_comb begin
+    pass_rank = '0;
+    for (int r = L - 1; r >= 0; r--) begin
+      if (passed[r]) begin
+        pass_rank = RANK_WIDTH'(r);
+      end
+    end
+  end
 
   // Selection
   // A frame that was cut short goes out as candidate 0, marked failed.
@@ -190,17 +211,11 @@ module lvd_traceback (
       select_rank <= '0;
       frame_fail <= 1'b0;
     end else if (select_pending) begin
-      frame_fail <= frame_cut || passed == 4'b0000;
-      if (frame_cut || passed[0]) begin
-        select_rank <= 2'd0;
-      end else if (passed[1]) begin
-        select_rank <= 2'd1;
-      end else if (passed[2]) begin
-        select_rank <= 2'd2;
-      end else if (passed[3]) begin
-        select_rank <= 2'd3;
+      frame_fail <= frame_cut || passed == '0;
+      if (frame_cut) begin
+        select_rank <= '0;
       end else begin
-        select_rank <= 2'd0;
+        select_rank <= pass_rank;
       end
     end
   end

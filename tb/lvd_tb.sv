@@ -12,6 +12,11 @@ module lvd_tb;
   localparam int MAX_ERRORS = 20;
   localparam logic [15:0] UNREAD_WORD = 16'hdead;
 
+  // Winner codes of the vectors
+  localparam int LIST_DEPTH = 3;
+  localparam int WINNER_NONE = 4;
+  localparam int WINNER_CUT = 5;
+
   localparam logic [7:0] NODE_WRITE = 8'h41;
   localparam logic [7:0] NODE_READ = 8'h81;
   localparam logic [7:0] NODE_RESPONSE = 8'hc1;
@@ -210,8 +215,9 @@ module lvd_tb;
       if (frame_sent[id] < 1 || frame_sent[id] > frame_beats[id]
           || (frame_sent[id] < frame_beats[id] && f == frames - 1))
         fail($sformatf("%s frame %0d: %0d of %0d beats sent", path, f, frame_sent[id], frame_beats[id]));
-      if (frame_winner[id] > 5 || frame_tuser[id] != int'(frame_winner[id] >= 4)
-          || (frame_winner[id] == 5) != (frame_sent[id] < frame_beats[id]))
+      if (frame_winner[id] > WINNER_CUT || (frame_winner[id] >= LIST_DEPTH && frame_winner[id] < WINNER_NONE)
+          || frame_tuser[id] != int'(frame_winner[id] >= WINNER_NONE)
+          || (frame_winner[id] == WINNER_CUT) != (frame_sent[id] < frame_beats[id]))
         fail($sformatf("%s frame %0d: winner %0d with tuser %0d", path, f, frame_winner[id], frame_tuser[id]));
       for (int b = 0; b < frame_sent[id]; b++)
         if (vectors[frame_beat_base[id] + b][15:9] != 0 || vectors[frame_beat_base[id] + b][8] != (b == 0))
@@ -855,17 +861,20 @@ module lvd_tb;
     int first;
     int count;
     int passes;
-    bit [4:0] winners_seen;
+    int none_passed;
+    bit [5:0] winners_seen;
     load_set("lists.hex", first, count);
     winners_seen = '0;
     passes = 0;
+    none_passed = 0;
     for (int id = first; id < first + count; id++) begin
       plan.push_back(id);
       winners_seen[frame_winner[id]] = 1'b1;
       passes += frame_tuser[id] == 0 ? 1 : 0;
+      none_passed += frame_winner[id] == WINNER_NONE ? 1 : 0;
     end
-    if (winners_seen[4:1] != 4'b1111)
-      fail("lists.hex lacks a win at rank 1, 2 or 3, or a frame where all four fail");
+    if (winners_seen[LIST_DEPTH-1:1] != '1 || none_passed < 2)
+      fail($sformatf("lists.hex lacks a win at rank 1 or 2, or two frames where all three fail (%0d)", none_passed));
     run_plan(1'b0);
     drain();
     if (passed_frames != passes || failed_frames != count - passes)
