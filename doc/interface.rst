@@ -53,7 +53,8 @@ Decoded output
 
 The output is an AXI4-Stream master with 8-bit ``tdata``. A byte transfers at
 a rising edge where ``m_axis_tvalid`` and ``m_axis_tready`` are both high.
-Once ``m_axis_tvalid`` is high it stays high, with ``tdata``, ``tlast`` and
+The decoder raises ``m_axis_tvalid`` as soon as a byte is ready, without
+waiting for ``m_axis_tready``. Once ``m_axis_tvalid`` is high it stays high, with ``tdata``, ``tlast`` and
 ``tuser`` unchanged, until the transfer, except that a core reset drops it at
 once. One frame is one packet of ceil((N-6)/8) bytes in frame order.
 ``m_axis_tuser`` has the same value on every byte of a packet. There is no
