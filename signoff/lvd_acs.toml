@@ -7,6 +7,14 @@ synth = "build/lvd_acs/1_synth.v"
 odb = "build/lvd_acs/6_final.odb"
 gds = "build/lvd_acs/6_final.gds"
 
+# Port budgets of the recursion crossing, the same in all four placements
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 10.1]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lvd_acs.func.sdc"]
@@ -20,3 +28,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the back end after synthesis"
+
+# The partition is tested in place by the top's bench, whose RTL holds the banks.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1,0 +1,30 @@
+# lvd_acs implementation settings, by stage
+
+# Scan
+set scan_chains 2
+set scan_max_length 1100
+set scan_stripe_height 20.0
+
+# Floorplan
+set core_utilization 0.50
+set core_margin_x 5.52
+set core_margin_y 5.44
+set tap_distance 14
+set pin_length 1.0
+set pin_corner_keepout 10.0
+set pin_east_layers {met3}
+set pin_south_layers {met2 met4}
+set edge_keepout_east {8.0 50}
+set edge_keepout_south {8.0 50}
+
+# Power grid
+set rail_width 0.48
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 55.2
+set strap_offset 27.6
+
+# Placement
+set place_density 0.60
+set signal_layers met1-met4
+set clock_layers met3-met4
