@@ -14,7 +14,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 15,
-    "plusargs": ["+test=workload", "+test=rates", "+test=lists", "+test=short", "+test=stalls",
+    "plusargs": ["+test=workload", "+test=rates", "+test=lists", "+test=noise", "+test=short", "+test=stalls",
                  "+test=framing", "+test=ring", "+test=core_reset", "+test=ring_reset", "+test=both_resets"]
   },
   "spec": "doc/plan.rst",

@@ -50,6 +50,7 @@
       "+test=workload",
       "+test=rates",
       "+test=lists",
+      "+test=noise",
       "+test=short",
       "+test=stalls",
       "+test=framing",

@@ -91,6 +91,29 @@ def any_outcome(frame):
     return True
 
 
+def outcome(frame):
+    if all_fail(frame):
+        return model.WINNER_NONE
+    if passes_with_errors(frame):
+        return frame.winner
+    return None
+
+
+def search_outcomes(steps, rate, sigma, first_seed, quota):
+    """Returns frames in seed order from first_seed on until every outcome has its quota."""
+    frames = []
+    wanted = dict(quota)
+    seed = first_seed
+    while any(wanted.values()):
+        frame = Frame(steps, rate, sigma, seed)
+        kind = outcome(frame)
+        if wanted.get(kind, 0) > 0:
+            frames.append(frame)
+            wanted[kind] -= 1
+        seed += 1
+    return frames
+
+
 # Vector sets
 
 def workload_set():
@@ -172,6 +195,13 @@ def cut_set():
     return frames
 
 
+# Noise near the threshold sends rank 1 and rank 2 paths to the output often
+def noise_set():
+    frames = search_outcomes(256, 0, 0.88, 8000, {0: 2, 1: 3, 2: 8, model.WINNER_NONE: 2})
+    frames += search_outcomes(256, 2, 0.66, 9000, {0: 1, 1: 2, 2: 3, model.WINNER_NONE: 1})
+    return frames
+
+
 SETS = (
     ("workload", workload_set),
     ("rates", rates_set),
@@ -179,6 +209,7 @@ SETS = (
     ("short", short_set),
     ("mixed", mixed_set),
     ("cut", cut_set),
+    ("noise", noise_set),
 )
 
 

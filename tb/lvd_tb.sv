@@ -582,15 +582,40 @@ module lvd_tb;
     ring_busy = 1'b0;
   endtask
 
-  task automatic ring_write(input logic [7:0] address, input int value);
-    int start;
-    ring_packet(NODE_WRITE, address, 8'(value >> 8), 8'(value), start);
+  function automatic void note_write(input logic [7:0] address, input int value, input int start);
     if (address == REG_FRAME_LEN && value >= 32 && value <= 256)
       ring_frame_len = value;
     if (address == REG_RATE && value <= 4)
       ring_rate = value;
     if (start + 4 + CONFIG_CYCLES + SNAPSHOT_CYCLES > status_deadline)
       status_deadline = start + 4 + CONFIG_CYCLES + SNAPSHOT_CYCLES;
+  endfunction
+
+  task automatic ring_write(input logic [7:0] address, input int value);
+    int start;
+    ring_packet(NODE_WRITE, address, 8'(value >> 8), 8'(value), start);
+    note_write(address, value, start);
+  endtask
+
+  // Writes in consecutive packets with one idle ring_clk cycle between them
+  task automatic ring_write_burst(input logic [7:0] address [$], input int value [$]);
+    int starts [$];
+    ring_acquire();
+    foreach (address[i]) begin
+      int start;
+      ring_bytes[0] = NODE_WRITE;
+      ring_bytes[1] = address[i];
+      ring_bytes[2] = 8'(value[i] >> 8);
+      ring_bytes[3] = 8'(value[i]);
+      ring_run(4, start);
+      starts.push_back(start);
+    end
+    ring_busy = 1'b0;
+    foreach (address[i]) begin
+      if (i > 0 && starts[i] != starts[i - 1] + 5)
+        fail($sformatf("bench: write packets %0d ring_clk cycles apart, expected 5", starts[i] - starts[i - 1]));
+      note_write(address[i], value[i], starts[i]);
+    end
   endtask
 
   task automatic wait_ring_edge(input int target);
@@ -883,6 +908,32 @@ module lvd_tb;
     check_counters();
   endtask
 
+  task automatic run_noise();
+    int first;
+    int count;
+    int passes;
+    int wins [WINNER_CUT + 1];
+    load_set("noise.hex", first, count);
+    wins = '{default: 0};
+    passes = 0;
+    for (int id = first; id < first + count; id++) begin
+      plan.push_back(id);
+      wins[frame_winner[id]]++;
+      passes += frame_tuser[id] == 0 ? 1 : 0;
+    end
+    if (wins[0] == 0 || wins[1] < 4 || wins[2] < 8 || wins[WINNER_NONE] < 3)
+      fail($sformatf("noise.hex holds %0d, %0d and %0d wins at ranks 0, 1 and 2 and %0d frames where all fail",
+                     wins[0], wins[1], wins[2], wins[WINNER_NONE]));
+    run_plan(1'b0);
+    drain();
+    if (frames_checked != count)
+      fail($sformatf("%0d of %0d frames delivered", frames_checked, count));
+    if (passed_frames != passes || failed_frames != count - passes)
+      fail($sformatf("%0d frames passed and %0d failed, expected %0d and %0d", passed_frames, failed_frames, passes,
+                     count - passes));
+    check_counters();
+  endtask
+
   task automatic run_short();
     int first;
     int count;
@@ -897,6 +948,9 @@ module lvd_tb;
   task automatic run_stalls();
     int first;
     int count;
+    int refused [2];
+    int id;
+    int last_beat_cycle;
     load_set("mixed.hex", first, count);
     for (int id = first; id < first + count; id++)
       plan.push_back(id);
@@ -920,6 +974,34 @@ module lvd_tb;
     sink_mode = SINK_READY;
     if (frames_checked != count)
       fail($sformatf("%0d of %0d frames delivered", frames_checked, count));
+
+    // A byte is offered while the sink refuses it
+    refused = '{32, 256};
+    foreach (refused[i]) begin
+      id = find_frame(refused[i], 0, first);
+      if (id < 0) begin
+        fail($sformatf("mixed.hex holds no frame of %0d steps at rate 1/2", refused[i]));
+        continue;
+      end
+      if (frame_n[id] != ring_frame_len || frame_rate[id] != ring_rate)
+        configure(frame_n[id], frame_rate[id]);
+      sink_mode = SINK_STALLED;
+      repeat (2) @(negedge clk);
+      send_frame(id);
+      last_beat_cycle = clk_cycle;
+      while (m_axis_tvalid !== 1'b1 && clk_cycle - last_beat_cycle <= 2 * frame_n[id] + 100)
+        @(negedge clk);
+      if (m_axis_tvalid !== 1'b1)
+        fail($sformatf("m_axis_tvalid low with tready low %0d cycles after the last beat of a frame of %0d steps",
+                       clk_cycle - last_beat_cycle, frame_n[id]));
+      else if (m_axis_tready !== 1'b0)
+        fail("bench: tready rose while the sink was stalled");
+      repeat (100) @(negedge clk);
+      sink_mode = SINK_READY;
+      drain();
+    end
+    if (frames_checked != count + 2)
+      fail($sformatf("%0d of %0d frames delivered", frames_checked, count + 2));
     check_counters();
   endtask
 
@@ -972,12 +1054,29 @@ module lvd_tb;
     ring_busy = 1'b0;
   endtask
 
+  // A burst of writes must leave its last values in force for the next frame
+  task automatic burst_then_frame(input logic [7:0] address [$], input int value [$], input int id);
+    ring_write_burst(address, value);
+    if (ring_frame_len != frame_n[id] || ring_rate != frame_rate[id])
+      fail($sformatf("bench: a burst to %0d/%0d for a frame at %0d/%0d", ring_frame_len, ring_rate, frame_n[id],
+                     frame_rate[id]));
+    wait_status();
+    expect_register(REG_FRAME_LEN, 16'(frame_n[id]));
+    expect_register(REG_RATE, 16'(frame_rate[id]));
+    send_frame(id);
+    drain();
+  endtask
+
   task automatic run_ring();
     int first;
     int count;
     int short32;
     int short40;
     int long256;
+    int rate34;
+    int rate78;
+    int rate23;
+    int long200;
     int start;
     logic [7:0] burst_address [8];
     logic [15:0] burst_expected [8];
@@ -989,8 +1088,12 @@ module lvd_tb;
     short32 = find_frame(32, 0, 0);
     short40 = find_frame(40, 0, 0);
     long256 = find_frame(256, 0, first);
-    if (short32 < 0 || short40 < 0 || long256 < 0) begin
-      fail("vector sets lack frames of 32, 40 or 256 steps at rate 1/2");
+    rate34 = find_frame(100, 2, 0);
+    rate78 = find_frame(57, 4, 0);
+    rate23 = find_frame(180, 1, 0);
+    long200 = find_frame(200, 0, 0);
+    if (short32 < 0 || short40 < 0 || long256 < 0 || rate34 < 0 || rate78 < 0 || rate23 < 0 || long200 < 0) begin
+      fail("vector sets lack a frame of 32, 40, 200 or 256 steps at rate 1/2, 100 at 3/4, 57 at 7/8 or 180 at 2/3");
       return;
     end
 
@@ -1100,8 +1203,16 @@ module lvd_tb;
     join
     send_frame(short32);
     drain();
-    if (frames_checked != 3)
-      fail($sformatf("%0d of 3 frames delivered", frames_checked));
+
+    // Writes in consecutive packets, in both orders, two and five at a time
+    // A four-phase transfer takes about six ring_clk cycles and the writes come every five, so the last write
+    // of a long burst lands while an earlier one is still in transfer.
+    burst_then_frame('{REG_FRAME_LEN, REG_RATE}, '{100, 2}, rate34);
+    burst_then_frame('{REG_RATE, REG_FRAME_LEN}, '{4, 57}, rate78);
+    burst_then_frame('{REG_FRAME_LEN, REG_RATE, REG_FRAME_LEN, REG_RATE, REG_FRAME_LEN}, '{128, 3, 64, 1, 180}, rate23);
+    burst_then_frame('{REG_RATE, REG_FRAME_LEN, REG_RATE, REG_FRAME_LEN, REG_RATE}, '{2, 90, 4, 200, 0}, long200);
+    if (frames_checked != 7)
+      fail($sformatf("%0d of 7 frames delivered", frames_checked));
     check_counters();
   endtask
 
@@ -1475,6 +1586,7 @@ module lvd_tb;
       "workload": run_workload();
       "rates": run_rates();
       "lists": run_lists();
+      "noise": run_noise();
       "short": run_short();
       "stalls": run_stalls();
       "framing": run_framing();
