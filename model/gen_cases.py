@@ -91,6 +91,43 @@ def any_outcome(frame):
     return True
 
 
+def decode_from(frame, lists):
+    """Decodes a frame from other start lists and returns its tuser and bytes."""
+    acs = model.ListAcs()
+    acs.lists = [list(entries) for entries in lists]
+    metrics = model.branch_metrics(frame.received, frame.steps, frame.rate)
+    rows = [acs.step(step, last=index == frame.steps - 1) for index, step in enumerate(metrics)]
+    candidates = []
+    for rank in range(acs.depth):
+        inputs, register = model.trace(rows, rank)
+        if register == 0:
+            return False, model.pack_bytes(inputs[:model.data_length(frame.steps)])
+        candidates.append(inputs[:model.data_length(frame.steps)])
+    return True, model.pack_bytes(candidates[0])
+
+
+def lists_after(frame, steps):
+    acs = model.ListAcs()
+    for metrics in model.branch_metrics(frame.received, frame.steps, frame.rate)[:steps]:
+        acs.step(metrics)
+    return acs.lists
+
+
+# Wrong start lists after a lost reset: all zero, all equal, or left over from part of another frame
+def wrong_starts(previous):
+    yield [[0] * model.LIST_DEPTH for _ in range(model.STATES)]
+    yield [[model.START_PENALTY] * model.LIST_DEPTH for _ in range(model.STATES)]
+    for steps in (2, 6, 12, 24):
+        yield lists_after(previous, min(steps, previous.steps - 1))
+
+
+def start_sensitive(previous):
+    def accept(frame):
+        expected = (frame.result.failed, frame.result.output)
+        return all(decode_from(frame, lists) != expected for lists in wrong_starts(previous))
+    return accept
+
+
 def outcome(frame):
     if all_fail(frame):
         return model.WINNER_NONE
@@ -195,10 +232,41 @@ def cut_set():
     return frames
 
 
-# Noise near the threshold sends rank 1 and rank 2 paths to the output often
+HEAVY_SIGMA = (1.5, 2.0, 2.5)
+
+
+# Nearly random symbols fail every CRC, so rank 0 goes out and its bits hang on every metric and decision
+def heavy_set(steps, rate, count, first_seed, previous):
+    frames = []
+    seed = first_seed
+    for index in range(count):
+        accept = start_sensitive(previous) if index == 0 else all_fail
+        frame = search(steps, rate, HEAVY_SIGMA[index % len(HEAVY_SIGMA)], seed, accept)
+        frames.append(frame)
+        seed = frame.seed + 1
+    return frames
+
+
+# Heavy noise first, then noise near the threshold, which sends rank 1 and rank 2 paths to the output often
 def noise_set():
-    frames = search_outcomes(256, 0, 0.88, 8000, {0: 2, 1: 3, 2: 8, model.WINNER_NONE: 2})
+    reference = Frame(256, 0, 0.88, 8000)
+    frames = heavy_set(256, 0, 18, 8500, reference)
+    frames += heavy_set(256, 2, 4, 9500, reference)
+    frames += search_outcomes(256, 0, 0.88, 8000, {0: 2, 1: 3, 2: 8, model.WINNER_NONE: 2})
     frames += search_outcomes(256, 2, 0.66, 9000, {0: 1, 1: 2, 2: 3, model.WINNER_NONE: 1})
+    return frames
+
+
+# The first frame after power-up or a core reset decodes differently from any wrong start lists
+def start_set():
+    frames = []
+    previous = Frame(32, 0, 0.6, 9900)
+    seed = 9901
+    for _ in range(4):
+        frame = search(32, 0, 2.0, seed, lambda frame: all_fail(frame) and start_sensitive(previous)(frame))
+        frames.append(frame)
+        previous = frame
+        seed = frame.seed + 1
     return frames
 
 
@@ -210,6 +278,7 @@ SETS = (
     ("mixed", mixed_set),
     ("cut", cut_set),
     ("noise", noise_set),
+    ("start", start_set),
 )
 
 

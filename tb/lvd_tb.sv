@@ -921,7 +921,7 @@ module lvd_tb;
       wins[frame_winner[id]]++;
       passes += frame_tuser[id] == 0 ? 1 : 0;
     end
-    if (wins[0] == 0 || wins[1] < 4 || wins[2] < 8 || wins[WINNER_NONE] < 3)
+    if (wins[0] == 0 || wins[1] < 4 || wins[2] < 8 || wins[WINNER_NONE] < 20)
       fail($sformatf("noise.hex holds %0d, %0d and %0d wins at ranks 0, 1 and 2 and %0d frames where all fail",
                      wins[0], wins[1], wins[2], wins[WINNER_NONE]));
     run_plan(1'b0);
@@ -1236,12 +1236,12 @@ module lvd_tb;
     int resume;
     bit complete;
     int start;
-    load_set("short.hex", first, count);
+    load_set("start.hex", first, count);
     for (int id = first; id < first + count; id++)
       if (frame_n[id] == 32 && frame_rate[id] == 0 && frame_complete(id))
         frames.push_back(id);
     if (frames.size() < 4) begin
-      fail("short.hex holds fewer than four frames of 32 steps at rate 1/2");
+      fail("start.hex holds fewer than four frames of 32 steps at rate 1/2");
       return;
     end
     configure(32, 0);
@@ -1571,12 +1571,13 @@ module lvd_tb;
     case (test_name)
       "both_resets": watchdog_ns = 3000000.0;
       "stalls": watchdog_ns = 600000.0;
+      "noise": watchdog_ns = 800000.0;
       default: watchdog_ns = 400000.0;
     endcase
     fork
       begin
         #(watchdog_ns);
-        $display("BENCH FAIL %s: watchdog expired new_length %0.0f ns", test_name, watchdog_ns);
+        $display("BENCH FAIL %s: watchdog expired after %0.0f ns", test_name, watchdog_ns);
         $fatal(1, "watchdog");
       end
     join_none
