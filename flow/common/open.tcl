@@ -36,15 +36,29 @@ proc open_design {args} {
     # Probe cells carry met5 and the low-power cells want their own supplies
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 
-    # A constraint that matches nothing is an error, not a warning
     if {$option(-sdc) ne ""} {
-        tee -quiet -variable sdc_log [list read_sdc $option(-sdc)]
-        puts -nonewline $sdc_log
-        if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $sdc_log warning]} {
-            error "$option(-sdc): $warning"
-        }
+        read_constraints $option(-sdc)
     }
     source $platform_dir/setRC.tcl
+}
+
+# Read an SDC file, where a constraint that matches nothing is an error, not a
+# warning
+proc read_constraints {file} {
+    tee -quiet -variable sdc_log [list read_sdc $file]
+    puts -nonewline $sdc_log
+    if {[regexp {\[WARNING STA-[0-9]+\][^\n]*} $sdc_log warning]} {
+        error "$file: $warning"
+    }
+}
+
+# Extract the routed layout with the sky130A rules of one RC corner (max, nom
+# or min) into a SPEF file, and read it for a timing corner
+proc read_extracted {rc corner spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    write_spef $spef
+    read_spef -corner $corner $spef
 }
 
 # Instances whose master name matches a glob pattern
@@ -73,5 +87,16 @@ proc report_worst_paths {corner count} {
         set depth [expr {([llength [get_property $path points]] - 2) / 2}]
         puts [format "%8.3f %6d  %s -> %s" [get_property $path slack] $depth \
             [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+
+# Worst setup and hold slack at each corner
+proc report_corner_slack {corners} {
+    foreach corner $corners {
+        foreach delay {max min} {
+            set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] {get_property $path slack}]
+            set worst [expr {[llength $slacks] ? [format %.3f [tcl::mathfunc::min {*}$slacks]] : "none"}]
+            puts [format "%-3s %-5s worst slack %s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] $worst]
+        }
     }
 }

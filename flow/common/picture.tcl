@@ -1,7 +1,8 @@
 # Layout picture of a stage database, run as
 #   QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/common/picture.tcl
 # with PICTURE_DB, PICTURE_PNG and, optionally, PICTURE_ZOOM (x0 y0 x1 y1 as
-# fractions of the die) and PICTURE_GRID=1 to show the supply nets.
+# fractions of the die), PICTURE_GRID=1 to show the supply nets and
+# PICTURE_CLOCK=1 to show the clock nets alone.
 
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
@@ -14,6 +15,10 @@ gui::set_display_controls "Misc/Scale bar" visible true
 if {![info exists ::env(PICTURE_GRID)] || $::env(PICTURE_GRID) ne "1"} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
+}
+if {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK) eq "1"} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
 }
 
 # save_image needs an explicit area when the window is offscreen

@@ -1,0 +1,105 @@
+# Decoder top: synthesis through ORFS, then our own OpenROAD stages
+
+LVD_BUILD := build/lvd
+LVD_THREADS ?= 6
+LVD_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+# Partition views
+LVD_ACS_LEF ?= build/lvd_acs/lvd_acs.lef
+LVD_ACS_LIB_SLOW ?= build/lvd_acs/lvd_acs_ss.lib
+LVD_ACS_LIB_FAST ?= build/lvd_acs/lvd_acs_ff.lib
+
+# Survivor SRAM views
+# Run-time copies: the Liberty loses the 0.04 ns input transition limit, which
+# no driver meets at the slow corner, and the LEF gains a gate area on every
+# input so that antenna repair sees the nets into the macro.
+LVD_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+LVD_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+LVD_SRAM_LEF := $(LVD_BUILD)/views/$(LVD_SRAM).lef
+LVD_SRAM_LIB := $(LVD_BUILD)/views/$(LVD_SRAM)_TT_1p8V_25C.lib
+
+LVD_SDC := constraints/lvd.func.sdc constraints/lvd.shift.sdc constraints/lvd.ports.sdc
+LVD_VIEWS := $(LVD_ACS_LEF) $(LVD_ACS_LIB_SLOW) $(LVD_ACS_LIB_FAST) $(LVD_SRAM_LEF) $(LVD_SRAM_LIB)
+LVD_SETUP := flow/lvd/setup.tcl flow/lvd/settings.tcl
+
+LVD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/lvd/config.mk WORK_HOME=$(CURDIR)/$(LVD_BUILD)/orfs \
+	NUM_CORES=$(LVD_THREADS) LVD_RTL="$(LVD_RTL)" \
+	LVD_SRAM_LEF=$(CURDIR)/$(LVD_SRAM_LEF) LVD_SRAM_LIB=$(CURDIR)/$(LVD_SRAM_LIB) \
+	LVD_ACS_LEF=$(abspath $(LVD_ACS_LEF))
+LVD_OPENROAD = env LVD_BUILD=$(LVD_BUILD) NUM_CORES=$(LVD_THREADS) \
+	LVD_SRAM_LEF=$(LVD_SRAM_LEF) LVD_SRAM_LIB=$(LVD_SRAM_LIB) LVD_ACS_LEF=$(LVD_ACS_LEF) \
+	LVD_ACS_LIB_SLOW=$(LVD_ACS_LIB_SLOW) LVD_ACS_LIB_FAST=$(LVD_ACS_LIB_FAST) \
+	openroad -no_init -no_splash -threads $(LVD_THREADS) -exit
+LVD_PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/lvd/picture.tcl
+
+# Handed to the root Makefile
+LVD_EARLY_DB := $(LVD_BUILD)/scan.odb
+LVD_FLOORPLAN_CHECK := env LVD_CHECK_DB=$(LVD_BUILD)/scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan_lvd.tcl
+
+.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-early lvd-check lvd-clean lvd-force
+.DELETE_ON_ERROR:
+
+lvd-synth: $(LVD_BUILD)/synth.v
+lvd-floorplan: $(LVD_BUILD)/floorplan.odb
+lvd-pdn: $(LVD_BUILD)/pdn.odb
+lvd-scan: $(LVD_BUILD)/scan.odb
+lvd-place: $(LVD_BUILD)/place.odb
+lvd-early: $(LVD_EARLY_DB)
+
+# Content stamps
+# A stage's stamp lists the checksums of its inputs and is rewritten only when
+# they change, so a stage is redone for new content and never for a new date.
+$(LVD_BUILD)/stamps/%: lvd-force
+	@python3 flow/common/stamp.py $@ $(filter-out lvd-force,$^) THREADS=$(LVD_THREADS)
+
+lvd-force:
+
+$(LVD_BUILD)/views/$(LVD_SRAM).lef: $(LVD_SRAM_DIR)/lef/$(LVD_SRAM).lef
+	@mkdir -p $(dir $@)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+$(LVD_BUILD)/views/$(LVD_SRAM)_TT_1p8V_25C.lib: $(LVD_SRAM_DIR)/lib/$(LVD_SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# Synthesis
+$(LVD_BUILD)/stamps/synth: $(LVD_RTL) flow/lvd/config.mk flow/lvd/canonicalize.tcl $(LVD_SRAM_LIB)
+
+$(LVD_BUILD)/synth.v: $(LVD_BUILD)/stamps/synth
+	@mkdir -p $(LVD_BUILD)/logs $(LVD_BUILD)/reports
+	/usr/bin/time -f "synth: %e s, %M kB" -o $(LVD_BUILD)/logs/synth.time \
+		$(LVD_ORFS) do-yosys-canonicalize do-yosys > $(LVD_BUILD)/logs/synth.log 2>&1 || \
+		{ tail -30 $(LVD_BUILD)/logs/synth.log; exit 1; }
+	cp $(LVD_BUILD)/orfs/reports/sky130hd/lvd/base/synth_stat.txt $(LVD_BUILD)/reports/synth_stat.txt
+	cp $(LVD_BUILD)/orfs/results/sky130hd/lvd/base/1_2_yosys.v $@
+	@cat $(LVD_BUILD)/logs/synth.time
+
+# OpenROAD stages
+# Each reads the database of the stage before it and writes its own, with its
+# reports under reports/, its log under logs/ and a picture of the layout.
+define lvd_stage
+$(LVD_BUILD)/stamps/$(1): $(2) flow/lvd/$(1).tcl flow/lvd/picture.tcl $(LVD_SETUP) $(LVD_SDC) $(LVD_VIEWS)
+
+$(LVD_BUILD)/$(1).odb: $(LVD_BUILD)/stamps/$(1)
+	@mkdir -p $(LVD_BUILD)/logs $(LVD_BUILD)/reports
+	/usr/bin/time -f "$(1): %e s, %M kB" -o $(LVD_BUILD)/logs/$(1).time \
+		$(LVD_OPENROAD) flow/lvd/$(1).tcl > $(LVD_BUILD)/logs/$(1).log 2>&1 || \
+		{ tail -30 $(LVD_BUILD)/logs/$(1).log; exit 1; }
+	PICTURE_DB=$$@ PICTURE_PNG=$(LVD_BUILD)/reports/$(1).png $(LVD_PICTURE) > $(LVD_BUILD)/logs/$(1)_picture.log 2>&1
+	test -s $(LVD_BUILD)/reports/$(1).png
+	@cat $(LVD_BUILD)/logs/$(1).time
+endef
+
+$(eval $(call lvd_stage,floorplan,$(LVD_BUILD)/synth.v))
+$(eval $(call lvd_stage,pdn,$(LVD_BUILD)/floorplan.odb))
+$(eval $(call lvd_stage,scan,$(LVD_BUILD)/pdn.odb))
+$(eval $(call lvd_stage,place,$(LVD_BUILD)/scan.odb))
+
+# Floorplan check, on the database that placement starts from
+lvd-check: $(LVD_BUILD)/scan.odb scripts/check_floorplan_lvd.tcl
+	$(LVD_FLOORPLAN_CHECK) > $(LVD_BUILD)/reports/floorplan_check.rpt; status=$$?; \
+		grep -v "^OpenROAD\|^Features\|^This program\|^Components" $(LVD_BUILD)/reports/floorplan_check.rpt; exit $$status
+
+lvd-clean:
+	rm -rf $(LVD_BUILD)

@@ -1,0 +1,43 @@
+# lvd implementation settings, by stage
+
+# Cells
+# Probe cells carry shapes on every layer and the low-power cells need
+# supplies of their own, as in the platform's list.
+set dont_use_cells {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set port_buffer sky130_fd_sc_hd__buf_4
+
+# Scan
+set scan_max_length 1100
+
+# Floorplan
+set die_width 3050.0
+set die_height 2700.0
+set notch_width 1380.0
+set notch_height 1550.0
+set core_margin_x 5.52
+set core_margin_y 5.44
+set bank_gap 60.0
+set south_strip 50.0
+set channel_height 150.0
+set north_strip_min 70.0
+set sram_top_pitch 6.9
+set sram_top_offset 0.8
+set macro_halo 5.0
+set region_utilization 0.46
+set region_gap 2.72
+set tap_distance 14
+set pin_length 1.0
+set pin_spacing 5.06
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 54.28
+set strap5_width 3.2
+set strap5_pitch 27.2
+
+# Placement
+set place_density 0.60
+set max_wire_length 1500
+set signal_layers met1-met5
+set clock_layers met3-met5
