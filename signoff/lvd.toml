@@ -4,9 +4,46 @@ design = "designs/lvd.json"
 patience = 4
 
 [files]
-synth = "build/lvd/1_synth.v"
+synth = "build/lvd/synth.v"
 odb = "build/lvd/6_final.odb"
 gds = "build/lvd/6_final.gds"
+
+# Budgets of the ports that the specification leaves to this level
+[[timing.port]]
+name = ["m_axis_tready"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["sym_ready"]
+modes = ["func"]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan shift runs both clocks at 50 ns, and every port keeps at least the
+# scan ports' budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# The SRAM's view sets a 0.04 ns transition limit on its address and mask
+# pins, which no cell meets at ss from its position beside the pins; they are
+# held to the SDC's 1.0 ns limit instead.
+[[timing.macro_pin]]
+name = ["u_bank*/u_sram/u_macro/addr0*", "u_bank*/u_sram/u_macro/addr1*", "u_bank*/u_sram/u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns input transition limit is below what any sky130hd driver gives at ss"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,17 @@
+Runs
+====
+
+One row a run that decided something. Slack is at ss 1.60 V 100 C with 5%
+OCV and 0.4 ns setup uncertainty, hold at ff; a dash means the stage did not
+give the figure. Overflow marked (est.) or (tr) comes from a trial global
+route at placement. Each run has its record beside this file.
+
+===  ==========================  ===============  =========  ========  =========  ==========  =====  ==============
+run  level and change            stage reached    WNS (ns)   TNS (ns)  hold (ns)  overflow    DRC    area (um2)
+===  ==========================  ===============  =========  ========  =========  ==========  =====  ==============
+01   lvd_acs depth 4, 3, 2       synthesis        -          -         -          -           -      142,076 at 4,
+                                                                                                     97,187 at 3
+02   lvd, lvd_acs RTL and bench  bench, mutants   -          -         -          -           -      -
+03   lvd_acs depth 3             detailed place   +0.234     0.00      +0.06      387 (est.)  -      119,760 cells
+04   lvd                         detailed place   -0.21      -0.91     +0.12      32,009 (tr) -      162,664 cells
+===  ==========================  ===============  =========  ========  =========  ==========  =====  ==============
