@@ -91,10 +91,8 @@ def any_outcome(frame):
     return True
 
 
-def decode_from(frame, lists):
-    """Decodes a frame from other start lists and returns its tuser and bytes."""
-    acs = model.ListAcs()
-    acs.lists = [list(entries) for entries in lists]
+def decode_with(frame, acs):
+    """Decodes a frame with the given list ACS and returns its tuser and bytes."""
     metrics = model.branch_metrics(frame.received, frame.steps, frame.rate)
     rows = [acs.step(step, last=index == frame.steps - 1) for index, step in enumerate(metrics)]
     candidates = []
@@ -104,6 +102,12 @@ def decode_from(frame, lists):
             return False, model.pack_bytes(inputs[:model.data_length(frame.steps)])
         candidates.append(inputs[:model.data_length(frame.steps)])
     return True, model.pack_bytes(candidates[0])
+
+
+def decode_from(frame, lists):
+    acs = model.ListAcs()
+    acs.lists = [list(entries) for entries in lists]
+    return decode_with(frame, acs)
 
 
 def lists_after(frame, steps):
@@ -125,6 +129,91 @@ def start_sensitive(previous):
     def accept(frame):
         expected = (frame.result.failed, frame.result.output)
         return all(decode_from(frame, lists) != expected for lists in wrong_starts(previous))
+    return accept
+
+
+PARTITION_STATES = 16
+
+
+class FaultyAcs(model.ListAcs):
+    """List ACS with one entry changed in the same local state of all four partitions."""
+
+    def __init__(self, local_state, place, rank, change, predecessor=0):
+        super().__init__()
+        self.local_state = local_state
+        self.place = place
+        self.rank = rank
+        self.change = change
+        self.predecessor = predecessor
+
+    def hit(self, state, predecessor, rank):
+        return state % PARTITION_STATES == self.local_state and predecessor == self.predecessor and rank == self.rank
+
+    def candidates(self, state, metrics):
+        base = 2 * (state & 31)
+        sums = []
+        for predecessor, label in enumerate(model.BRANCH_LABELS[state]):
+            row = []
+            for rank, value in enumerate(self.lists[base + predecessor]):
+                metric = metrics[label]
+                if self.hit(state, predecessor, rank) and self.place == "list":
+                    value = self.change(value)
+                if self.hit(state, predecessor, rank) and self.place == "metric":
+                    metric = self.change(metric)
+                total = (value + metric) & self.mask
+                if self.hit(state, predecessor, rank) and self.place == "sum":
+                    total = self.change(total) & self.mask
+                row.append(total)
+            sums.append(row)
+        return sums
+
+    def step(self, metrics, last=False):
+        merged_lists = []
+        words = []
+        for state in range(model.STATES):
+            merged, word = self.merge(*self.candidates(state, metrics))
+            chosen = model.bit(word, self.rank) == self.predecessor
+            if state % PARTITION_STATES == self.local_state and self.place == "merged" and chosen:
+                merged[self.rank] = self.change(merged[self.rank]) & self.mask
+            merged_lists.append(merged)
+            words.append(word)
+        self.lists = self.start_lists() if last else merged_lists
+        return words
+
+
+def clear(index):
+    return lambda value: value & ~(1 << index)
+
+
+def add(amount):
+    return lambda value: value + amount
+
+
+# Stuck bits in the rank 1 and rank 2 entries and sums of single local states
+RANK_FAULTS = (
+    (0, "merged", 2, clear(1), 0),
+    (15, "list", 2, clear(2), 1),
+    (2, "metric", 2, clear(2), 0),
+    (12, "metric", 1, clear(0), 1),
+    (12, "metric", 2, clear(0), 1),
+)
+
+# Nearby faults of the same kind, so that a frame does not hang on one exact bit
+NEAR_FAULTS = (
+    (0, "sum", 2, add(-2), 0),
+    (0, "sum", 2, add(-2), 1),
+    (15, "sum", 2, add(-4), 1),
+    (2, "sum", 2, add(-4), 0),
+    (12, "sum", 1, add(-1), 1),
+    (12, "sum", 2, add(-1), 1),
+)
+
+
+def fault_sensitive(fault):
+    def accept(frame):
+        if not passes(frame) or frame.winner == 0:
+            return False
+        return decode_with(frame, FaultyAcs(*fault)) != (frame.result.failed, frame.result.output)
     return accept
 
 
@@ -180,6 +269,32 @@ def rates_set():
     return frames
 
 
+FAULT_SEARCHES = (
+    (RANK_FAULTS[0], 48, 1.0, 30500),
+    (RANK_FAULTS[0], 48, 1.0, 30100),
+    (RANK_FAULTS[1], 32, 1.1, 30200),
+    (RANK_FAULTS[1], 32, 1.1, 30300),
+    (RANK_FAULTS[2], 40, 1.05, 30500),
+    (RANK_FAULTS[2], 40, 1.05, 32700),
+    (RANK_FAULTS[3], 32, 1.1, 30250),
+    (RANK_FAULTS[3], 40, 1.05, 30400),
+    (RANK_FAULTS[4], 40, 1.05, 30400),
+    (RANK_FAULTS[4], 40, 1.05, 32800),
+)
+
+
+# Short frames won at rank 1 or 2 whose output moves with a single rank 1 or rank 2 entry
+def fault_frames():
+    frames = []
+    for fault, steps, sigma, seed in FAULT_SEARCHES:
+        frame = search(steps, 0, sigma, seed, fault_sensitive(fault))
+        if all((frame.steps, frame.seed) != (other.steps, other.seed) for other in frames):
+            frames.append(frame)
+    for fault in NEAR_FAULTS:
+        assert any(fault_sensitive(fault)(frame) for frame in frames), "no frame shows the fault %s" % (fault,)
+    return frames
+
+
 def lists_set():
     frames = []
     for rate, steps, sigma in ((0, 64, 0.9), (2, 90, 0.7)):
@@ -188,7 +303,7 @@ def lists_set():
             frame = search(steps, rate, sigma, seed, accept)
             frames.append(frame)
             seed = frame.seed + 1
-    return frames
+    return frames + fault_frames()
 
 
 def short_set():
