@@ -37,3 +37,24 @@ reset synchronizer makes no falling edge, and the gated metric registers saw
 no clock, so the first frame after power-up decoded from equal start lists
 (``lists`` run, bytes ``ac 8e f3`` for ``a0 6c b3``). The partition's clock
 gates now stay open while reset is asserted.
+
+The partition is tested in place by the same bench. Its draw first caught 23
+of 30: faults in rank-1 and rank-2 sums of single states, which only a frame
+sent at rank 1 or 2 shows. Twenty-two heavy-noise frames (every CRC fails,
+so the rank-0 path is compared bit for bit) caught one more, and ten short
+frames won at rank 2, each picked with the model because a small change at a
+low-rank sum of the state in question alters its output, caught three more.
+
+==========  ========  ===========
+draw        before    after
+==========  ========  ===========
+all         23 of 30  27 of 30
+control     13 of 20  13 to 15 of 20
+==========  ========  ===========
+
+The control draw moves between runs on the same files. Its survivors are
+the terms that hold the partition's clock gates open during reset and two
+pulse registers without reset; sign-off sets the gate terms aside by rule in
+some runs and not in others, depending on whether its analysis finishes.
+None of them changes what a port shows. The item stays open in
+``signoff/pending``.

@@ -24,8 +24,9 @@ not been run on a routed layout at either level.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | decoded throughput | at least 40 Mb/s | 40.00 Mb/s (bench `workload`) | 02 |
-| bench runs on RTL | all pass | 11 of 11 | 02 |
-| mutants caught (all / control) | 85% / 70% | MUTANTS | 02 |
+| bench runs on RTL | all pass | 11 of 11, 3.3 s | 02 |
+| mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | 02 |
+| mutants caught, partition (all / control) | 85% / 70% | 27 of 30 / 13 to 15 of 20 (open, see `signoff/pending`) | 02 |
 | partition cells at first synthesis | nearest 16,000 over depths 2 to 4 | 14,986 at depth 3 (23,034 at depth 4) | 01 |
 | partition placed WNS at ss, 5% OCV, 0.4 ns uncertainty | at least -0.625 ns (this milestone) | +0.234 ns, TNS 0 | 03 |
 | partition placed hold at ff | at least 0 | +0.06 ns | 03 |
