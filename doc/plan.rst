@@ -399,6 +399,13 @@ the two bank rows, the crossbar channel and the two register strips, about
 the south arm by the cluster's height. The flow derives the exact outline from
 these sizes, and the runs record it.
 
+With the 473.8 x 473.3 um partition and spine arms of 380 um and 300 um, the
+flow's outline has a bounding box of 3,049.8 x 2,401.8 um and a notch of
+1,710.3 x 1,253.9 um, which leaves 5.18 mm2 inside the L. The partitions sit
+flush with the west and north edges and with the notch wall, so the cluster is
+1,328.5 x 1,248.5 um and the spine arms come out at 380.9 um wide and 301.9 um
+high after snapping to the routing tracks and rows.
+
 Partition
 ~~~~~~~~~
 

@@ -14,4 +14,5 @@ run  level and change            stage reached    WNS (ns)   TNS (ns)  hold (ns)
 02   lvd, lvd_acs RTL and bench  bench, mutants   -          -         -          -           -      -
 03   lvd_acs depth 3             detailed place   +0.234     0.00      +0.06      387 (est.)  -      119,760 cells
 04   lvd                         detailed place   -0.21      -0.91     +0.12      32,009 (tr) -      162,664 cells
+05   lvd outline from cluster    detailed place   +0.19      0.00      -          12,315 (tr) -      -
 ===  ==========================  ===============  =========  ========  =========  ==========  =====  ==============

@@ -31,8 +31,9 @@ proc centre {box} {
 }
 
 # Die outline
-# An L: six corners, the bounding box about 3,050 x 2,700 um and the notch
-# about 1,380 x 1,550 um in the north-east.
+# An L: six corners, the south arm about 3,050 x 1,150 um and the west arm
+# the partition cluster of about 1,300 x 1,220 um, which leaves a notch of
+# about 1,750 x 1,220 um in the north-east.
 set points [[$block getDieAreaPolygon] getPoints]
 set corners {}
 for {set index 0} {$index < [$points size]} {incr index} {
@@ -65,9 +66,9 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 set notch_width [um [expr {$die_x1 - $notch_x}]]
 set notch_height [um [expr {$die_y1 - $notch_y}]]
-check bounding_box [expr {[near $width 3050 0.05] && [near $height 2700 0.05]}] \
+check bounding_box [expr {[near $width 3050 0.05] && [near $height 2370 0.05]}] \
     [format "%.1f x %.1f um" $width $height]
-check notch [expr {[near $notch_width 1380 0.05] && [near $notch_height 1550 0.05]}] \
+check notch [expr {[near $notch_width 1750 0.05] && [near $notch_height 1220 0.05]}] \
     [format "%.1f x %.1f um" $notch_width $notch_height]
 
 # Empty notch
@@ -135,17 +136,19 @@ if {[dict size $partitions] == 4} {
     check quadrants $quadrants "P0 north-west, P1 north-east, P2 south-west, P3 south-east, west arm"
 
     # Spine and plain channels
-    # At a list depth of 4 the crossings need an arm about 510 um wide and one
-    # about 400 um high. Both scale with the depth, which the partition's list
-    # pins give, and the arms may be no narrower than 90% of that.
+    # At a list depth of 3 the crossings need an arm about 380 um wide and one
+    # about 300 um high. Both scale with the depth, which the partition's list
+    # pins give. An arm may be no narrower than 90% of that and, so that the
+    # outline holds no idle spine, no wider than 115%.
     set list_pins [llength [lsearch -all [lmap iterm [[$block findInst u_acs0] getITerms] {[$iterm getMTerm] getName}] list_out*]]
     set depth [expr {$list_pins / 144.0}]
     set vertical [um [expr {min([$p1 xMin] - [$p0 xMax], [$p3 xMin] - [$p2 xMax])}]]
     set horizontal [um [expr {min([$p0 yMin] - [$p2 yMax], [$p1 yMin] - [$p3 yMax])}]]
-    set vertical_need [expr {0.9 * 510 * $depth / 4}]
-    set horizontal_need [expr {0.9 * 400 * $depth / 4}]
-    check spine_arms [expr {$vertical >= $vertical_need && $horizontal >= $horizontal_need}] \
-        [format "vertical %.1f um (at least %.0f), horizontal %.1f um (at least %.0f), list depth %.0f" \
+    set vertical_need [expr {380 * $depth / 3}]
+    set horizontal_need [expr {300 * $depth / 3}]
+    check spine_arms [expr {$vertical >= 0.9 * $vertical_need && $vertical <= 1.15 * $vertical_need &&
+            $horizontal >= 0.9 * $horizontal_need && $horizontal <= 1.15 * $horizontal_need}] \
+        [format "vertical %.1f um (need %.0f), horizontal %.1f um (need %.0f), list depth %.0f" \
             $vertical $vertical_need $horizontal $horizontal_need $depth]
     set west [um [expr {min([$p0 xMin], [$p2 xMin])}]]
     set north [um [expr {$die_y1 - max([$p0 yMax], [$p1 yMax])}]]

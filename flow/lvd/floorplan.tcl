@@ -24,26 +24,27 @@ set site_width 0.46
 set row_height 2.72
 
 # Outline
-# The notch is the demodulator's place, so its size is fixed, and the
-# partitions' spine takes what the west arm leaves.
+# The banks set the south arm, and the partition cluster with the spine that
+# its crossing wires need sets the west arm. The notch takes the rest.
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_right [snap_down [expr {$die_width - $core_margin_x}] $site_width $core_x0]
-set core_top [snap_down [expr {$die_height - $core_margin_y}] $row_height $core_y0]
-set core_notch_y [snap_down [expr {$core_top - $notch_height}] $row_height $core_y0]
 set die_right [expr {$core_right + $core_margin_x}]
-set die_top [expr {$core_top + $core_margin_y}]
+set core_notch_y [snap_down [expr {$south_arm_height - $core_margin_y}] $row_height $core_y0]
 set notch_y [expr {$core_notch_y + $core_margin_y}]
 
 # Partition places
 # Each copy starts on a met4 and a met3 track, so that mirrored copies keep
-# their pins on track.
+# their pins on track. The partition's height is a whole number of rows, so
+# the northern copies end on the core's top row.
 set west_x [snap_up $core_x0 0.92]
-set east_x [snap_down [expr {$die_right - $notch_width - $core_margin_x - $acs_width}] 0.92]
+set east_x [snap_up [expr {$west_x + $acs_width + $spine_width}] 0.92]
+set south_y [snap_up $notch_y 0.68]
+set core_top [snap_up [expr {$south_y + 2 * $acs_height + $spine_height}] $row_height $core_y0]
+set north_y [expr {$core_top - $acs_height}]
 set core_notch_x [expr {$east_x + $acs_width}]
 set notch_x [expr {$core_notch_x + $core_margin_x}]
-set north_y [snap_down [expr {$core_top - $acs_height}] 0.68]
-set south_y [snap_up $notch_y 0.68]
+set die_top [expr {$core_top + $core_margin_y}]
 
 # South arm, from south to north
 # A bank row's top edge sits 0.8 um above a multiple of 6.9 um, where the

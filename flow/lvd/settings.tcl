@@ -11,9 +11,9 @@ set scan_max_length 1100
 
 # Floorplan
 set die_width 3050.0
-set die_height 2700.0
-set notch_width 1380.0
-set notch_height 1550.0
+set south_arm_height 1150.0
+set spine_width 380.0
+set spine_height 300.0
 set core_margin_x 5.52
 set core_margin_y 5.44
 set bank_gap 60.0

@@ -31,7 +31,7 @@ not been run on a routed layout at either level.
 | partition placed WNS at ss, 5% OCV, 0.4 ns uncertainty | at least -0.625 ns (this milestone) | +0.234 ns, TNS 0 | 03 |
 | partition placed hold at ff | at least 0 | +0.06 ns | 03 |
 | partition starting utilization | 50% | 51% at floorplan, 56% placed | 03 |
-| top placed WNS at ss | at least -0.625 ns (this milestone) | -0.21 ns, TNS -0.91 ns | 04 |
+| top placed WNS at ss | at least -0.625 ns (this milestone) | +0.19 ns, TNS 0 | 05 |
 | top logic regions' utilization | 46% | 46% at the start, 46 to 54% after repair | 04 |
 | clock 80 MHz at ss 1.60 V 100 C, hold at ff | signed off | open: no clock tree yet | |
 | static IR drop | 1.0% partition, 2.0% top | open: not analysed | |
@@ -43,7 +43,8 @@ Closed: the specification and interface description, the design review
 table, the bit-exact model and its self-checks, the full-size RTL of both
 levels at list depth 3, the self-checking bench (all runs pass, 40 Mb/s
 sustained), the partition's constraints and flow through detailed placement
-with scan and clock gates, and the top's constraints and floorplan.
+with scan and clock gates, and the top's constraints and flow through placement on an L-shaped outline
+derived from the partition cluster (5.18 mm2 inside the L, run 05).
 
 Open: mutant coverage (see `signoff/pending`), the clock trees, routing and
 GDS of both levels, the whole sign-off run, flat timing across both levels,
