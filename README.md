@@ -17,9 +17,10 @@ met4 straps, two scan chains.
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` unless the row names another run.
-Nothing is signed off yet: the top has not been routed, and `signoff run` has
-not been run on a routed layout at either level.
+Figures come from the runs named in each row, on the RTL, constraints and
+scripts of commit `ca71bc7`. Nothing is signed off: neither level has been
+routed yet, and `signoff run` has only judged the RTL, the bench, the mutants
+and (early) the constraints.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -46,10 +47,12 @@ sustained), the partition's constraints and flow through detailed placement
 with scan and clock gates, and the top's constraints and flow through placement on an L-shaped outline
 derived from the partition cluster (5.18 mm2 inside the L, run 05).
 
-Open: mutant coverage (see `signoff/pending`), the clock trees, routing and
-GDS of both levels, the whole sign-off run, flat timing across both levels,
+Open: the partition's control mutant draw (see `signoff/pending`), the clock
+trees, routing and GDS of both levels (the top's trial global route still
+overflows, run 05), the whole sign-off run, flat timing across both levels,
 the traceback latency measurement, the scan flush and four-state reset
-simulations, and IR drop. The die outline is not locked yet.
+simulations, IR drop, and coverage in CI. The die outline (run 05) is not
+locked yet.
 
 ## Using the repository
 
