@@ -21,7 +21,7 @@ LVD_ACS_EARLY_DB := $(ACS_BUILD)/global_place.odb
 LVD_ACS_FLOORPLAN_CHECK := openroad -python -no_splash -exit scripts/check_floorplan_acs.py $(ACS_BUILD)
 
 .PHONY: lvd_acs-synth lvd_acs-scan lvd_acs-floorplan lvd_acs-pdn lvd_acs-global-place lvd_acs-place \
-	lvd_acs-views lvd_acs-ci lvd_acs-check lvd_acs-depths lvd_acs-clean lvd_acs-force
+	lvd_acs-cts lvd_acs-grt lvd_acs-route lvd_acs-gds lvd_acs-views lvd_acs-final lvd_acs-signoff lvd_acs-ci lvd_acs-check lvd_acs-depths lvd_acs-clean lvd_acs-force
 .DELETE_ON_ERROR:
 
 lvd_acs-synth: $(ACS_BUILD)/1_synth.v
@@ -30,7 +30,12 @@ lvd_acs-floorplan: $(ACS_BUILD)/floorplan.odb
 lvd_acs-pdn: $(ACS_BUILD)/pdn.odb
 lvd_acs-global-place: $(ACS_BUILD)/global_place.odb
 lvd_acs-place: $(ACS_BUILD)/place.odb
+lvd_acs-cts: $(ACS_BUILD)/cts.odb
+lvd_acs-grt: $(ACS_BUILD)/grt.odb
+lvd_acs-route: $(ACS_BUILD)/6_final.odb
+lvd_acs-gds: $(ACS_BUILD)/6_final.gds
 lvd_acs-views: $(ACS_BUILD)/lvd_acs.lef $(ACS_BUILD)/lvd_acs_ss.lib $(ACS_BUILD)/lvd_acs_tt.lib $(ACS_BUILD)/lvd_acs_ff.lib
+lvd_acs-final: lvd_acs-gds lvd_acs-views
 
 # Content stamps
 # A stage's stamp lists the checksums of its inputs and is rewritten only when
@@ -98,15 +103,69 @@ $(ACS_BUILD)/place.odb: $(ACS_BUILD)/stamps/place | $(ACS_BUILD)/logs
 	PICTURE_DB=$@ PICTURE_PNG=$(ACS_BUILD)/place.png $(ACS_PICTURE) > $(ACS_BUILD)/logs/place_picture.log 2>&1
 	test -s $(ACS_BUILD)/place.png
 
-# Views for the top, each corner in a session of its own; the ss session
-# writes the abstract too
-$(ACS_BUILD)/stamps/views: $(ACS_BUILD)/place.odb flow/lvd_acs/views.tcl flow/common/open.tcl $(ACS_FUNC_SDC)
+# Clock tree, and repair at both corners
+$(ACS_BUILD)/stamps/cts: $(ACS_BUILD)/place.odb flow/lvd_acs/cts.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+
+$(ACS_BUILD)/cts.odb: $(ACS_BUILD)/stamps/cts | $(ACS_BUILD)/logs
+	set -o pipefail; $(ACS_OPENROAD) flow/lvd_acs/cts.tcl $(ACS_LOG)/cts.log
+	PICTURE_DB=$@ PICTURE_PNG=$(ACS_BUILD)/cts.png PICTURE_CLOCK=1 $(ACS_PICTURE) > $(ACS_BUILD)/logs/cts_picture.log 2>&1
+	test -s $(ACS_BUILD)/cts.png
+
+# Global routing, repair on global routes and antennas
+# The routing stages run at a thread count of their own, pinned like the
+# others, since detailed routing is most of the partition's run time.
+ACS_ROUTE_THREADS ?= 8
+ACS_ROUTE_OPENROAD = env BUILD_DIR=$(ACS_BUILD) NUM_CORES=$(ACS_ROUTE_THREADS) \
+	openroad -no_init -no_splash -threads $(ACS_ROUTE_THREADS) -exit
+
+$(ACS_BUILD)/stamps/grt: $(ACS_BUILD)/cts.odb flow/lvd_acs/grt.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+$(ACS_BUILD)/stamps/grt: ACS_SETTINGS += ROUTE_THREADS=$(ACS_ROUTE_THREADS)
+
+$(ACS_BUILD)/grt.odb: $(ACS_BUILD)/stamps/grt | $(ACS_BUILD)/logs
+	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/grt.tcl $(ACS_LOG)/grt.log
+
+# Detailed routing, antennas and fill
+$(ACS_BUILD)/stamps/route: $(ACS_BUILD)/grt.odb flow/lvd_acs/route.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+$(ACS_BUILD)/stamps/route: ACS_SETTINGS += ROUTE_THREADS=$(ACS_ROUTE_THREADS)
+
+$(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final.def $(ACS_BUILD)/6_final.v &: $(ACS_BUILD)/stamps/route | $(ACS_BUILD)/logs
+	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/route.tcl $(ACS_LOG)/route.log
+	PICTURE_DB=$(ACS_BUILD)/6_final.odb PICTURE_PNG=$(ACS_BUILD)/route.png $(ACS_PICTURE) > $(ACS_BUILD)/logs/route_picture.log 2>&1
+	PICTURE_DB=$(ACS_BUILD)/6_final.odb PICTURE_PNG=$(ACS_BUILD)/route_corner.png PICTURE_ZOOM="0.8 0 1 0.2" \
+		$(ACS_PICTURE) > $(ACS_BUILD)/logs/route_picture.log 2>&1
+	test -s $(ACS_BUILD)/route.png -a -s $(ACS_BUILD)/route_corner.png
+
+# GDS
+# KLayout reads the LEFs that its technology file names relative to the DEF,
+# so a run-time copy of the platform's file names them from the build folder.
+ACS_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+
+$(ACS_BUILD)/stamps/gds: $(ACS_BUILD)/6_final.def flow/common/gds_picture.py
+
+$(ACS_BUILD)/6_final.gds: $(ACS_BUILD)/stamps/gds | $(ACS_BUILD)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ACS_PLATFORM)/sky130hd.lyt \
+		--output $(ACS_BUILD)/klayout.lyt --reference-dir $(ACS_BUILD) \
+		--lef-files $(ACS_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ACS_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+	set -o pipefail; klayout -zz -rd design_name=lvd_acs -rd in_def=$(ACS_BUILD)/6_final.def \
+		-rd in_files=$(ACS_PLATFORM)/gds/sky130_fd_sc_hd.gds -rd seal_file= -rd layer_map= \
+		-rd tech_file=$(ACS_BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py $(ACS_LOG)/gds.log
+	klayout -zz -rd gds=$@ -rd png=$(ACS_BUILD)/gds.png -rd lyp=$(ACS_PLATFORM)/sky130hd.lyp \
+		-r flow/common/gds_picture.py > $(ACS_BUILD)/logs/gds_picture.log 2>&1
+	test -s $(ACS_BUILD)/gds.png
+
+# Views for the top from the routed layout, each corner in a session of its
+# own; the ss session writes the abstract too
+$(ACS_BUILD)/stamps/views: $(ACS_BUILD)/6_final.odb flow/lvd_acs/views.tcl flow/common/open.tcl $(ACS_FUNC_SDC)
 
 $(ACS_BUILD)/lvd_acs.lef $(ACS_BUILD)/lvd_acs_ss.lib $(ACS_BUILD)/lvd_acs_tt.lib $(ACS_BUILD)/lvd_acs_ff.lib &: \
 		$(ACS_BUILD)/stamps/views | $(ACS_BUILD)/logs
 	for corner in ss tt ff; do \
 		set -o pipefail; VIEW_CORNER=$$corner $(ACS_OPENROAD) flow/lvd_acs/views.tcl $(ACS_LOG)/views_$$corner.log || exit 1; \
 	done
+
+# Sign-off of the routed partition
+lvd_acs-signoff: lvd_acs-final
+	signoff run signoff/lvd_acs.toml -j $(ACS_THREADS) --out build/signoff/lvd_acs
 
 # Landing checks through global placement
 lvd_acs-ci: $(ACS_BUILD)/global_place.odb $(ACS_SDC) | $(ACS_BUILD)/logs

@@ -137,7 +137,9 @@ def check_pins(checks, block, settings):
     east_list = [name for name, _ in east if bus_name(name) in LIST_BUSES]
     east_other = [name for name, _ in east if bus_name(name) not in LIST_BUSES + ("dec_data",)]
     share = len(east_list) / max(1, len(list_pins))
-    checks.expect(0.30 <= share <= 0.36, "about a third of the list pins on the east edge", f"{100 * share:.1f}%")
+    wanted = float(settings["east_list_share"])
+    checks.expect(abs(share - wanted) <= 0.02 and 0.30 <= wanted <= 0.45,
+                  f"{100 * wanted:.0f}% of the list pins on the east edge, between a third and 45%", f"{100 * share:.1f}%")
     checks.expect(not east_other, "only list and decision pins on the east edge", ", ".join(east_other[:5]))
 
     # Track use on each edge
@@ -152,7 +154,7 @@ def check_pins(checks, block, settings):
             positions = grid.getGridY() if axis == "y" else grid.getGridX()
             tracks += sum(1 for position in positions if low <= position <= high)
         use = len(pins) / max(1, tracks)
-        checks.expect(0.60 <= use <= 0.80, f"{edge} edge uses near 70% of its tracks",
+        checks.expect(0.50 <= use <= 0.85, f"{edge} edge uses 50 to 85% of its tracks",
                       f"{len(pins)} pins on {tracks} tracks, {100 * use:.0f}%")
 
     # Grouping along the edges

@@ -29,6 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the back end after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer or bank select to hold in test, and keeps the port so that every level shares the test interface"
+
 # The partition is tested in place by the top's bench, whose RTL holds the banks.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -81,8 +81,11 @@ if {[lsort [concat $state_pins $control_pins]] ne $all_pins} {
     error "pin order does not cover the ports of lvd_acs exactly"
 }
 
-# A third of the list pins go east
-set east_list_count [expr {[llength [lsearch -all $state_pins list_*]] / 3}]
+# The east edge takes a share of the list pins
+# With a third of them east, the south edge's pins crowded met2 and met4 so
+# that global routing overflowed along the south edge next to the corner,
+# while met3 behind the east pins stayed a third used.
+set east_list_count [expr {round([llength [lsearch -all $state_pins list_*]] * $east_list_share)}]
 set list_count 0
 set east_count 0
 foreach pin $state_pins {
@@ -168,7 +171,10 @@ close $pin_report
 
 # Edge keep-outs
 # Partial blockages along the pin edges, a depth and a density for each, leave
-# the router room to bring about 1,800 pins into the core.
+# the router room to bring about 1,800 pins into the core. They also keep the
+# port registers out of the edge rows, which the port buffers fill after
+# global placement: at 8 um and 50% those rows were full, and global routing
+# overflowed along both edges.
 set core_right [expr {$core_margin_x + $core_width}]
 set core_top [expr {$core_margin_y + $core_height}]
 lassign $edge_keepout_east depth density

@@ -42,6 +42,19 @@ foreach port {scan_en step_start} {
         -location [list [expr {[$pin xCenter] / double($dbu)}] [expr {$core_bottom + 2.0}]]
 }
 
+# List input buffers
+# Each list input bit runs straight into its candidate register from a minimum
+# input delay of 0, so about 650 of them missed hold at ff by up to 0.1 ns
+# after the clock tree with buf_2 at the pins. The smallest buffer there is
+# slower at ff, which leaves about 250 for hold repair, and takes the least of
+# the edge rows. A delay cell at the pin filled those rows, and one inside the
+# core left the long wire from the pin without a driver, which broke the
+# antenna rule on 740 nets.
+foreach port [get_ports {list_lo[*] list_hi[*]}] {
+    set buffer [[lindex [[[$block findBTerm [get_name $port]] getNet] getITerms] 0] getInst]
+    replace_cell [get_cells [$buffer getName]] $list_input_buffer
+}
+
 # Reset and scan enable trees
 # Leaf buffers serve tiles of an 8 x 8 grid, and four buffers serve the leaves.
 foreach port {rst_n scan_en} {

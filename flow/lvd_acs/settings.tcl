@@ -13,9 +13,10 @@ set tap_distance 14
 set pin_length 1.0
 set pin_corner_keepout 10.0
 set pin_east_layers {met3}
+set east_list_share 0.40
 set pin_south_layers {met2 met4}
-set edge_keepout_east {8.0 50}
-set edge_keepout_south {8.0 50}
+set edge_keepout_east {20.0 30}
+set edge_keepout_south {20.0 30}
 
 # Power grid
 set rail_width 0.48
@@ -28,3 +29,4 @@ set strap_offset 27.6
 set place_density 0.60
 set signal_layers met1-met4
 set clock_layers met3-met4
+set list_input_buffer sky130_fd_sc_hd__buf_1

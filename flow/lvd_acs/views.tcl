@@ -6,10 +6,20 @@ set corner $::env(VIEW_CORNER)
 
 # One corner a session
 # With several corners loaded, every view would get the slow clock-to-output.
-# The views leave out the port drivers, which the top provides itself.
+open_design -db $build/6_final.odb -corners [list $corner]
+
+# Extracted wires
+array set rc {ss max tt nom ff min}
+file mkdir $build/views
+read_extracted $rc($corner) $corner $build/views/lvd_acs_$corner.spef
+
+# Constraints
+# The views leave out the port drivers, which the top provides itself. The
+# SDC comes after the parasitics, so that its reference pin is the register
+# nearest the mean arrival of the routed tree.
 set ::lvd_views 1
-open_design -db $build/place.odb -corners [list $corner] -sdc constraints/lvd_acs.func.sdc
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/lvd_acs.func.sdc
 
 # Test controls
 # The top times both modes with one view, so scan_en and test_mode stay free.

@@ -1,0 +1,56 @@
+# lvd_acs global routing: global route, repair on global routes and antennas
+
+source flow/common/open.tcl
+source flow/lvd_acs/settings.tcl
+set build $::env(BUILD_DIR)
+
+set ::clock_tree_built 1
+open_design -db $build/cts.odb -sdc constraints/lvd_acs.func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Global route
+# Vertical tracks bind here: the pins' wires leave the south edge on met2 and
+# met4, while met3 stays under half used. The platform's 0.2 on every layer
+# overflowed by about 30 near the pin edges, so met2 and met4 keep a tenth of
+# their tracks back and the horizontal layers more. global_route stops on any
+# overflow.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
+pin_access
+tee -variable route_log [list global_route -verbose -congestion_report_file $build/route_congestion_regions.rpt]
+regexp {Final congestion report:.*?\n\n} $route_log table
+set congestion [open $build/route_congestion.rpt w]
+puts -nonewline $congestion $table
+close $congestion
+
+# Repair on global routes
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_to $build/route_global_timing.rpt {
+    {report_corner_slack {ss ff}}
+    {report_tns -max}
+    {report_tns -min}
+    {report_worst_paths ss 10}
+}
+
+# Antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# Global-routed database
+# It keeps the routing guides, from which the detailed route stage starts.
+write_db $build/grt.odb

@@ -1,0 +1,49 @@
+# lvd_acs detailed routing: detailed route, antennas and fill
+
+source flow/common/open.tcl
+source flow/lvd_acs/settings.tcl
+set build $::env(BUILD_DIR)
+
+set ::clock_tree_built 1
+open_design -db $build/grt.odb -sdc constraints/lvd_acs.func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Detailed route
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -drc_report_iter_step 10 -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build/route_antennas.rpt
+
+# Fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+
+# Final database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+set fill_masters [lmap master {fill_8 fill_4 fill_2 fill_1 tapvpwrvgnd_1} {string cat sky130_fd_sc_hd__ $master}]
+write_verilog -remove_cells $fill_masters $build/6_final.v
+
+# Reports with extracted wires
+# Setup is read at ss with the maximum RC rules, hold at ff with the minimum.
+read_extracted max ss $build/6_final_ss.spef
+read_extracted min ff $build/6_final_ff.spef
+report_to $build/route_area.rpt {report_design_area}
+report_to $build/route_timing.rpt {
+    {report_corner_slack {ss ff}}
+    {report_tns -max}
+    {report_tns -min}
+    {report_worst_paths ss 10}
+    {report_clock_skew -setup -scenes ss}
+    {report_clock_skew -hold -scenes ff}
+    {report_checks -path_delay max -scenes ss -fields {fanout cap slew}}
+    {report_checks -path_delay min -scenes ff}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
