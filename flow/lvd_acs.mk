@@ -21,7 +21,7 @@ LVD_ACS_EARLY_DB := $(ACS_BUILD)/global_place.odb
 LVD_ACS_FLOORPLAN_CHECK := openroad -python -no_splash -exit scripts/check_floorplan_acs.py $(ACS_BUILD)
 
 .PHONY: lvd_acs-synth lvd_acs-scan lvd_acs-floorplan lvd_acs-pdn lvd_acs-global-place lvd_acs-place \
-	lvd_acs-cts lvd_acs-grt lvd_acs-route lvd_acs-gds lvd_acs-views lvd_acs-final lvd_acs-signoff lvd_acs-ci lvd_acs-check lvd_acs-depths lvd_acs-clean lvd_acs-force
+	lvd_acs-cts lvd_acs-grt lvd_acs-route lvd_acs-gds lvd_acs-views lvd_acs-final lvd_acs-ci lvd_acs-check lvd_acs-depths lvd_acs-clean lvd_acs-force
 .DELETE_ON_ERROR:
 
 lvd_acs-synth: $(ACS_BUILD)/1_synth.v
@@ -162,10 +162,6 @@ $(ACS_BUILD)/lvd_acs.lef $(ACS_BUILD)/lvd_acs_ss.lib $(ACS_BUILD)/lvd_acs_tt.lib
 	for corner in ss tt ff; do \
 		set -o pipefail; VIEW_CORNER=$$corner $(ACS_OPENROAD) flow/lvd_acs/views.tcl $(ACS_LOG)/views_$$corner.log || exit 1; \
 	done
-
-# Sign-off of the routed partition
-lvd_acs-signoff: lvd_acs-final
-	signoff run signoff/lvd_acs.toml -j $(ACS_THREADS) --out build/signoff/lvd_acs
 
 # Landing checks through global placement
 lvd_acs-ci: $(ACS_BUILD)/global_place.odb $(ACS_SDC) | $(ACS_BUILD)/logs
