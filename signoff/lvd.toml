@@ -59,7 +59,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[macro]]
 name = "lvd_acs"
 lef = "build/lvd_acs/lvd_acs.lef"
-gds = "build/lvd_acs/6_final.gds"
+gds = "build/lvd_acs/lvd_acs.gds"
 lib = { slow = "build/lvd_acs/lvd_acs_ss.lib", typical = "build/lvd_acs/lvd_acs_tt.lib", fast = "build/lvd_acs/lvd_acs_ff.lib" }
 
 [[inserted]]

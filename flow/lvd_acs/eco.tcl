@@ -1,0 +1,123 @@
+# lvd_acs timing ECO on the routed database
+
+source flow/common/open.tcl
+source flow/lvd_acs/settings.tcl
+set build $::env(BUILD_DIR)
+
+set ::clock_tree_built 1
+open_design -db $build/6_final.odb -sdc constraints/lvd_acs.func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+read_spef -corner ss $build/6_final_ss.spef
+read_spef -corner ff $build/6_final_ff.spef
+
+report_to $build/eco_before.rpt {
+    {report_corner_slack {ss ff}}
+    {report_tns -max}
+    {report_tns -min}
+    {report_worst_paths ss 10}
+}
+
+# Cells before the ECO
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# Repair
+# Unchanged cells stay locked, so that only new and resized cells move.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+set locked {}
+foreach inst [$block getInsts] {
+    if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets of the changed cells
+# A new, moved or resized cell gives its nets new pins. The incremental global
+# route has already dropped the wires of the nets that repair touched, and
+# any that are left are destroyed here, so the router joins them afresh.
+set changed_cells 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[info exists before($name)] && $before($name) eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+set destroyed 0
+foreach net [dict values $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: $changed_cells new or changed cells on [dict size $changed_nets] nets, $destroyed wires destroyed"
+global_route -end_incremental
+
+# Detailed route
+detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $build/eco_antennas.rpt
+
+# Fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+
+# Cell names
+# The placement stage's fan-out trees can name a buffer and a net alike, which
+# Yosys and Icarus refuse in a netlist and which makes SPEF nodes ambiguous,
+# so such buffers get a suffix.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        $inst rename "[$inst getName]_cell"
+        incr renamed
+    }
+}
+puts "eco: $renamed cells renamed"
+
+# ECO database, DEF and netlist
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+set fill_masters [lmap master {fill_8 fill_4 fill_2 fill_1 tapvpwrvgnd_1} {string cat sky130_fd_sc_hd__ $master}]
+write_verilog -remove_cells $fill_masters $build/7_eco.v
+
+# Reports with extracted wires
+read_extracted max ss $build/7_eco_ss.spef
+read_extracted min ff $build/7_eco_ff.spef
+report_to $build/eco_area.rpt {report_design_area}
+report_to $build/eco_timing.rpt {
+    {report_corner_slack {ss ff}}
+    {report_tns -max}
+    {report_tns -min}
+    {report_worst_paths ss 10}
+    {report_clock_skew -setup -scenes ss}
+    {report_clock_skew -hold -scenes ff}
+    {report_checks -path_delay max -scenes ss -fields {fanout cap slew}}
+    {report_checks -path_delay min -scenes ff}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
