@@ -6,8 +6,7 @@ constraint-length-7 convolutional code, plain or punctured to 2/3, 3/4, 5/6 or
 7/8. It decodes terminated frames of 32 to 256 trellis steps at one step every
 two cycles of an 80 MHz clock, keeps the three best paths into every state,
 and returns the best of the three paths into state 0 whose 16-bit CRC passes.
-The
-hardened top ``lvd`` is built in sky130hd around eight survivor SRAMs and four
+The hardened top ``lvd`` is built in sky130hd around eight survivor SRAMs and four
 copies of one hardened partition, ``lvd_acs``, which each hold 16 of the 64
 trellis states.
 
@@ -393,18 +392,24 @@ Die
 The outline is an L, with a notch in the north-east where the demodulator
 sits. The west arm holds the four partitions and the south arm the survivor
 memory. The south arm's width is set by the two rows of four banks (4 x 683.1
-um plus three 60 um gaps and the margins, about 3,000 um), and its height by
+um plus three 68 um gaps and the margins, about 3,000 um), and its height by
 the two bank rows, the crossbar channel and the two register strips, about
-1,150 um. The west arm is as wide as the partition cluster and rises above
+1,240 um. The west arm is as wide as the partition cluster and rises above
 the south arm by the cluster's height. The flow derives the exact outline from
 these sizes, and the runs record it.
 
-With the 473.8 x 473.3 um partition and spine arms of 380 um and 300 um, the
-flow's outline has a bounding box of 3,049.8 x 2,401.8 um and a notch of
-1,710.3 x 1,253.9 um, which leaves 5.18 mm2 inside the L. The partitions sit
+With the 473.8 x 473.3 um partition and spine arms of 430 um and 340 um, the
+flow's outline has a bounding box of 3,049.8 x 2,529.6 um and a notch of
+1,660.6 x 1,292.0 um, which leaves 5.57 mm2 inside the L. The partitions sit
 flush with the west and north edges and with the notch wall, so the cluster is
-1,328.5 x 1,248.5 um and the spine arms come out at 380.9 um wide and 301.9 um
-high after snapping to the routing tracks and rows.
+1,378.2 x 1,286.6 um and the spine arms come out at 430.6 um wide and 340.0 um
+high after snapping to the routing tracks and rows. The north strip is about
+140 um high, since every wire between the cluster and the banks fans out
+there from the foot of the spine's vertical arm. The crossbar channel is
+about 177 um high and the south strip 76 um, because at 156 um and 62 um the
+crossbar core's and the output logic's wires overflowed there in global
+routing. For the same reason the banks stand 68 um apart, which leaves about
+51 um beside the outer banks.
 
 Partition
 ~~~~~~~~~
@@ -429,8 +434,10 @@ P2 exchange both ways through the spine centre, the longest crossings at
 about 1.5 mm. At list depth 3 about 615 wires cross the vertical arm and 555
 the horizontal arm (three quarters of the depth-4 counts of 820 and 740),
 which at roughly 60% of the met2 to met5 tracks needs an arm about 380 um wide
-and 300 um high. The cluster is then about 1,300 x 1,220 um. Plain channels
-between partitions stay under 40 um.
+and 300 um high. At that size global routing overflowed at the spine centre,
+where both arms' crossings meet the decision wires of P0 and P1 on their way
+south, so the arms are 430 um wide and 340 um high. The cluster is then about
+1,380 x 1,290 um. Plain channels between partitions stay under 40 um.
 
 Survivor memory
 ~~~~~~~~~~~~~~~
@@ -454,6 +461,17 @@ Partitions route on met1 to met4 with supply straps on met4. The top routes on
 met1 to met5 with vertical met4 and horizontal met5 straps that join the
 partitions' and banks' met4 supply pins where they cross. The top is fed at
 its outer edges.
+
+Banks and partitions block met1 to met4 over their whole area, so a wire that
+crosses one runs on met5, and nothing crosses one vertically. The met5 straps
+keep their full density over the logic, but over a bank or a partition only
+one pair in four remains, which still meets every met4 supply pin and leaves
+most of met5 free for crossings there. The partitions' pins sit about two to
+the micron along their spine edges, so the top places no cells in the first
+eight rows beside those edges, where the pins' wires turn and fan out. These
+bands run on across the other arm of the spine, so that no repeater sits
+level with the pins and the wires along an edge can spread over the rows
+below it.
 
 Budgets
 -------
@@ -522,3 +540,12 @@ The list depth is a parameter from 2 to 4, and the depth that comes nearest
 23,034 cells (144,076 um2) at depth 4 and 14,986 cells (97,160 um2) at depth
 3, so the decoder keeps three paths into each state. The runs record both
 syntheses.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL in ``rtl/`` is frozen. The bench reaches 100% of the top's lines and
+99.6% of its branches (the one branch left is the test-mode arm of the reset
+synchronizer) and every line and branch of the partition, and the routed
+partition and the placed top called for no RTL change. From here on an RTL
+change needs a reason from a report, a review or a failing test.

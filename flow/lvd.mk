@@ -27,7 +27,7 @@ LVD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LVD_THREADS) LVD_RTL="$(LVD_RTL)" \
 	LVD_SRAM_LEF=$(CURDIR)/$(LVD_SRAM_LEF) LVD_SRAM_LIB=$(CURDIR)/$(LVD_SRAM_LIB) \
 	LVD_ACS_LEF=$(abspath $(LVD_ACS_LEF))
-LVD_OPENROAD = env LVD_BUILD=$(LVD_BUILD) NUM_CORES=$(LVD_THREADS) \
+LVD_OPENROAD = env LVD_BUILD=$(LVD_BUILD) NUM_CORES=$(LVD_THREADS) QT_QPA_PLATFORM=offscreen \
 	LVD_SRAM_LEF=$(LVD_SRAM_LEF) LVD_SRAM_LIB=$(LVD_SRAM_LIB) LVD_ACS_LEF=$(LVD_ACS_LEF) \
 	LVD_ACS_LIB_SLOW=$(LVD_ACS_LIB_SLOW) LVD_ACS_LIB_FAST=$(LVD_ACS_LIB_FAST) \
 	openroad -no_init -no_splash -threads $(LVD_THREADS) -exit
@@ -37,7 +37,7 @@ LVD_PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui fl
 LVD_EARLY_DB := $(LVD_BUILD)/scan.odb
 LVD_FLOORPLAN_CHECK := env LVD_CHECK_DB=$(LVD_BUILD)/scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan_lvd.tcl
 
-.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-early lvd-check lvd-clean lvd-force
+.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-cts lvd-grt lvd-route lvd-early lvd-check lvd-clean lvd-force
 .DELETE_ON_ERROR:
 
 lvd-synth: $(LVD_BUILD)/synth.v
@@ -45,6 +45,9 @@ lvd-floorplan: $(LVD_BUILD)/floorplan.odb
 lvd-pdn: $(LVD_BUILD)/pdn.odb
 lvd-scan: $(LVD_BUILD)/scan.odb
 lvd-place: $(LVD_BUILD)/place.odb
+lvd-cts: $(LVD_BUILD)/cts.odb
+lvd-grt: $(LVD_BUILD)/grt.odb
+lvd-route: $(LVD_BUILD)/6_final.odb
 lvd-early: $(LVD_EARLY_DB)
 
 # Content stamps
@@ -76,12 +79,13 @@ $(LVD_BUILD)/synth.v: $(LVD_BUILD)/stamps/synth
 	@cat $(LVD_BUILD)/logs/synth.time
 
 # OpenROAD stages
-# Each reads the database of the stage before it and writes its own, with its
-# reports under reports/, its log under logs/ and a picture of the layout.
+# Each reads the database of the stage before it and writes its own, named
+# after the stage unless a third argument names it, with its reports under
+# reports/, its log under logs/ and a picture of the layout.
 define lvd_stage
 $(LVD_BUILD)/stamps/$(1): $(2) flow/lvd/$(1).tcl flow/lvd/picture.tcl $(LVD_SETUP) $(LVD_SDC) $(LVD_VIEWS)
 
-$(LVD_BUILD)/$(1).odb: $(LVD_BUILD)/stamps/$(1)
+$(LVD_BUILD)/$(or $(3),$(1)).odb: $(LVD_BUILD)/stamps/$(1)
 	@mkdir -p $(LVD_BUILD)/logs $(LVD_BUILD)/reports
 	/usr/bin/time -f "$(1): %e s, %M kB" -o $(LVD_BUILD)/logs/$(1).time \
 		$(LVD_OPENROAD) flow/lvd/$(1).tcl > $(LVD_BUILD)/logs/$(1).log 2>&1 || \
@@ -95,6 +99,9 @@ $(eval $(call lvd_stage,floorplan,$(LVD_BUILD)/synth.v))
 $(eval $(call lvd_stage,pdn,$(LVD_BUILD)/floorplan.odb))
 $(eval $(call lvd_stage,scan,$(LVD_BUILD)/pdn.odb))
 $(eval $(call lvd_stage,place,$(LVD_BUILD)/scan.odb))
+$(eval $(call lvd_stage,cts,$(LVD_BUILD)/place.odb))
+$(eval $(call lvd_stage,grt,$(LVD_BUILD)/cts.odb))
+$(eval $(call lvd_stage,route,$(LVD_BUILD)/grt.odb,6_final))
 
 # Floorplan check, on the database that placement starts from
 lvd-check: $(LVD_BUILD)/scan.odb scripts/check_floorplan_lvd.tcl

@@ -31,9 +31,9 @@ proc centre {box} {
 }
 
 # Die outline
-# An L: six corners, the south arm about 3,050 x 1,150 um and the west arm
-# the partition cluster of about 1,300 x 1,220 um, which leaves a notch of
-# about 1,750 x 1,220 um in the north-east.
+# An L: six corners, the south arm about 3,050 x 1,240 um and the west arm
+# the partition cluster of about 1,380 x 1,290 um, which leaves a notch of
+# about 1,660 x 1,290 um in the north-east.
 set points [[$block getDieAreaPolygon] getPoints]
 set corners {}
 for {set index 0} {$index < [$points size]} {incr index} {
@@ -66,9 +66,9 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 set notch_width [um [expr {$die_x1 - $notch_x}]]
 set notch_height [um [expr {$die_y1 - $notch_y}]]
-check bounding_box [expr {[near $width 3050 0.05] && [near $height 2370 0.05]}] \
+check bounding_box [expr {[near $width 3050 0.05] && [near $height 2500 0.05]}] \
     [format "%.1f x %.1f um" $width $height]
-check notch [expr {[near $notch_width 1750 0.05] && [near $notch_height 1220 0.05]}] \
+check notch [expr {[near $notch_width 1660 0.05] && [near $notch_height 1290 0.05]}] \
     [format "%.1f x %.1f um" $notch_width $notch_height]
 
 # Empty notch
@@ -136,16 +136,16 @@ if {[dict size $partitions] == 4} {
     check quadrants $quadrants "P0 north-west, P1 north-east, P2 south-west, P3 south-east, west arm"
 
     # Spine and plain channels
-    # At a list depth of 3 the crossings need an arm about 380 um wide and one
-    # about 300 um high. Both scale with the depth, which the partition's list
+    # At a list depth of 3 the crossings need an arm about 430 um wide and one
+    # about 340 um high. Both scale with the depth, which the partition's list
     # pins give. An arm may be no narrower than 90% of that and, so that the
     # outline holds no idle spine, no wider than 115%.
     set list_pins [llength [lsearch -all [lmap iterm [[$block findInst u_acs0] getITerms] {[$iterm getMTerm] getName}] list_out*]]
     set depth [expr {$list_pins / 144.0}]
     set vertical [um [expr {min([$p1 xMin] - [$p0 xMax], [$p3 xMin] - [$p2 xMax])}]]
     set horizontal [um [expr {min([$p0 yMin] - [$p2 yMax], [$p1 yMin] - [$p3 yMax])}]]
-    set vertical_need [expr {380 * $depth / 3}]
-    set horizontal_need [expr {300 * $depth / 3}]
+    set vertical_need [expr {430 * $depth / 3}]
+    set horizontal_need [expr {340 * $depth / 3}]
     check spine_arms [expr {$vertical >= 0.9 * $vertical_need && $vertical <= 1.15 * $vertical_need &&
             $horizontal >= 0.9 * $horizontal_need && $horizontal <= 1.15 * $horizontal_need}] \
         [format "vertical %.1f um (need %.0f), horizontal %.1f um (need %.0f), list depth %.0f" \
@@ -181,9 +181,60 @@ if {[dict size $partitions] == 4} {
         [expr {[llength $astray] ? "[llength $astray] pins off the spine sides, first: [lindex $astray 0]" : "all partition pins face the spine"}]
 }
 
+# Pin edge blockages
+# Along every partition edge that carries pins, a hard placement blockage at
+# least 10 um deep keeps the top's cells out of the rows where those pins'
+# wires turn.
+set uncovered {}
+if {[dict size $partitions] == 4} {
+    set hard {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend hard [$blockage getBBox]
+        }
+    }
+    set depth [expr {10 * $dbu}]
+    foreach name [dict keys $partitions] {
+        set box [dict get $partitions $name]
+        set edges {}
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [centre [$iterm getBBox]] x y
+            set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+                south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+            set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+            if {$nearest ni $edges} {
+                lappend edges $nearest
+            }
+        }
+        foreach edge $edges {
+            switch $edge {
+                west { set band [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]] }
+                east { set band [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]] }
+                south { set band [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]] }
+                north { set band [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]] }
+            }
+            lassign $band bx0 by0 bx1 by1
+            set covered 0
+            foreach blocked $hard {
+                if {[$blocked xMin] <= $bx0 && [$blocked yMin] <= $by0 && [$blocked xMax] >= $bx1 && [$blocked yMax] >= $by1} {
+                    set covered 1
+                }
+            }
+            if {!$covered} {
+                lappend uncovered "$name $edge"
+            }
+        }
+    }
+}
+check pin_edges [expr {[dict size $partitions] == 4 && [llength $uncovered] == 0}] \
+    [expr {[llength $uncovered] ? "[llength $uncovered] pin edges without a 10 um blockage, first: [lindex $uncovered 0]" : "every partition pin edge has a 10 um blockage"}]
+
 # Survivor banks
 # Two rows of four in the south arm, the southern row R0 and the northern row
-# MX, about 60 um apart, each top edge 0.8 um above a multiple of 6.9 um.
+# MX, 50 to 70 um apart, each top edge 0.8 um above a multiple of 6.9 um.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {

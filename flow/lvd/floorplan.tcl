@@ -73,6 +73,60 @@ place_macro -macro_name u_acs1 -location [list $east_x $north_y] -orientation MY
 place_macro -macro_name u_acs2 -location [list $west_x $south_y] -orientation MX -exact
 place_macro -macro_name u_acs3 -location [list $east_x $south_y] -orientation R180 -exact
 
+# Pin edges
+# A partition's pins sit about two to the micron along its spine edges, so we
+# keep the top's cells out of the first rows along them, where the wires from
+# those pins turn and fan out. Each band runs on across the spine's other arm
+# to the next partition. Otherwise repair parks its repeaters there, level
+# with the pins, and the wires between them have only the edge's first row,
+# so the global router spills them over the partition.
+proc pin_edges {inst} {
+    set box [$inst getBBox]
+    set edges {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+            south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+        set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+        if {$nearest ni $edges} {
+            lappend edges $nearest
+        }
+    }
+    return $edges
+}
+
+set pin_edge_blockages {}
+foreach name {u_acs0 u_acs1 u_acs2 u_acs3} {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    foreach edge [pin_edges $inst] {
+        set centre_x [expr {$x0 < $west_x + $acs_width ? $x1 + $spine_width : $x0 - $spine_width}]
+        set centre_y [expr {$y0 < $south_y + $acs_height ? $y1 + $spine_height : $y0 - $spine_height}]
+        set bx0 [expr {min($x0, $centre_x)}]
+        set bx1 [expr {max($x1, $centre_x)}]
+        set by0 [expr {min($y0, $centre_y)}]
+        set by1 [expr {max($y1, $centre_y)}]
+        switch $edge {
+            west { set band [list [expr {$x0 - $pin_edge_clearance}] $by0 $x0 $by1] }
+            east { set band [list $x1 $by0 [expr {$x1 + $pin_edge_clearance}] $by1] }
+            south { set band [list $bx0 [expr {$y0 - $pin_edge_clearance}] $bx1 $y0] }
+            north { set band [list $bx0 $y1 $bx1 [expr {$y1 + $pin_edge_clearance}]] }
+        }
+        lassign $band bx0 by0 bx1 by1
+        odb::dbBlockage_create $block [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]
+        lappend pin_edge_blockages [list $name $edge $band]
+    }
+}
+
 # Bank slots
 set slots {}
 for {set column 0} {$column < 4} {incr column} {
@@ -449,6 +503,50 @@ foreach bank_y [list $south_bank_y $north_bank_y] {
     }
 }
 
+# Rows under the pin edge blockages
+# Tap insertion ignores placement blockages, so we cut the rows there, and
+# the taps move to the new row ends outside.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach entry $pin_edge_blockages {
+        lassign [lmap value [lindex $entry 2] {dbu $value}] bx0 by0 bx1 by1
+        if {$by0 >= [$box yMax] || $by1 <= [$box yMin]} {
+            continue
+        }
+        set remaining {}
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$bx0 > $x0} {
+                lappend remaining [list $x0 [expr {min($x1, $bx0)}]]
+            }
+            if {$bx1 < $x1} {
+                lappend remaining [list [expr {max($x0, $bx1)}] $x1]
+            }
+        }
+        set spans $remaining
+    }
+    if {[llength $spans] == 1 && $spans eq [list [list [$box xMin] [$box xMax]]]} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach span $spans {
+        lassign $span x0 x1
+        set x0 [expr {[$box xMin] + int(ceil(double($x0 - [$box xMin]) / $site_width)) * $site_width}]
+        set sites [expr {($x1 - $x0) / $site_width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$piece $site $x0 $y $orient HORIZONTAL $sites $site_width
+            incr piece
+        }
+    }
+}
+
 # Taps
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $halo -halo_width_y $halo
@@ -470,6 +568,11 @@ foreach inst [$block getInsts] {
         puts $report [format "%-25s %-30s %9.2f %9.2f  %s" [$inst getName] [[$inst getMaster] getName] \
             [um $x] [um $y] [$inst getOrient]]
     }
+}
+puts $report "\npin edge blockage      x0        y0        x1        y1"
+foreach entry $pin_edge_blockages {
+    lassign $entry name edge band
+    puts $report [format "%-7s %-6s %9.2f %9.2f %9.2f %9.2f" $name $edge {*}$band]
 }
 puts $report "\nfence            cells   cell um2   fence um2   util"
 foreach entry $fence_report {

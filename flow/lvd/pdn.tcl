@@ -36,6 +36,184 @@ add_pdn_connect -grid macros -layers {met4 met5}
 
 pdngen
 
+# Met5 over the macros
+# Inside a bank or a partition met5 is the only layer left for a horizontal
+# crossing, and the macros need met5 only where it feeds their met4 pins. We
+# keep one strap pair in every few over them and cut the others at the
+# macros' halo, along with their vias. A piece left without a via is dropped.
+set keep_every [expr {round($strap5_macro_pitch / $strap5_pitch)}]
+set cut_halo [dbu 2.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $cut_halo}] [$box yMin] [expr {[$box xMax] + $cut_halo}] [$box yMax]]
+    }
+}
+
+proc via_top_layer {shape} {
+    set via [$shape getBlockVia]
+    if {$via eq "NULL"} {
+        set via [$shape getTechVia]
+    }
+    return [[$via getTopLayer] getName]
+}
+
+proc strap_row {shape} {
+    global strap5_pitch
+    return [expr {int(floor(([um [expr {([$shape yMin] + [$shape yMax]) / 2}]] - $strap5_pitch / 2) / $strap5_pitch))}]
+}
+
+# The outermost pairs stay whole, since the straps along the die's edges tie
+# the ends of the met4 straps.
+set first_row inf
+set last_row -inf
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+                set first_row [expr {min($first_row, [strap_row $shape])}]
+                set last_row [expr {max($last_row, [strap_row $shape])}]
+            }
+        }
+    }
+}
+
+set met5 [[ord::get_db_tech] findLayer met5]
+set cut_count 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        set straps {}
+        set vias {}
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                if {[via_top_layer $shape] eq "met5"} {
+                    lappend vias $shape
+                }
+            } elseif {[[$shape getTechLayer] getName] eq "met5"} {
+                lappend straps $shape
+            }
+        }
+        set rows {}
+        foreach strap $straps {
+            set y0 [$strap yMin]
+            set y1 [$strap yMax]
+            set row [strap_row $strap]
+            if {$row % $keep_every != 0 && $row != $first_row && $row != $last_row} {
+                dict lappend rows [list $y0 $y1 [$strap getWireShapeType]] [list [$strap xMin] [$strap xMax]]
+                odb::dbSBox_destroy $strap
+            }
+        }
+        dict for {row spans} $rows {
+            lassign $row y0 y1 type
+            set merged {}
+            foreach span [lsort -integer -index 0 $spans] {
+                lassign $span sx0 sx1
+                if {[llength $merged] && $sx0 <= [lindex $merged end 1]} {
+                    lset merged end 1 [expr {max([lindex $merged end 1], $sx1)}]
+                } else {
+                    lappend merged $span
+                }
+            }
+            set pieces {}
+            foreach span $merged {
+                lassign $span x end
+                set cuts {}
+                foreach box $macro_boxes {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$y0 < $by1 && $y1 > $by0 && $x < $bx1 && $end > $bx0} {
+                        lappend cuts [list $bx0 $bx1]
+                    }
+                }
+                foreach cut [lsort -integer -index 0 $cuts] {
+                    lassign $cut cx0 cx1
+                    if {$cx0 > $x} {
+                        lappend pieces [list $x $cx0]
+                    }
+                    set x [expr {max($x, $cx1)}]
+                }
+                if {$x < $end} {
+                    lappend pieces [list $x $end]
+                }
+            }
+            set fed_pieces {}
+            set kept_vias {}
+            foreach via $vias {
+                set vx [expr {([$via xMin] + [$via xMax]) / 2}]
+                set vy [expr {([$via yMin] + [$via yMax]) / 2}]
+                if {$vy < $y0 || $vy > $y1} {
+                    lappend kept_vias $via
+                    continue
+                }
+                set home ""
+                foreach piece $pieces {
+                    lassign $piece px0 px1
+                    if {$vx > $px0 && $vx < $px1} {
+                        set home $piece
+                    }
+                }
+                if {$home eq ""} {
+                    odb::dbSBox_destroy $via
+                } else {
+                    lappend kept_vias $via
+                    if {$home ni $fed_pieces} {
+                        lappend fed_pieces $home
+                    }
+                }
+            }
+            set vias $kept_vias
+            foreach piece $fed_pieces {
+                lassign $piece px0 px1
+                odb::dbSBox_create $swire $met5 $px0 $y0 $px1 $y1 $type
+            }
+            incr cut_count
+        }
+    }
+}
+# Pins that pdngen put on the cut straps' ends go with them.
+foreach net {VDD VSS} {
+    set shapes {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
+                lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set kept {}
+            set orphans 0
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set touching [expr {[$layer getName] ne "met5"}]
+                foreach shape $shapes {
+                    lassign $shape sx0 sy0 sx1 sy1
+                    if {[$box xMin] <= $sx1 && [$box xMax] >= $sx0 && [$box yMin] < $sy1 && [$box yMax] > $sy0} {
+                        set touching 1
+                    }
+                }
+                if {$touching} {
+                    lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                } else {
+                    incr orphans
+                }
+            }
+            if {!$orphans} {
+                continue
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach box $kept {
+                odb::dbBox_create $bpin {*}$box
+            }
+            $bpin setPlacementStatus $status
+        }
+    }
+}
+puts "met5: $cut_count straps cut over the macros, one pair in $keep_every kept"
+
 # Checks
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

@@ -11,18 +11,19 @@ set scan_max_length 1100
 
 # Floorplan
 set die_width 3050.0
-set south_arm_height 1150.0
-set spine_width 380.0
-set spine_height 300.0
+set south_arm_height 1240.0
+set spine_width 430.0
+set spine_height 340.0
 set core_margin_x 5.52
 set core_margin_y 5.44
-set bank_gap 60.0
-set south_strip 50.0
-set channel_height 150.0
+set bank_gap 68.0
+set south_strip 70.0
+set channel_height 170.0
 set north_strip_min 70.0
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set macro_halo 5.0
+set pin_edge_clearance 21.76
 set region_utilization 0.46
 set region_gap 2.72
 set tap_distance 14
@@ -35,9 +36,26 @@ set strap4_width 1.6
 set strap4_pitch 54.28
 set strap5_width 3.2
 set strap5_pitch 27.2
+set strap5_macro_pitch 108.8
 
 # Placement
 set place_density 0.60
 set max_wire_length 1500
+set spine_buffer sky130_fd_sc_hd__buf_4
+set spine_margin 12.0
 set signal_layers met1-met5
 set clock_layers met3-met5
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set partition_latency_max 4.0
+set balance_tolerance 0.05
+set max_delay_cells 16
+set hold_margin 0.05
+
+# Global route
+set layer_adjustments {met1 0.25 met2 0.2 met3 0.1 met4 0.1 met5 0.0}
+set congestion_iterations 10
+set diode_cell sky130_fd_sc_hd__diode_2

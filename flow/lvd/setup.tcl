@@ -130,3 +130,16 @@ proc place_in_fences {args} {
         }
     }
 }
+
+# Routing layers and derating
+# The adjustments hold what pin access and the detailed router's detours
+# take, at the platform's 0.2 on met2 and a little more on met1, where the
+# rails and most pins sit. Met5 carries no pins, and the global router
+# already counts its straps.
+proc routing_setup {} {
+    global signal_layers clock_layers layer_adjustments
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

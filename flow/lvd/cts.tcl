@@ -1,0 +1,324 @@
+# Clock tree of the decoder top
+
+source flow/lvd/setup.tcl
+
+open_top -db $build/place.odb
+set block [ord::get_db_block]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Partition insertion delay
+# The partition's view gives its own tree as the clock pin's
+# max_clock_tree_path. A view written before the partition's tree was built
+# gives the delay of one unbuffered net of more than a thousand pins instead,
+# several ns, and arcs without any tree. We then count the partitions as
+# ideal, as their arcs do.
+proc view_latency {file} {
+    set channel [open $file]
+    set state 0
+    set value ""
+    while {$value eq "" && [gets $channel line] >= 0} {
+        switch $state {
+            0 { if {[regexp {pin\("?clk"?\)} $line]} { set state 1 } }
+            1 { if {[string match *max_clock_tree_path* $line]} { set state 2 } }
+            2 { if {[string match *cell_rise* $line]} { set state 3 } }
+            3 { regexp {values\("([-0-9.eE]+)"\)} $line -> value }
+        }
+    }
+    close $channel
+    if {$value eq ""} {
+        return 0.0
+    }
+    return $value
+}
+
+set view_latency [view_latency $::env(LVD_ACS_LIB_SLOW)]
+set partition_latency $view_latency
+if {$view_latency > $partition_latency_max} {
+    puts "WARNING: the partition view's clock tree path of $view_latency ns is no built tree; the partitions count as ideal"
+    set partition_latency 0.0
+}
+
+# Macro clock pins
+# The tree builder puts banks and partitions on a macro tree of their own,
+# which clocks the banks well before the registers next to them. Their pins
+# leave the clock net for the build and join the finished tree afterwards.
+set clock_net [[$block findBTerm clk] getNet]
+set bank_clocks {}
+set partition_clocks {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[$master getName] eq "lvd_acs"} {
+        lappend partition_clocks $iterm
+    } else {
+        lappend bank_clocks $iterm
+    }
+}
+foreach iterm [concat $bank_clocks $partition_clocks] {
+    $iterm disconnect
+}
+
+# Register tree
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -obstruction_aware -apply_ndr none
+set_propagated_clock [all_clocks]
+
+# Banks on the register tree
+# Each SRAM clock pin joins the leaf net of the bank register nearest to it,
+# so that the bank is clocked with its own registers.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+foreach iterm $bank_clocks {
+    set bank [lindex [split [[$iterm getInst] getName] /] 0]
+    lassign [pin_point $iterm] x y
+    set best_net NULL
+    set best_distance inf
+    foreach flop [$block getInsts] {
+        if {![string match $bank/* [$flop getName]] || ![[$flop getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin [$flop findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        lassign [pin_point $clock_pin] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_net [$clock_pin getNet]
+        }
+    }
+    $iterm connect $best_net
+}
+
+# Partition branch
+# The partitions' clock pins meet at the spine centre. One buffer there
+# drives all four, and one at the spine's mouth brings the clock up the arm
+# from the port.
+proc centre_of {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [pin_point $iterm] px py
+        set x [expr {$x + [um $px] / [llength $iterms]}]
+        set y [expr {$y + [um $py] / [llength $iterms]}]
+    }
+    return [list $x $y]
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lvd_acs"} {
+        set box [$inst getBBox]
+        lappend partitions [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]]]
+    }
+}
+set southern [lsort -real -index 0 [lrange [lsort -real -index 1 $partitions] 0 1]]
+set mouth [list [expr {([lindex $southern 0 2] + [lindex $southern 1 0]) / 2}] [expr {[lindex $southern 0 1] + 10}]]
+
+foreach iterm $partition_clocks {
+    $iterm connect $clock_net
+}
+estimate_parasitics -placement
+set partition_pins [lmap iterm $partition_clocks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+set centre_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $partition_pins \
+    -location [centre_of $partition_clocks] -buffer_name clk_partitions_buffer -net_name clk_partitions]
+set branch_input [get_pins [get_full_name $centre_buffer]/A]
+set spine_clock_buffer [get_full_name [insert_buffer -buffer_cell $clock_root_buffer -load_pins $branch_input \
+    -location $mouth -buffer_name clk_spine_buffer -net_name clk_spine]]
+set centre [centre_of $partition_clocks]
+
+# Balance
+# The partitions' registers sit the view's insertion delay behind their pins,
+# so we add delay to whichever side is early: ahead of the partition branch's
+# centre buffer, or ahead of the register tree's root. A delay cell stays
+# where it brings the two closer without passing over, and smaller cells
+# follow.
+proc arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] eq $corner} {
+            set time [sta::time_sta_ui [$path arrival]]
+            set latest [expr {$latest eq "" ? $time : max($latest, $time)}]
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+proc partition_arrival {corner} {
+    set sum 0.0
+    foreach iterm $::partition_clocks {
+        set sum [expr {$sum + [arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corner]}]
+    }
+    return [expr {$sum / [llength $::partition_clocks]}]
+}
+
+proc partition_gap {} {
+    estimate_parasitics -placement
+    return [expr {[mean_clock_arrival clk ss] - [partition_arrival ss] - $::partition_latency}]
+}
+
+proc remove_delay {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach load [$output getITerms] {
+        if {[$load getInst] ne $inst} {
+            $load disconnect
+            $load connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
+proc root_pins {net skip} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getName] ne $skip} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+# Delay cells ahead of the pins while the gap, positive where they are early,
+# stays on its side of the tolerance
+proc add_delay {pins location gap_command} {
+    global clock_delay_cells balance_tolerance max_delay_cells
+    set gap [{*}$gap_command]
+    set count 0
+    foreach cell $clock_delay_cells {
+        while {$gap > $balance_tolerance && $count < $max_delay_cells} {
+            set delay [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+                -buffer_name clk_delay_buffer -net_name clk_delay]
+            set next [{*}$gap_command]
+            puts [format "balance: %s, gap %.3f ns" $cell $next]
+            if {$next < -$balance_tolerance} {
+                remove_delay [[ord::get_db_block] findInst [get_full_name $delay]]
+                break
+            }
+            set pins [get_pins [get_full_name $delay]/A]
+            set gap $next
+            incr count
+        }
+    }
+    return [list $count $gap]
+}
+
+set register_roots [root_pins $clock_net $spine_clock_buffer]
+foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getInst] getName] ne $spine_clock_buffer} {
+        set root_location [lmap value [pin_point $iterm] {um $value}]
+    }
+}
+set gap [partition_gap]
+puts [format "balance: registers %.3f ns, partition pins %.3f ns, gap %.3f ns" \
+    [mean_clock_arrival clk ss] [partition_arrival ss] $gap]
+if {$gap > 0} {
+    lassign [add_delay $branch_input $centre partition_gap] delay_cells gap
+} else {
+    lassign [add_delay $register_roots $root_location {expr -[partition_gap]}] delay_cells gap
+    set gap [expr {-$gap}]
+}
+puts [format "balance: partition view %.3f ns, taken as %.3f ns, %d delay cells, gap %.3f ns" \
+    $view_latency $partition_latency $delay_cells $gap]
+
+# Ring clock
+# The test controls take budgets against both clocks, and the register tree
+# of clk is much the deeper. The ring's tree is delayed to clk's mean arrival,
+# so that the controls' two references agree and their hold into either
+# domain needs no repair.
+proc ring_gap {} {
+    estimate_parasitics -placement
+    return [expr {[mean_clock_arrival clk ss] - [mean_clock_arrival ring_clk ss]}]
+}
+
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_location [lmap value [pin_point [lindex [$ring_net getITerms] 0]] {um $value}]
+lassign [add_delay [root_pins $ring_net ""] $ring_location ring_gap] ring_delay_cells ring_gap
+puts [format "balance: ring_clk, %d delay cells, gap %.3f ns" $ring_delay_cells $ring_gap]
+detailed_placement
+
+# Timing repair
+# The budgets count from the mean clock arrival, so the constraints are read
+# again on the built tree before repair.
+set ::clock_tree_built 1
+read_sdc constraints/lvd.func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+write_db $build/cts.odb
+
+# Reports
+proc report_into {file title commands} {
+    set channel [open $file a]
+    puts $channel "== $title"
+    close $channel
+    foreach command $commands {
+        tee -quiet -append -file $file $command
+    }
+}
+
+estimate_parasitics -placement
+set report $build/reports/cts
+set clock_report [open $report.clock.rpt w]
+puts $clock_report [format "partition view clock tree path %.3f ns, balanced to %.3f ns, %d delay cells, gap %.3f ns at ss" \
+    $view_latency $partition_latency $delay_cells $gap]
+puts $clock_report [format "ring_clk delayed by %d delay cells to clk's mean arrival, gap %.3f ns at ss" \
+    $ring_delay_cells $ring_gap]
+foreach corner {ss ff} {
+    puts $clock_report [format "\n%s: mean register arrival clk %.3f ns, ring_clk %.3f ns" $corner \
+        [mean_clock_arrival clk $corner] [mean_clock_arrival ring_clk $corner]]
+    foreach iterm [concat $partition_clocks $bank_clocks] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        puts $clock_report [format "  %-32s %.3f ns" $name [arrival $name $corner]]
+    }
+}
+close $clock_report
+report_into $report.clock.rpt "skew" {
+    {report_clock_skew -setup}
+    {report_clock_skew -hold}
+}
+
+close [open $report.timing.rpt w]
+report_into $report.timing.rpt "flow view, test controls free" {
+    {report_worst_slack -max}
+    {report_wns -max}
+    {report_tns -max}
+    {report_worst_slack -min}
+    {report_wns -min}
+    {report_tns -min}
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_into $report.timing.rpt "functional mode" {
+    {report_worst_slack -max}
+    {report_wns -max}
+    {report_tns -max}
+    {report_worst_slack -min}
+    {report_wns -min}
+    {report_tns -min}
+    {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
+    {report_checks -path_delay max -scenes ss -group_path_count 3 -fields {fanout cap slew}}
+    {report_checks -path_delay min -scenes ff -group_path_count 10 -format end}
+}
+close [open $report.area.rpt w]
+report_into $report.area.rpt "area" {{report_design_area}}

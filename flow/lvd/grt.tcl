@@ -1,0 +1,75 @@
+# Global route of the decoder top
+
+source flow/lvd/setup.tcl
+
+set ::clock_tree_built 1
+open_top -db $build/cts.odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Layers
+routing_setup
+
+set report $build/reports/grt
+file delete -force $report.congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $report.congestion.rpt
+save_image -width 2000 -display_option {"Heat Maps/Routing Congestion" true} \
+    -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} $build/reports/grt_congestion.png
+
+# Antennas
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+
+# Timing repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $report.congestion.rpt
+check_placement
+global_connect
+
+write_db $build/grt.odb
+
+# Congestion map
+save_image -width 2000 -display_option {"Heat Maps/Routing Congestion" true} \
+    -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} $build/reports/grt_congestion.png
+
+# Reports
+proc report_into {file title commands} {
+    set channel [open $file a]
+    puts $channel "== $title"
+    close $channel
+    foreach command $commands {
+        tee -quiet -append -file $file $command
+    }
+}
+
+estimate_parasitics -global_routing
+close [open $report.timing.rpt w]
+report_into $report.timing.rpt "flow view, test controls free" {
+    {report_worst_slack -max}
+    {report_wns -max}
+    {report_tns -max}
+    {report_worst_slack -min}
+    {report_wns -min}
+    {report_tns -min}
+}
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_into $report.timing.rpt "functional mode" {
+    {report_worst_slack -max}
+    {report_wns -max}
+    {report_tns -max}
+    {report_worst_slack -min}
+    {report_wns -min}
+    {report_tns -min}
+    {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
+    {report_checks -path_delay max -scenes ss -group_path_count 3 -fields {fanout cap slew}}
+    {report_checks -path_delay min -scenes ff -group_path_count 10 -format end}
+}
+close [open $report.area.rpt w]
+report_into $report.area.rpt "area" {{report_design_area}}

@@ -1,0 +1,72 @@
+# Detailed route of the decoder top
+
+source flow/lvd/setup.tcl
+
+set ::clock_tree_built 1
+open_top -db $build/grt.odb
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Overflow left by global routing only grows in detailed routing, so the
+# stage refuses to start on it. The global router writes its congestion
+# report only where it leaves overflow.
+set overflow 0
+if {[file exists $build/reports/grt.congestion.rpt]} {
+    set congestion [open $build/reports/grt.congestion.rpt]
+    while {[gets $congestion line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr overflow
+        }
+    }
+    close $congestion
+}
+if {$overflow} {
+    error "global route left $overflow congested routing cells"
+}
+
+# Detailed route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set report $build/reports/route
+detailed_route -output_drc $report.drc.rpt -verbose 1
+
+# Antennas
+# Each round repairs what the router's wires break and routes the diodes in.
+set round 1
+while {[check_antennas -report_file $report.antenna.rpt] > 0 && $round <= 3} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $report.drc.rpt -verbose 1
+    incr round
+}
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# Reports
+proc report_into {file title commands} {
+    set channel [open $file a]
+    puts $channel "== $title"
+    close $channel
+    foreach command $commands {
+        tee -quiet -append -file $file $command
+    }
+}
+
+estimate_parasitics -global_routing
+close [open $report.timing.rpt w]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_into $report.timing.rpt "functional mode, global-route parasitics" {
+    {report_wns -max}
+    {report_tns -max}
+    {report_wns -min}
+    {report_tns -min}
+    {report_checks -path_delay max -scenes ss -group_path_count 20 -format end}
+    {report_checks -path_delay min -scenes ff -group_path_count 10 -format end}
+}
