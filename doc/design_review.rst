@@ -77,14 +77,16 @@ Serious
        cannot serve all four copies.
      - Every pin on the own east and south edges, about a third of the list
        entries east, near 70% of each edge.
-     - placed partition with pin access checked; top global route with the
-       four copies (next milestone)
+     - routed partition with 40% of the list pins east and no global-route
+       overflow (run 06); top global route with the four copies (runs 09
+       and 10, still 2,286 and 2,967 over, open)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
        1,630 x 1,520 um.
-     - top placement now; global-route congestion map of the top (next
-       milestone)
+     - top global route and its congestion map (runs 09 and 10): arms of
+       430 and 340 um with 8-row blockages along the pin edges, still 2,967
+       over, open
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137
@@ -147,14 +149,15 @@ Lesser
    * - L7
      - The SRAM model drives unknown read data after every rising edge.
      - Bank read registers load only in the cycle after a read.
-     - four-state reset simulation (next milestone); gate-level runs of the
-       bench
+     - four-state reset simulation (``make check-reset``, in CI); gate-level
+       runs of the bench on the partition (run 08)
    * - L8
      - The SRAM views' 0.04 ns input slew limit cannot be met from more than
        about 10 um at ss.
      - A strong driver beside each pin, and the pins listed with the SDC's
        limit where they still miss.
-     - sign-off electrical check (next milestone)
+     - sign-off electrical check of the top (not run, the top is not
+       routed)
    * - L9
      - Read address pins sit on each bank's side and far edge.
      - Gaps of about 60 um between banks carry them.
@@ -163,12 +166,15 @@ Lesser
      - Without top repeaters the sender drives 1.7 mm alone.
      - Sender share 2.0 ns, top 4.0 ns with repeaters counted in the top's
        cells.
-     - flat timing with the worst crossing named (next milestone)
+     - flat timing with the worst crossing named (``make
+       check-flat-timing``; run 10 gives an estimate on the placed top, not
+       on extracted wires)
    * - L11
      - Gated port registers in a partition spread 270 to 330 ps from the
        mean against 300 ps.
      - Clock gates placed and the tree built to hold the limit.
-     - sign-off clocks check and the skew script (next milestone)
+     - sign-off clocks check of the partition (run 08) and ``make
+       check-hierarchy``
    * - L12
      - A front end at the north strip's east end puts ``bm_data`` 3.6 mm
        from P0.

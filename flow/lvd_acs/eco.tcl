@@ -26,10 +26,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Unchanged cells stay locked, so that only new and resized cells move.
+# The list input buffers are the smallest, for hold, and the antenna diodes on
+# their long nets to the candidate register took the slew to 3.6 ns at ss, so
+# slew and capacitance are repaired first and hold after them. Sign-off read
+# the clock-gate enable path from rst_n 0.18 ns worse than this session, so
+# setup is repaired to a margin of 0.25 ns. Unchanged cells stay locked, so
+# that only new and resized cells move.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05
+repair_design
+repair_timing -setup -setup_margin 0.25
+repair_timing -hold -hold_margin 0.05
 set locked {}
 foreach inst [$block getInsts] {
     if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
