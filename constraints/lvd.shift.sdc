@@ -12,3 +12,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/lvd.ports.sdc
+
+# Reset flight in test mode
+# With test_mode at 1, rst_n reaches every register and clock-gate enable,
+# the partitions' included, without the synchronizer, so the 10 ns bound of
+# the functional mode would cover a path across the die and a partition's
+# reset tree. The tester changes rst_n only between shift bursts, so its
+# flight is bounded by a shift cycle instead.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]

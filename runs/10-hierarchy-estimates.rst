@@ -72,8 +72,11 @@ the whole path into each partition's clock-gate enables::
           -10.81   data arrival time
            -1.52   slack (VIOLATED)
 
-786 endpoints miss in that mode. The bound needs a value of its own for the
-shift mode, with its reason, and a flat run on extracted wires.
+786 endpoints miss in that mode. The shift mode's SDC now bounds ``rst_n``
+by 40 ns, inside one 50 ns shift cycle, since the tester changes it only
+between shift bursts. Flat timing in shift mode at ss then reads +0.598 ns
+(worst ``ring_rst_n`` to a ring register's reset), on the same estimated
+wires.
 
 Traceback read
 --------------
