@@ -19,12 +19,14 @@ on its own east and south edges, met4 straps, two scan chains.
 
 Figures come from the runs named in each row: the partition's on the RTL,
 constraints and scripts of commit `2ebe884`, the top's on those of commit
-`d8bdf3d`, which changed only the top's flow. The ECO stage changed after
-them (run 11). Nothing is signed off. The partition is routed
+`d8bdf3d`, which changed only the top's flow, and flat timing in shift mode
+on commit `809e070`, which changed only the top's shift SDC. The ECO stage
+changed after them (run 11). Nothing is signed off. The partition is routed
 and has a whole sign-off run (run 08), which fails as listed in
 `signoff/pending`. The top is through its clock tree and a global route that
-still overflows (run 09), so it has no GDS and no whole sign-off run, and
-flat timing and the traceback timing are estimates on the placed top.
+still overflows (runs 09 and 10), so it has no GDS and no whole sign-off
+run, and flat timing and the traceback timing are estimates on the placed
+top.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
