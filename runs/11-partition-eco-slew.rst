@@ -20,12 +20,22 @@ Repair on the extracted database::
 
 Most of the resized cells are the list input buffers, which sit in the rows
 behind the pin edges where met2 is most crowded. Detailed routing of the 398
-nets started from 4,296 violations and came down to 2 by the eighth
-iteration, where it stayed for at least six more at about four minutes an
-iteration. The run had not finished when this record was written, so the
-database, its GDS, its views and a sign-off run of it are still to come,
-and run 08 stands as the partition's sign-off figures.
+nets started from 4,296 violations, came down to 2 by the eighth iteration
+and ended there after the fourteenth, at about four minutes an iteration::
 
-If the last two violations stay, the next step is to read them in the
-router's report and give the input buffers there a position one row further
-in, or to upsize in place without moving them.
+   violation type: Metal Spacing
+           srcs: net:_00032_ net:_07847_
+           bbox = (428.8050, 357.6250) - (429.0350, 357.7350) on Layer met1
+   violation type: Cut Spacing
+           srcs: net:_00032_ net:_07847_
+           bbox = (428.8650, 357.5950) - (428.9750, 357.7650) on Layer mcon
+
+The antenna check after it found two nets, whose repair (20 diodes) started
+another detailed route. That route had not finished when this record was
+written, so the database, its GDS, its views and a sign-off run of it are
+still to come, and run 08 stands as the partition's sign-off figures.
+
+The two markers lie between two nets at one mcon, 45 um inside the east
+edge. If they stay, the next step is to destroy both nets' wires and route
+them again, as the ECO notes of the sign-off command advise for a stuck
+patch.
