@@ -78,15 +78,17 @@ Serious
      - Every pin on the own east and south edges, about a third of the list
        entries east, near 70% of each edge.
      - routed partition with 40% of the list pins east and no global-route
-       overflow (run 06); top global route with the four copies (runs 09
-       and 10, still 2,286 and 2,967 over, open)
+       overflow (run 06); top global route with the four copies (runs 09,
+       10, 12 and 13: 2,286, 2,967, 1,638 and 1,129 over, the last with
+       44 congested cells in the spine, open)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
        1,630 x 1,520 um.
-     - top global route and its congestion map (runs 09 and 10): arms of
-       430 and 340 um with 8-row blockages along the pin edges, still 2,967
-       over, open
+     - top global route and its congestion map (runs 09, 10, 12 and 13):
+       arms of 430 x 340 um overflowed by 2,967, of 500 x 400 um by 1,638,
+       and of 520 x 420 um by 1,129, with 60 of the report's 197 in the
+       spine; open until a route without overflow
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137

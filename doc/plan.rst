@@ -394,22 +394,24 @@ sits. The west arm holds the four partitions and the south arm the survivor
 memory. The south arm's width is set by the two rows of four banks (4 x 683.1
 um plus three 68 um gaps and the margins, about 3,000 um), and its height by
 the two bank rows, the crossbar channel and the two register strips, about
-1,240 um. The west arm is as wide as the partition cluster and rises above
+1,320 um. The west arm is as wide as the partition cluster and rises above
 the south arm by the cluster's height. The flow derives the exact outline from
 these sizes, and the runs record it.
 
-With the 473.8 x 473.3 um partition and spine arms of 430 um and 340 um, the
-flow's outline has a bounding box of 3,049.8 x 2,529.6 um and a notch of
-1,660.6 x 1,292.0 um, which leaves 5.57 mm2 inside the L. The partitions sit
-flush with the west and north edges and with the notch wall, so the cluster is
-1,378.2 x 1,286.6 um and the spine arms come out at 430.6 um wide and 340.0 um
-high after snapping to the routing tracks and rows. The north strip is about
-140 um high, since every wire between the cluster and the banks fans out
-there from the foot of the spine's vertical arm. The crossbar channel is
-about 177 um high and the south strip 76 um, because at 156 um and 62 um the
-crossbar core's and the output logic's wires overflowed there in global
-routing. For the same reason the banks stand 68 um apart, which leaves about
-51 um beside the outer banks.
+With the 473.8 x 473.3 um partition and spine arms of 520 um and 420 um, the
+flow's outline has a bounding box of 3,049.8 x 2,692.8 um (8.21 mm2) and a
+notch of 1,570.4 x 1,373.6 um, which leaves 6.06 mm2 inside the L (run 13).
+The partitions sit flush with the west and north edges and with the notch
+wall, so the cluster is 1,468.3 x 1,368.2 um and the spine arms come out at
+520.7 um wide and 421.6 um high after snapping to the routing tracks and
+rows. The north strip is about 160 um high, since every wire between the
+cluster and the banks fans out there from the foot of the spine's vertical
+arm, and the front end sits in it. The crossbar channel is about 211 um high
+and the south strip about 103 um: at 156 um and 62 um the crossbar core's and
+the output logic's wires overflowed there in global routing (run 09), and at
+177 um and 85 um the crossbar fence's west edge and the output and ring fence
+still overflowed by about 300 and 120 (run 12). For the same reason the banks
+stand 68 um apart, which leaves about 51 um beside the outer banks.
 
 Partition
 ~~~~~~~~~
@@ -436,15 +438,20 @@ the horizontal arm (three quarters of the depth-4 counts of 820 and 740),
 which at roughly 60% of the met2 to met5 tracks needs an arm about 380 um wide
 and 300 um high. At that size global routing overflowed at the spine centre,
 where both arms' crossings meet the decision wires of P0 and P1 on their way
-south, so the arms are 430 um wide and 340 um high. The cluster is then about
-1,380 x 1,290 um. Plain channels between partitions stay under 40 um.
+south. Counted at the partitions' pin plan, list 0 also turns from P0's south
+edge to its own and P2's east edges, so about 960 wires cross the horizontal
+arm beside the centre and about 1,000 the vertical arm's south cut. Arms of
+430 x 340 um overflowed by 2,967 (run 10) and of 500 x 400 um by 1,638
+(run 12), so the arms are 520 um wide and 420 um high, near the 510 x 400 um
+first estimated at depth 4. The cluster is then about 1,470 x 1,370 um.
+Plain channels between partitions stay under 40 um.
 
 Survivor memory
 ~~~~~~~~~~~~~~~
 
 The south arm holds, from south to north, a strip with the southern banks'
 write registers and the output and ring logic, the southern row of four banks
-with read data up, a crossbar channel about 120 um high, the northern row of
+with read data up, a crossbar channel about 211 um high, the northern row of
 four banks mirrored with read data down, and a north strip with the northern
 banks' write registers. The channel holds the bank read registers and, at its
 centre, the crossbar core with the crossbar register, tracers, CRC, candidate

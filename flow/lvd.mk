@@ -2,10 +2,20 @@
 
 LVD_BUILD := build/lvd
 LVD_THREADS ?= 6
+# Detailed routing is most of the top's run time, so it runs at a thread count
+# of its own, pinned like the others.
+LVD_ROUTE_THREADS ?= 8
+LVD_THREADS_route = $(LVD_ROUTE_THREADS)
+lvd_threads = $(or $(LVD_THREADS_$(1)),$(LVD_THREADS))
 LVD_RTL ?= $(sort $(wildcard rtl/*.sv))
 
 # Partition views
-LVD_ACS_LEF ?= build/lvd_acs/lvd_acs.lef
+# The top reads a run-time copy of the partition's abstract that states the
+# gate and diffusion areas behind each pin, summed from the partition's final
+# netlist, so that antenna repair and the antenna check see the nets into it.
+LVD_ACS_ABSTRACT ?= build/lvd_acs/lvd_acs.lef
+LVD_ACS_NETLIST ?= build/lvd_acs/7_eco.v
+LVD_ACS_LEF := $(LVD_BUILD)/views/lvd_acs.lef
 LVD_ACS_LIB_SLOW ?= build/lvd_acs/lvd_acs_ss.lib
 LVD_ACS_LIB_FAST ?= build/lvd_acs/lvd_acs_ff.lib
 
@@ -27,17 +37,17 @@ LVD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LVD_THREADS) LVD_RTL="$(LVD_RTL)" \
 	LVD_SRAM_LEF=$(CURDIR)/$(LVD_SRAM_LEF) LVD_SRAM_LIB=$(CURDIR)/$(LVD_SRAM_LIB) \
 	LVD_ACS_LEF=$(abspath $(LVD_ACS_LEF))
-LVD_OPENROAD = env LVD_BUILD=$(LVD_BUILD) NUM_CORES=$(LVD_THREADS) QT_QPA_PLATFORM=offscreen \
+LVD_OPENROAD = env LVD_BUILD=$(LVD_BUILD) NUM_CORES=$(call lvd_threads,$(1)) QT_QPA_PLATFORM=offscreen \
 	LVD_SRAM_LEF=$(LVD_SRAM_LEF) LVD_SRAM_LIB=$(LVD_SRAM_LIB) LVD_ACS_LEF=$(LVD_ACS_LEF) \
 	LVD_ACS_LIB_SLOW=$(LVD_ACS_LIB_SLOW) LVD_ACS_LIB_FAST=$(LVD_ACS_LIB_FAST) \
-	openroad -no_init -no_splash -threads $(LVD_THREADS) -exit
+	openroad -no_init -no_splash -threads $(call lvd_threads,$(1)) -exit
 LVD_PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/lvd/picture.tcl
 
 # Handed to the root Makefile
 LVD_EARLY_DB := $(LVD_BUILD)/scan.odb
 LVD_FLOORPLAN_CHECK := env LVD_CHECK_DB=$(LVD_BUILD)/scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan_lvd.tcl
 
-.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-cts lvd-grt lvd-route lvd-early lvd-check lvd-clean lvd-force
+.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-cts lvd-grt lvd-route lvd-gds lvd-final lvd-early lvd-check lvd-clean lvd-force
 .DELETE_ON_ERROR:
 
 lvd-synth: $(LVD_BUILD)/synth.v
@@ -48,13 +58,15 @@ lvd-place: $(LVD_BUILD)/place.odb
 lvd-cts: $(LVD_BUILD)/cts.odb
 lvd-grt: $(LVD_BUILD)/grt.odb
 lvd-route: $(LVD_BUILD)/6_final.odb
+lvd-gds: $(LVD_BUILD)/6_final.gds
+lvd-final: lvd-gds
 lvd-early: $(LVD_EARLY_DB)
 
 # Content stamps
 # A stage's stamp lists the checksums of its inputs and is rewritten only when
 # they change, so a stage is redone for new content and never for a new date.
 $(LVD_BUILD)/stamps/%: lvd-force
-	@python3 flow/common/stamp.py $@ $(filter-out lvd-force,$^) THREADS=$(LVD_THREADS)
+	@python3 flow/common/stamp.py $@ $(filter-out lvd-force,$^) THREADS=$(call lvd_threads,$*)
 
 lvd-force:
 
@@ -65,6 +77,11 @@ $(LVD_BUILD)/views/$(LVD_SRAM).lef: $(LVD_SRAM_DIR)/lef/$(LVD_SRAM).lef
 $(LVD_BUILD)/views/$(LVD_SRAM)_TT_1p8V_25C.lib: $(LVD_SRAM_DIR)/lib/$(LVD_SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(LVD_ACS_LEF): $(LVD_ACS_ABSTRACT) $(LVD_ACS_NETLIST) scripts/antenna_view.py
+	@mkdir -p $(dir $@)
+	python3 scripts/antenna_view.py $(LVD_ACS_ABSTRACT) $(LVD_ACS_NETLIST) \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $@ --unread test_mode
 
 # Synthesis
 $(LVD_BUILD)/stamps/synth: $(LVD_RTL) flow/lvd/config.mk flow/lvd/canonicalize.tcl $(LVD_SRAM_LIB)
@@ -102,6 +119,32 @@ $(eval $(call lvd_stage,place,$(LVD_BUILD)/scan.odb))
 $(eval $(call lvd_stage,cts,$(LVD_BUILD)/place.odb))
 $(eval $(call lvd_stage,grt,$(LVD_BUILD)/cts.odb))
 $(eval $(call lvd_stage,route,$(LVD_BUILD)/grt.odb,6_final))
+$(LVD_BUILD)/stamps/route: flow/common/route_clean.tcl
+
+# GDS
+# The stream merges the standard cells, the SRAM and the partition's own GDS
+# into the routed DEF. KLayout reads the LEFs that its technology file names
+# relative to the DEF, so a run-time copy of the platform's file names them
+# from the build folder.
+LVD_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+LVD_ACS_GDS ?= build/lvd_acs/lvd_acs.gds
+
+$(LVD_BUILD)/6_final.def: $(LVD_BUILD)/6_final.odb ;
+
+$(LVD_BUILD)/stamps/gds: $(LVD_BUILD)/6_final.def $(LVD_ACS_GDS) $(LVD_ACS_LEF) $(LVD_SRAM_LEF) flow/common/gds_picture.py
+
+$(LVD_BUILD)/6_final.gds: $(LVD_BUILD)/stamps/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LVD_PLATFORM)/sky130hd.lyt \
+		--output $(LVD_BUILD)/klayout.lyt --reference-dir $(LVD_BUILD) \
+		--lef-files $(LVD_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(LVD_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+		$(LVD_SRAM_LEF) $(LVD_ACS_LEF)
+	klayout -zz -rd design_name=lvd -rd in_def=$(LVD_BUILD)/6_final.def \
+		-rd in_files="$(LVD_PLATFORM)/gds/sky130_fd_sc_hd.gds $(LVD_SRAM_DIR)/gds/$(LVD_SRAM).gds $(LVD_ACS_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(LVD_BUILD)/klayout.lyt -rd out_file=$@ \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LVD_BUILD)/logs/gds.log 2>&1 || { tail -30 $(LVD_BUILD)/logs/gds.log; exit 1; }
+	klayout -zz -rd gds=$@ -rd png=$(LVD_BUILD)/reports/gds.png -rd lyp=$(LVD_PLATFORM)/sky130hd.lyp \
+		-r flow/common/gds_picture.py > $(LVD_BUILD)/logs/gds_picture.log 2>&1
+	test -s $(LVD_BUILD)/reports/gds.png
 
 # Floorplan check, on the database that placement starts from
 lvd-check: $(LVD_BUILD)/scan.odb scripts/check_floorplan_lvd.tcl

@@ -143,7 +143,7 @@ $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final.def $(ACS_BUILD)/6_final.v $(ACS_B
 # reroutes only the nets of new or changed cells, and gives the sign-off
 # database.
 $(ACS_BUILD)/stamps/eco: $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final_ss.spef $(ACS_BUILD)/6_final_ff.spef \
-	flow/lvd_acs/eco.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+	flow/lvd_acs/eco.tcl flow/common/route_clean.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
 ACS_SETTINGS_eco = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
 
 $(ACS_BUILD)/7_eco.odb $(ACS_BUILD)/7_eco.def $(ACS_BUILD)/7_eco.v &: $(ACS_BUILD)/stamps/eco | $(ACS_BUILD)/logs

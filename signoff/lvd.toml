@@ -1,5 +1,5 @@
 # Decoder top with four partition copies and eight survivor banks
-include = "signoff/lvd.limits.toml"
+include = ["signoff/lvd.limits.toml", "signoff/lvd.power.toml"]
 design = "designs/lvd.json"
 patience = 4
 
@@ -53,12 +53,16 @@ sdc = ["constraints/lvd.func.sdc"]
 name = "shift"
 sdc = ["constraints/lvd.shift.sdc"]
 
+# Both macros are read from the top's run-time copies of their LEFs, which
+# state the gate and diffusion areas behind each input pin for the antenna
+# check.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "lvd_acs"
-lef = "build/lvd_acs/lvd_acs.lef"
+lef = "build/lvd/views/lvd_acs.lef"
 gds = "build/lvd_acs/lvd_acs.gds"
 lib = { slow = "build/lvd_acs/lvd_acs_ss.lib", typical = "build/lvd_acs/lvd_acs_tt.lib", fast = "build/lvd_acs/lvd_acs_ff.lib" }
 

@@ -10,15 +10,25 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set scan_max_length 1100
 
 # Floorplan
+# The spine arms carry about 1,000 list wires across each cut (three
+# partitions' buses and the decision wires). At 430 x 340 um global routing
+# overflowed by up to 13 tracks a cell along both arms' cuts at the centre
+# (run 10), and at 500 x 400 um still by about 200 at the partitions' corner
+# pins (run 12), so the arms are 520 x 420 um. The crossbar channel's fence
+# overflowed by about 300 at its west edge, the side nearest the spine's foot,
+# and the output and ring logic in
+# the south strip and the front end in the north strip by about 100 each
+# (run 12): the channel is 40 um taller and both strips 10 um taller, the
+# south arm by 60 um in all.
 set die_width 3050.0
-set south_arm_height 1240.0
-set spine_width 430.0
-set spine_height 340.0
+set south_arm_height 1320.0
+set spine_width 520.0
+set spine_height 420.0
 set core_margin_x 5.52
 set core_margin_y 5.44
 set bank_gap 68.0
-set south_strip 70.0
-set channel_height 170.0
+set south_strip 100.0
+set channel_height 210.0
 set north_strip_min 70.0
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
@@ -56,6 +66,15 @@ set max_delay_cells 16
 set hold_margin 0.05
 
 # Global route
-set layer_adjustments {met1 0.25 met2 0.2 met3 0.1 met4 0.1 met5 0.0}
+# The arms have few cells, so the rails and pin access take little of met1 to
+# met4 there; the spine's cuts came out at about a tenth over their capacity
+# at met1 0.25, met2 0.2 and 0.1 above.
+set layer_adjustments {met1 0.15 met2 0.15 met3 0.05 met4 0.05 met5 0.0}
 set congestion_iterations 10
+# Detailed routing starts with at most this many congested cells in the global
+# route's report. The outline grew by 0.5 mm2 from run 10 to run 13 to bring
+# the overflow from 2,967 to 1,129, with 149 cells left along fence edges and
+# the partitions' corner pins; the first full route takes them as they are,
+# and the router's own violations then show what is left.
+set route_overflow_cells 200
 set diode_cell sky130_fd_sc_hd__diode_2

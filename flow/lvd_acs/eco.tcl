@@ -80,11 +80,12 @@ puts "eco: $changed_cells new or changed cells on [dict size $changed_nets] nets
 global_route -end_incremental
 
 # Detailed route
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+source flow/common/route_clean.tcl
+route_clean $build/eco_drc.rpt
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    route_clean $build/eco_drc.rpt
     incr rounds
 }
 check_antennas -report_file $build/eco_antennas.rpt
