@@ -409,7 +409,7 @@ cluster and the banks fans out there from the foot of the spine's vertical
 arm, and the front end sits in it. The crossbar channel is about 211 um high
 and the south strip about 103 um: at 156 um and 62 um the crossbar core's and
 the output logic's wires overflowed there in global routing (run 09), and at
-177 um and 85 um the crossbar fence's west edge and the output and ring fence
+177 um and 96 um the crossbar fence's west edge and the output and ring fence
 still overflowed by about 300 and 120 (run 12). For the same reason the banks
 stand 68 um apart, which leaves about 51 um beside the outer banks.
 

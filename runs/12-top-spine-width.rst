@@ -39,7 +39,7 @@ Changes
 -------
 
 * Spine arms from 430 x 340 um to 500 x 400 um, near the architecture's
-  510 x 400 um; south strip from 70 to 90 um, with the south arm 20 um taller
+  510 x 400 um; south strip from 76 to 96 um, with the south arm 20 um taller
   so that the north strip keeps its height.
 * Layer adjustments from 0.25, 0.2, 0.1, 0.1, 0 to 0.15, 0.15, 0.05, 0.05, 0
   on met1 to met5, since the arms hold few cells.

@@ -8,20 +8,23 @@ route at placement. Runs 06 and 08 give the partition's figures after its
 timing ECO, 08 as the sign-off command reads them. Each run has its record
 beside this file.
 
-===  ==========================  ==============  =============  ========  =============  ===========  ===  =============
-run  level and change            stage reached   WNS (ns)       TNS (ns)  hold (ns)      overflow     DRC  area (um2)
-===  ==========================  ==============  =============  ========  =============  ===========  ===  =============
-01   lvd_acs depth 4, 3, 2       synthesis       -              -         -              -            -    142,076 at 4
-                                                                                                           97,187 at 3
-02   lvd, lvd_acs RTL and bench  bench, mutants  -              -         -              -            -    -
-03   lvd_acs depth 3             detailed place  +0.234         0.00      +0.06          387 (est.)   -    119,760 cells
-04   lvd                         detailed place  -0.21          -0.91     +0.12          32,009 (tr)  -    162,664 cells
-05   lvd outline from cluster    detailed place  +0.19          0.00      -              12,315 (tr)  -    -
-06   lvd_acs route and ECO       routed, ECO     +0.105         0.00      +0.102         0            0    130,968
-07   lvd clock tree              global route    +0.01          0.00      +0.05          18,508       -    -
-08   lvd_acs sign-off            sign-off        -0.074         -0.116    +0.096         0            0    127,417
-09   lvd pin-edge blockages      global route    +0.58          0.00      +0.09          2,286        -    -
-10   lvd on routed views         global route    +0.238 (flat)  0.00      +0.042 (flat)  2,967        -    -
-11   lvd_acs slew ECO            ECO route       +0.161         -         -              0            2    -
-12   lvd spine 500 x 400         global route    -0.04          -0.07     +0.07          1,638        -    -
-===  ==========================  ==============  =============  ========  =============  ===========  ===  =============
+===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============
+run  level and change            stage reached   WNS (ns)       TNS (ns)     hold (ns)      overflow     DRC             area (um2)
+===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============
+01   lvd_acs depth 4, 3, 2       synthesis       -              -            -              -            -               142,076 at 4
+                                                                                                                         97,187 at 3
+02   lvd, lvd_acs RTL and bench  bench, mutants  -              -            -              -            -               -
+03   lvd_acs depth 3             detailed place  +0.234         0.00         +0.06          387 (est.)   -               119,760 cells
+04   lvd                         detailed place  -0.21          -0.91        +0.12          32,009 (tr)  -               162,664 cells
+05   lvd outline from cluster    detailed place  +0.19          0.00         -              12,315 (tr)  -               -
+06   lvd_acs route and ECO       routed, ECO     +0.105         0.00         +0.102         0            0               130,968
+07   lvd clock tree              global route    +0.01          0.00         +0.05          18,508       -               -
+08   lvd_acs sign-off            sign-off        -0.074         -0.116       +0.096         0            0               127,417
+09   lvd pin-edge blockages      global route    +0.58          0.00         +0.09          2,286        -               -
+10   lvd on routed views         global route    +0.238 (flat)  0.00         +0.042 (flat)  2,967        -               -
+11   lvd_acs slew ECO            ECO route       +0.161         -            -              0            2               -
+12   lvd spine 500 x 400         global route    -0.04 (cts)    -0.07 (cts)  +0.07 (cts)    1,638        -               -
+13   lvd spine 520 x 420         global route    -3.81          -15.55       +0.04          1,129        -               -
+14   lvd_acs ECO placements      ECO route       -              -            -              0            45,139 (it. 0)  -
+15   lvd_acs sign-off, record    sign-off        -0.074         -0.116       +0.096         0            0               127,417
+===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

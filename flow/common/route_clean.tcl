@@ -2,10 +2,12 @@
 #
 # The router can settle on a few markers between two nets at one pin (the
 # partition's ECO in run 11: met1 and mcon spacing, two markers from the
-# eighth to the fourteenth iteration). route_clean routes, and then in up to
-# two rounds destroys the wires of the marked nets and of every net on the
-# cells within 3 um of a marker, and routes them again. The global route's
-# guides stay in the database, so the router joins those nets afresh.
+# eighth to the fourteenth iteration, and in run 14 the same two up to the
+# 64th). route_clean routes, at most first_iterations iterations when given,
+# and then in up to two rounds destroys the wires of the marked nets and of
+# every net on the cells within 3 um of a marker, and routes them again in at
+# most 20 iterations. The global route's guides stay in the database, so the
+# router joins those nets afresh.
 
 proc marker_nets {report} {
     set block [ord::get_db_block]
@@ -48,11 +50,21 @@ proc marker_nets {report} {
     return $nets
 }
 
-proc route_clean {report} {
-    detailed_route -output_drc $report -verbose 1
+proc route_clean {report {first_iterations 0}} {
+    if {$first_iterations > 0} {
+        detailed_route -output_drc $report -verbose 1 -droute_end_iter $first_iterations
+    } else {
+        detailed_route -output_drc $report -verbose 1
+    }
     for {set round 1} {$round <= 2} {incr round} {
         set nets [marker_nets $report]
         if {[dict size $nets] == 0} {
+            return
+        }
+        # Rounds serve a few stuck markers, not a route that has not
+        # converged.
+        if {[dict size $nets] > 200} {
+            puts "route_clean: [dict size $nets] nets at markers, no marker round"
             return
         }
         set destroyed 0
@@ -62,7 +74,7 @@ proc route_clean {report} {
                 incr destroyed
             }
         }
-        puts "eco: marker round $round, $destroyed wires destroyed on [dict size $nets] nets"
-        detailed_route -output_drc $report -verbose 1
+        puts "route_clean: marker round $round, $destroyed wires destroyed on [dict size $nets] nets"
+        detailed_route -output_drc $report -verbose 1 -droute_end_iter 20
     }
 }

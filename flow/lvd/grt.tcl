@@ -19,16 +19,17 @@ save_image -width 2000 -display_option {"Heat Maps/Routing Congestion" true} \
     -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} $build/reports/grt_congestion.png
 
 # Antennas
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+# Without -allow_congestion the reroute after each repair keeps working at the
+# overflow left by the global route: in run 13 it ran single-threaded for an
+# hour of reroute passes over 3,660 nets after inserting 7,091 diodes.
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
 
-# Timing repair on the global routes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $report.congestion.rpt
+# Timing repair
+# No repair on the global routes here: with overflow left, every move's
+# incremental reroute works at the overflow, and in run 13 repair_timing had
+# not finished its first pass over 288 endpoints after 20 minutes. The clock
+# tree stage repaired on placement wires; the rest goes to an ECO on the
+# routed database, with extracted wires.
 check_placement
 global_connect
 

@@ -26,46 +26,21 @@ if {$overflow > $route_overflow_cells} {
     error "global route left $overflow congested routing cells, more than $route_overflow_cells"
 }
 
-# Detailed route of the decoder top
-
-source flow/lvd/setup.tcl
-
-set ::clock_tree_built 1
-open_top -db $build/grt.odb
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-
-# Overflow left by global routing only grows in detailed routing, so the
-# stage refuses to start on it. The global router writes its congestion
-# report only where it leaves overflow.
-set overflow 0
-if {[file exists $build/reports/grt.congestion.rpt]} {
-    set congestion [open $build/reports/grt.congestion.rpt]
-    while {[gets $congestion line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr overflow
-        }
-    }
-    close $congestion
-}
-if {$overflow} {
-    error "global route left $overflow congested routing cells"
-}
-
 # Detailed route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report $build/reports/route
 source flow/common/route_clean.tcl
-route_clean $report.drc.rpt
+route_clean $report.drc.rpt $route_iterations
 
 # Antennas
 # Each round repairs what the router's wires break and routes the diodes in.
 set round 1
-while {[check_antennas -report_file $report.antenna.rpt] > 0 && $round <= 3} {
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30
-    route_clean $report.drc.rpt
+while {[check_antennas -report_file $report.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
+    repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+    route_clean $report.drc.rpt $route_iterations
     incr round
 }
+check_antennas -report_file $report.antenna.rpt
 
 # Fill
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -37,9 +37,39 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin 0.05
+# Placement of new and resized cells
+# New cells and resized cells that now overlap a neighbour are legalized;
+# every other cell stays locked where it is. Run 14 padded and moved every
+# new and resized cell instead (195 cells, up to 63 um), and the router then
+# met 54,534 violations where they landed on other nets' wires.
+set rows {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set free {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)]} {
+        lappend free $inst
+        continue
+    }
+    if {[lindex $before($name) 1] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach other [dict get $rows [$box yMin]] {
+        lassign $other x0 x1 neighbour
+        if {$neighbour ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+            lappend free $inst
+            break
+        }
+    }
+}
+puts "eco: [llength $free] new or overlapping resized cells to legalize"
 set locked {}
 foreach inst [$block getInsts] {
-    if {[info exists before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[lsearch -exact $free $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -81,11 +111,14 @@ global_route -end_incremental
 
 # Detailed route
 source flow/common/route_clean.tcl
-route_clean $build/eco_drc.rpt
+# Run 11 came down to two markers by the eighth iteration and the remaining
+# iterations took an hour without clearing them, so the ECO's routes stop at
+# 20 iterations and hand what is left to the marker rounds.
+route_clean $build/eco_drc.rpt 20
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    route_clean $build/eco_drc.rpt
+    route_clean $build/eco_drc.rpt 20
     incr rounds
 }
 check_antennas -report_file $build/eco_antennas.rpt
