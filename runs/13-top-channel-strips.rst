@@ -36,6 +36,13 @@ at 27% use. By region the report's 197 lie at the front end's west edge in
 the north strip (74), in the spine at the west partitions' corner pins (60),
 at the crossbar fence's west edge (57) and in the south strip (6).
 
+.. image:: img/lvd_grt_congestion_13.png
+
+The congestion map (red is full) still shows the spine centre and both arms
+well used, the crossbar fence's west end and the front end under the notch
+as the darkest logic, and the bank gaps. The notch and the macros show as
+full since they have no routing capacity for the top's cells.
+
 After the clock tree the functional mode read +0.20 ns of setup and +0.06 ns
 of hold in the flow's view; the partition pins are clocked at 2.919 ns at ss
 against a register mean of 5.190 ns, the view's 2.163 ns tree path apart.

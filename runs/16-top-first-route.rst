@@ -1,0 +1,59 @@
+Run 16: the top's first detailed route
+======================================
+
+The global route of run 13 (1,129 of overflow, 149 congested cells in its
+report) was routed in detail at eight threads, on run 08's partition views,
+from the global route stage of commit ``530fa86``. The route stage starts
+when the report holds at most 200 congested cells.
+
+Global route stage
+------------------
+
+With ``-allow_congestion`` the stage's five antenna rounds took about ten
+minutes. They found 3,405, 1,145, 620, 429 and 348 violations, put in 6,089
+jumpers and 16,179 diodes, and left 217. Timing on the global route's wires
+then read -3.81 ns of setup in the functional mode (-15.55 ns in all) and
++0.04 ns of hold. The same clock tree database read +0.20 ns on placement
+wires and -2.33 ns on the global route's wires before any diode went in; the
+worst path runs from the output's byte index through a fan-out of 44 and the
+candidate buffer's selection to ``m_axis_tdata``, with slews of 1.1 to 2.5
+ns on buffers driving 0.3 to 0.6 pF::
+
+      44    0.638    1.082    0.841    8.520 ^ place8794/X (sky130_fd_sc_hd__buf_12)
+      22    0.368    1.568    1.686   11.639 ^ u_traceback/place8791/X (sky130_fd_sc_hd__buf_4)
+       1    0.317    2.489    2.018   18.375 ^ u_traceback/u_candidate_buffer/_4424_/Y (sky130_fd_sc_hd__nand2_2)
+                                    -2.335   slack (VIOLATED)
+
+Repair on those wires was dropped from the stage: with overflow left, each
+move's incremental reroute works at the overflow, and ``repair_timing`` had
+not finished its first pass over 288 endpoints after 20 minutes.
+
+Detailed route
+--------------
+
+=========  ==========  =====================================
+iteration  violations  time
+=========  ==========  =====================================
+0          48,721      8 min
+1          36,933      7 min
+2          34,549      7 min
+3          22,448      29 min
+=========  ==========  =====================================
+
+After the fourth iteration most violations were met1 and met2 shorts::
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4   via4   met5
+   Metal Spacing        0   2157      0    992      0    450      0     37      0    138
+   Short                0  11536     18   5549      1   1210      2    275      0     54
+
+The router put 1.50 million um of wire on met1, 31% of the top's 4.82
+million, since the global route's met1 adjustment is 0.15. A global route
+experiment on the same clock tree database cut met1 and met3 over the logic
+fences by a further 0.4 and 0.1 with region adjustments: the overflow rose
+from 1,129 to 4,831 (met1 1,832, met3 1,985), so the fences' own wiring needs
+their met1, and the fences at 46% are where routing is short.
+
+The route stage now stops its routes after five iterations and one antenna
+round, to give a complete database for a first sign-off run. That run did
+not finish within this session, so the top has no GDS or sign-off figures
+yet.

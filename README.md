@@ -17,35 +17,39 @@ on its own east and south edges, met4 straps, two scan chains.
 
 ## Targets and results
 
-Figures come from the runs named in each row: the partition's on the RTL,
-constraints and scripts of commit `2ebe884`, the top's on those of commit
-`d8bdf3d`, which changed only the top's flow, and flat timing in shift mode
-on commit `809e070`, which changed only the top's shift SDC. The ECO stage
-changed after them (run 11). Nothing is signed off. The partition is routed
-and has a whole sign-off run (run 08), which fails as listed in
-`signoff/pending`. The top is through its clock tree and a global route that
-still overflows (runs 09 and 10), so it has no GDS and no whole sign-off
-run, and flat timing and the traceback timing are estimates on the placed
-top.
+Figures come from the runs named in each row. The partition's come from its
+database of run 08 (the ECO stage of commit `2ebe884`), signed off again in
+run 15 on commit `30cc730`; the top's through its global route come from
+run 13 (flow of commit `30cc730`, with the global route stage of commit
+`530fa86`); the estimates across the levels come from run 10 (commits
+`d8bdf3d` and `809e070`). Nothing is signed off. The partition has a whole
+sign-off run that is open on slack and the electrical limits, as listed in
+`signoff/pending`. The top's global route still overflows (run 13), and its
+first detailed route came down from 48,721 to 22,448 violations in four
+iterations and was stopped (run 16), so the top has no GDS or sign-off run
+yet, and flat timing and the traceback timing are still estimates on the
+placed top.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| decoded throughput | at least 40 Mb/s | 40.00 Mb/s (bench `workload`) | 02 |
-| bench on RTL, and on the partition's netlists | all pass | 11 of 11 runs; partition gate-level 22 of 22 items | 02, 08 |
-| coverage of lines and branches | 90% | top 100% and 99.6%, partition 100% and 100% | CI |
+| decoded throughput | at least 40 Mb/s | 40.00 Mb/s (bench `workload`) | 02, 15 |
+| bench on RTL, and on the partition's netlists | all pass | 11 of 11 runs; partition gate-level 22 of 22 items | 02, 15 |
+| coverage of lines and branches | 90% | top 100% and 99.6%, partition 100% and 100% | CI, 15 |
 | mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | 02 |
-| mutants caught, partition (all / control) | 85% / 70% | 27 of 30 / 13 to 18 of 20 on the same files (open) | 08 |
+| mutants caught, partition (all / control) | 85% / 70% | 27 of 30 / 18 of 20 | 15 |
 | partition cells at first synthesis | nearest 16,000 over depths 2 to 4 | 14,986 at depth 3 | 01 |
-| partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | -0.074 ns on 2 endpoints (clock-gate enable from `rst_n`; open) | 08 |
-| partition hold at ff | at least 0 | +0.096 ns | 08 |
-| partition DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, no antenna or router violation | 08 |
-| partition static IR drop | 1.0% | 0.017% | 08 |
-| partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06 |
+| partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | -0.074 ns on 2 endpoints (clock-gate enable from `rst_n`; open) | 15 |
+| partition hold at ff | at least 0 | +0.096 ns | 15 |
+| partition slew and capacitance | within the limits | 2,095 pins over 1.5 ns and 179 over the capacitance limit at ss, on the list input nets (open) | 15 |
+| partition DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, no antenna or router violation | 15 |
+| partition static IR drop | 1.0% | 0.017% | 15 |
+| partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
-| top global route | no overflow, none at the spine | 2,967 over on the routed partition's views (2,286 on the placed ones) | 10, 09 |
-| top setup at ss and hold at ff | at least 0 | +0.58 ns and +0.09 ns after the clock tree, flow view, partitions ideal | 09 |
-| top registers against the partitions' own insertion delay | balanced | partition pins 2.79 ns ahead of the top's registers at ss, for a view path of 2.16 ns | 10 |
-| top logic regions' utilization | 46% at the start | 45.9 to 46.0% | 09 |
+| top global route | no overflow, none at the spine | 1,129 over, 197 of it in the report's cells and 60 of that in the spine (open) | 13 |
+| top detailed route | no violations | 22,448 after four iterations, stopped (open) | 16 |
+| top setup at ss and hold at ff | at least 0 | +0.20 ns and +0.06 ns after the clock tree; -3.81 ns on the global route's wires (flow view) | 13 |
+| top registers against the partitions' own insertion delay | balanced | partition pins 2.27 ns ahead of the top's register mean at ss, for a view path of 2.16 ns | 13 |
+| top logic regions' utilization | 46% at the start | 45.9 to 46.0% | 13 |
 | top static IR drop | 2.0% | 0.57% estimate (OpenROAD, activity 0.1) | 09 |
 | partition clock pins' spread | within 100 ps | 1 ps at ss (estimate) | 10 |
 | traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,276 um, +7.2 ns on the address flight at ss (estimate) | 10 |
@@ -59,26 +63,30 @@ Closed: the specification and interface description, the design review
 table, the bit-exact model and its self-checks, the full-size RTL of both
 levels at list depth 3 (frozen, see the specification's RTL freeze section),
 the self-checking bench (all runs pass, 40 Mb/s sustained, 100% of lines),
-the partition from synthesis to a routed, filled GDS with its timing ECO and
-its views, the four-state reset simulation, the scan flush, and the
-project's own checks of the hierarchy (`make check-flat-timing`,
+the partition from synthesis to a routed, filled GDS with its views and a
+recorded sign-off run, the four-state reset simulation, the scan flush, and
+the project's own checks of the hierarchy (`make check-flat-timing`,
 `check-traceback`, `check-hierarchy`).
 
 Open, with figures in `signoff/pending` and the runs:
 
-- the partition's sign-off misses of run 08: setup -0.074 ns at ss on the
-  clock-gate enable from `rst_n`, 2,095 pins over the slew limit on the list
-  input nets, and no row in `runs/signoff.csv` yet; the ECO that repairs
-  them (run 11) had not finished routing;
-- the top's global route still overflows by 2,967 (run 10), so its detailed
-  route, GDS and whole sign-off run are still to come, and with them the
-  top's electrical check of the SRAM pins, extracted flat timing and the IR
-  split;
+- the partition's sign-off misses (run 15): setup -0.074 ns at ss on the
+  clock-gate enable from `rst_n`, and 2,095 pins over the slew limit on the
+  list input nets. An ECO on the routed partition cannot place the larger
+  input buffers without tearing up the routes around them (run 14), so
+  these are to be met before detailed routing;
+- the top's global route still overflows by 1,129 (run 13), and its timing
+  on the global route's wires reads -3.81 ns; its first detailed route was
+  at 22,448 violations, mostly met1 and met2 shorts, after four iterations
+  (run 16). The route stage now stops after five iterations and one antenna
+  round to give a complete, dirty database, which has not yet been run to
+  GDS and sign-off. Extracted flat timing, the IR split and the top's SRAM
+  pin slew come with the top's sign-off run;
 - flat timing and the traceback latency are measured only on the placed
   top (run 10), with estimated wires;
 - the die outline for locking as `die_area_um2`: a bounding box of 3,049.8 x
-  2,529.6 um (7.71 mm2), 5.57 mm2 inside the L, from run 09, not yet proven
-  by a detailed route.
+  2,692.8 um (8.21 mm2), 6.06 mm2 inside the L, from run 13, not yet proven
+  by a clean detailed route.
 
 ## Using the repository
 
@@ -94,7 +102,7 @@ every result and is the project's sign-off. The PDK is sky130A in
 | `make signoff` | both levels to GDS, `signoff run` on the partition and then the top, and the own checks |
 | `make handoff` | GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty in `build/handoff` |
 | `make lvd_acs-final` | the partition to GDS and views |
-| `make lvd-grt` | the top through its global route |
+| `make lvd-grt`, `make lvd-final` | the top through its global route, and to GDS |
 | `make check-reset` | the four-state reset simulation in Icarus |
 | `make check-scan-lvd_acs`, `check-scan-lvd` | the scan flush through every chain of a final netlist |
 | `make check-flat-timing`, `check-traceback`, `check-hierarchy` | flat timing across both levels, the traceback read at every bank, utilization, clock pins and IR split |
