@@ -53,6 +53,23 @@ fences by a further 0.4 and 0.1 with region adjustments: the overflow rose
 from 1,129 to 4,831 (met1 1,832, met3 1,985), so the fences' own wiring needs
 their met1, and the fences at 46% are where routing is short.
 
+Two more global route experiments on the same database, without antenna
+repair, compared the layer adjustments (the report's congested cells and
+their overflow, and the functional setup slack on the global route's wires):
+
+==========================================  =====  ========  =========
+adjustments met1 / met2 / met3 / met4       cells  overflow  setup
+==========================================  =====  ========  =========
+0.15 / 0.15 / 0.05 / 0.05 (run 13)          149    197       -2.33 ns
+0.25 / 0.15 / 0.05 / 0.05                   304    484       -2.48 ns
+0.25 / 0.2 / 0.1 / 0.1 (run 10's)           346    550       -2.95 ns
+run 13's, less 0.4 and 0.1 over the fences  2,308  4,029     -
+==========================================  =====  ========  =========
+
+Taking wire off met1 doubles the congested cells, and the global route's
+wires cost over 2 ns of setup at every setting, so the top's long nets need
+repeaters sized on routed wires rather than on placement estimates.
+
 The route stage now stops its routes after five iterations and one antenna
 round, to give a complete database for a first sign-off run. That run did
 not finish within this session, so the top has no GDS or sign-off figures
