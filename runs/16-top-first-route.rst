@@ -38,9 +38,11 @@ iteration  violations  time
 1          36,933      7 min
 2          34,549      7 min
 3          22,448      29 min
+4          18,808      26 min
+5          16,806      25 min
 =========  ==========  =====================================
 
-After the fourth iteration most violations were met1 and met2 shorts::
+After iteration 3 most violations were met1 and met2 shorts::
 
    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4   via4   met5
    Metal Spacing        0   2157      0    992      0    450      0     37      0    138
@@ -52,6 +54,14 @@ experiment on the same clock tree database cut met1 and met3 over the logic
 fences by a further 0.4 and 0.1 with region adjustments: the overflow rose
 from 1,129 to 4,831 (met1 1,832, met3 1,985), so the fences' own wiring needs
 their met1, and the fences at 46% are where routing is short.
+
+The router's report after iteration 5 (12,610 markers, 7,350 on met1 and
+4,232 on met2) puts them where the global route left its overflow: 7,018 in
+the 250 um square at the crossbar fence's west end (x 1,000 to 1,250 um,
+y 500 to 750 um), 2,710 around the front end under the notch corner, and
+2,554 in the horizontal spine arm's west half between P0's and P2's pin
+edges (x 250 to 500 um). The banks' gaps and rows hold 2. A clean route
+therefore needs those three places cleared in the global route first.
 
 Two more global route experiments on the same database, without antenna
 repair, compared the layer adjustments (the report's congested cells and
@@ -70,7 +80,7 @@ Taking wire off met1 doubles the congested cells, and the global route's
 wires cost over 2 ns of setup at every setting, so the top's long nets need
 repeaters sized on routed wires rather than on placement estimates.
 
-The route stage now stops its routes after five iterations and one antenna
-round, to give a complete database for a first sign-off run. That run did
-not finish within this session, so the top has no GDS or sign-off figures
-yet.
+The route stage now stops its routes at the router's iteration 5, with one
+antenna round, to give a complete database for a first sign-off run. That
+run was stopped in its antenna round before it wrote a database, so the top
+has no GDS or sign-off figures yet.

@@ -27,5 +27,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 13   lvd spine 520 x 420         global route    -3.81          -15.55       +0.04          1,129        -               -
 14   lvd_acs ECO placements      ECO route       -              -            -              0            45,139 (it. 0)  -
 15   lvd_acs sign-off, record    sign-off        -0.074         -0.116       +0.096         0            0               127,417
-16   lvd first detailed route    route, stopped  -              -            -              1,129        22,448 (it. 3)  -
+16   lvd first detailed route    route, stopped  -              -            -              1,129        16,806 (it. 5)  -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

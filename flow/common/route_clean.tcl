@@ -3,11 +3,11 @@
 # The router can settle on a few markers between two nets at one pin (the
 # partition's ECO in run 11: met1 and mcon spacing, two markers from the
 # eighth to the fourteenth iteration, and in run 14 the same two up to the
-# 64th). route_clean routes, at most first_iterations iterations when given,
-# and then in up to two rounds destroys the wires of the marked nets and of
-# every net on the cells within 3 um of a marker, and routes them again in at
-# most 20 iterations. The global route's guides stay in the database, so the
-# router joins those nets afresh.
+# 64th). route_clean routes, up to the router's iteration first_iterations
+# (-droute_end_iter) when given, and then in up to two rounds destroys the
+# wires of the marked nets and of every net on the cells within 3 um of a
+# marker, and routes them again up to iteration 20. The global route's guides
+# stay in the database, so the router joins those nets afresh.
 
 proc marker_nets {report} {
     set block [ord::get_db_block]

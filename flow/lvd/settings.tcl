@@ -80,8 +80,9 @@ set route_overflow_cells 200
 # The first full route of the top (run 16) fell from 48,721 violations to
 # 34,549 in three iterations of six to eight minutes, so it cannot converge
 # within a working session. Until the global route is clean, the top's routes
-# stop after route_iterations iterations and one antenna round, which gives a
-# complete, dirty database for the sign-off run to measure.
+# stop at the router's iteration route_iterations (-droute_end_iter, which
+# also runs that iteration), with one antenna round, which gives a complete,
+# dirty database for the sign-off run to measure.
 set route_iterations 5
 set route_antenna_rounds 1
 set diode_cell sky130_fd_sc_hd__diode_2

@@ -113,7 +113,7 @@ global_route -end_incremental
 source flow/common/route_clean.tcl
 # Run 11 came down to two markers by the eighth iteration and the remaining
 # iterations took an hour without clearing them, so the ECO's routes stop at
-# 20 iterations and hand what is left to the marker rounds.
+# iteration 20 (-droute_end_iter) and hand what is left to the marker rounds.
 route_clean $build/eco_drc.rpt 20
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

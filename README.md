@@ -25,7 +25,7 @@ run 13 (flow of commit `30cc730`, with the global route stage of commit
 `d8bdf3d` and `809e070`). Nothing is signed off. The partition has a whole
 sign-off run that is open on slack and the electrical limits, as listed in
 `signoff/pending`. The top's global route still overflows (run 13), and its
-first detailed route came down from 48,721 to 22,448 violations in four
+first detailed route came down from 48,721 to 16,806 violations in six
 iterations and was stopped (run 16), so the top has no GDS or sign-off run
 yet, and flat timing and the traceback timing are still estimates on the
 placed top.
@@ -46,7 +46,7 @@ placed top.
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
 | top global route | no overflow, none at the spine | 1,129 over, 197 of it in the report's cells and 60 of that in the spine (open) | 13 |
-| top detailed route | no violations | 22,448 after four iterations, stopped (open) | 16 |
+| top detailed route | no violations | 16,806 after six iterations, most at the crossbar fence's west end, the front end and the spine's west arm; stopped (open) | 16 |
 | top setup at ss and hold at ff | at least 0 | +0.20 ns and +0.06 ns after the clock tree; -3.81 ns on the global route's wires (flow view) | 13 |
 | top registers against the partitions' own insertion delay | balanced | partition pins 2.27 ns ahead of the top's register mean at ss, for a view path of 2.16 ns | 13 |
 | top logic regions' utilization | 46% at the start | 45.9 to 46.0% | 13 |
@@ -77,10 +77,11 @@ Open, with figures in `signoff/pending` and the runs:
   these are to be met before detailed routing;
 - the top's global route still overflows by 1,129 (run 13), and its timing
   on the global route's wires reads -3.81 ns; its first detailed route was
-  at 22,448 violations, mostly met1 and met2 shorts, after four iterations
-  (run 16). The route stage now stops after five iterations and one antenna
-  round to give a complete, dirty database, which has not yet been run to
-  GDS and sign-off. Extracted flat timing, the IR split and the top's SRAM
+  at 16,806 violations, mostly met1 and met2 shorts at the crossbar fence's
+  west end, the front end and the spine's west arm, after six iterations
+  (run 16). The route stage now stops at the router's iteration 5, with one
+  antenna round, to give a complete, dirty database, which has not yet been
+  run to GDS and sign-off. Extracted flat timing, the IR split and the top's SRAM
   pin slew come with the top's sign-off run;
 - flat timing and the traceback latency are measured only on the placed
   top (run 10), with estimated wires;
