@@ -33,11 +33,39 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Sign-off read the clock-gate enable path from rst_n 0.18 ns worse than the
+# flow's extraction (runs 08 and 15), so setup is repaired to a margin of
+# 0.3 ns here, where cells can still move.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.1
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Antennas
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# Repair after the antennas
+# The antenna repair's diodes and jumpers lengthen the list input nets, and
+# run 06's database read 1,364 pins over the slew limit here, against 4 before
+# the repair, so slew and capacitance are repaired again on the new routes.
+# A second antenna round then added diodes to the same nets and left 116 pins
+# over (run 17a), so this repair keeps a margin of 30% for the diodes that
+# later rounds add, and a last repair follows the last round.
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+if {[check_antennas]} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+}
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_to $build/route_global_timing.rpt {
@@ -45,11 +73,8 @@ report_to $build/route_global_timing.rpt {
     {report_tns -max}
     {report_tns -min}
     {report_worst_paths ss 10}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }
-
-# Antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-check_placement -verbose
 
 # Global-routed database
 # It keeps the routing guides, from which the detailed route stage starts.
