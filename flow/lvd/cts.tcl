@@ -248,7 +248,7 @@ set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_location [lmap value [pin_point [lindex [$ring_net getITerms] 0]] {um $value}]
 lassign [add_delay [root_pins $ring_net ""] $ring_location ring_gap] ring_delay_cells ring_gap
 puts [format "balance: ring_clk, %d delay cells, gap %.3f ns" $ring_delay_cells $ring_gap]
-detailed_placement
+legalize
 
 # Timing repair
 # The budgets count from the mean clock arrival, so the constraints are read
@@ -261,7 +261,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement
 global_connect
 

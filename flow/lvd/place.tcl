@@ -14,7 +14,7 @@ buffer_ports -buffer_cell $port_buffer
 
 # Global placement
 place_in_fences -density $place_density -timing_driven
-detailed_placement
+legalize
 
 # Spine mouth
 # Between the partition cluster and the south arm a wire can only run down
@@ -103,7 +103,7 @@ proc buffer_at_mouth {} {
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 buffer_at_mouth
-detailed_placement
+legalize
 
 # Timing repair
 # Legalizing can move a repaired cell far from where repair put it, so a
@@ -112,7 +112,7 @@ foreach round {1 2} {
     estimate_parasitics -placement
     repair_timing -setup -repair_tns 100
     buffer_at_mouth
-    detailed_placement
+    legalize
 }
 check_placement
 global_connect

@@ -73,8 +73,8 @@ proc make_fence {name insts boxes} {
 # Global placement inside the fences
 # The global placer counts the notch and every blockage into each fence and
 # diverges, so it places without the fences. We then put them back and
-# spread each fence's cells over its box in the placer's order in x and in y,
-# and detailed placement legalizes them there.
+# spread each fence's cells evenly over its box in the placer's order
+# (spread_by_area), and legalize puts them on the rows there.
 proc place_in_fences {args} {
     set block [ord::get_db_block]
     set fences {}
@@ -106,28 +106,174 @@ proc place_in_fences {args} {
         }
         make_fence $name $insts [list [lmap value $box {um $value}]]
         lassign $box x0 y0 x1 y1
-        set count [llength $insts]
-        set by_x [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [$inst getLocation] 0]}]]
-        set by_y [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [$inst getLocation] 1]}]]
+        set cells [lmap inst $insts {
+            set master [$inst getMaster]
+            lassign [$inst getLocation] x y
+            list $inst [expr {double([$master getWidth]) * [$master getHeight]}] \
+                [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]
+        }]
+        spread_by_area $cells $x0 $y0 $x1 $y1
+    }
+}
+
+# Legalizing with the fences
+# OpenROAD's detailed placement runs its own group placement on fence
+# members: on the evenly spread fences it moved 5,229 legal cells by 10.5 um
+# on average and up to 256 um, and left diamond-shaped holes of 1% between
+# piles of 130% in the crossbar fence, while the same cells without their
+# groups legalized with 0.3 um of average displacement (run 18, place stage).
+# The groups of the logic fences are therefore taken off around each
+# legalization and put back after it, with the same members and boxes. The
+# banks' fences, three rows tall, keep theirs: without them, legalizing pushed
+# their members a row out, and back again each time they were put inside.
+proc legalize {args} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        if {[$box getDY] < 20 * [[[lindex [$block getRows] 0] getBBox] dy]} {
+            continue
+        }
+        set names {}
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                lappend names [$inst getName]
+            }
+            odb::dbGroup_destroy $group
+        }
+        lappend fences [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $names]
+        odb::dbRegion_destroy $region
+    }
+    detailed_placement {*}$args
+
+    # A member that legalizing pushed over its fence's edge (35 of them in
+    # run 18's test) is put back inside, two rows and 10 um clear of the edge
+    # where the edge rows are full, and legalized again.
+    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+    set inset_x [expr {10 * [$block getDbUnitsPerMicron]}]
+    set inset_y [expr {2 * $row_height}]
+    for {set round 0} {$round < 5} {incr round} {
+        set outside 0
+        foreach fence $fences {
+            lassign $fence name box names
+            lassign $box x0 y0 x1 y1
+            foreach member $names {
+                set inst [$block findInst $member]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set cell [$inst getBBox]
+                if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1} {
+                    continue
+                }
+                set x [expr {max($x0 + $inset_x, min($x1 - $inset_x - [$cell getDX], [$cell xMin]))}]
+                set y [expr {max($y0 + $inset_y, min($y1 - $inset_y - [$cell getDY], [$cell yMin]))}]
+                $inst setLocation $x $y
+                incr outside
+            }
+        }
+        if {$outside == 0} {
+            break
+        }
+        puts "legalize: $outside fence members put back inside their fences"
+        detailed_placement {*}$args
+    }
+    # The few that the legalizer still puts over the edge (two pairs on one
+    # spot in run 18's test) stay where it put them, out of their group.
+    set dropped 0
+    set kept {}
+    foreach fence $fences {
+        lassign $fence name box names
+        lassign $box x0 y0 x1 y1
+        set inside {}
+        foreach member $names {
+            set inst [$block findInst $member]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set cell [$inst getBBox]
+            if {[$cell xMin] >= $x0 && [$cell xMax] <= $x1 && [$cell yMin] >= $y0 && [$cell yMax] <= $y1} {
+                lappend inside $member
+            } else {
+                incr dropped
+            }
+        }
+        lappend kept [list $name $box $inside]
+    }
+    set fences $kept
+    if {$dropped} {
+        puts "legalize: $dropped fence members left just outside their fences, out of their groups"
+    }
+
+    foreach fence $fences {
+        lassign $fence name box names
+        set insts {}
+        foreach member $names {
+            set inst [$block findInst $member]
+            if {$inst ne "NULL"} {
+                lappend insts $inst
+            }
+        }
+        make_fence $name $insts [list [lmap value $box {um $value}]]
+    }
+}
+
+# Spreading a fence's cells
+# In run 13's placement the crossbar fence ran from 1% to 127% of its area
+# in 20 um bins (46% on average) and the front end up to 138%, and run 16's
+# detailed route left most of its met1 shorts at those piles. The spread
+# there ranked the cells in x and in y separately, which keeps each axis even
+# but not the area, and the legalizer's group placement then moved them (see
+# legalize). The box is now cut in two along its longer side, at the placer's
+# order, with each half's share of the box equal to its share of the cell
+# area, down to four cells a box, so that every part of the fence holds the
+# fence's mean density.
+proc spread_by_area {cells x0 y0 x1 y1} {
+    set count [llength $cells]
+    if {$count == 0} {
+        return
+    }
+    set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+    set axis [expr {$horizontal ? 2 : 3}]
+    set cells [lsort -real -index $axis $cells]
+    if {$count <= 4} {
         set rank 0
-        foreach entry $by_x {
-            set inst [lindex $entry 0]
-            set width [[$inst getMaster] getWidth]
-            set x [expr {$x0 + round(($rank + 0.5) / $count * ($x1 - $x0)) - $width / 2}]
-            dict set spread $inst x [expr {max($x0, min($x1 - $width, $x))}]
+        foreach cell $cells {
+            lassign $cell inst
+            set master [$inst getMaster]
+            set cx [expr {$horizontal ? $x0 + ($rank + 0.5) / $count * ($x1 - $x0) : ($x0 + $x1) / 2.0}]
+            set cy [expr {$horizontal ? ($y0 + $y1) / 2.0 : $y0 + ($rank + 0.5) / $count * ($y1 - $y0)}]
+            set x [expr {round($cx - [$master getWidth] / 2.0)}]
+            set y [expr {round($cy - [$master getHeight] / 2.0)}]
+            $inst setLocation $x $y
             incr rank
         }
-        set rank 0
-        foreach entry $by_y {
-            set inst [lindex $entry 0]
-            set height [[$inst getMaster] getHeight]
-            set y [expr {$y0 + round(($rank + 0.5) / $count * ($y1 - $y0)) - $height / 2}]
-            dict set spread $inst y [expr {max($y0, min($y1 - $height, $y))}]
-            incr rank
+        return
+    }
+    set total 0.0
+    foreach cell $cells {
+        set total [expr {$total + [lindex $cell 1]}]
+    }
+    set half 0.0
+    set split 0
+    foreach cell $cells {
+        if {$half + [lindex $cell 1] / 2.0 > $total / 2.0 && $split > 0} {
+            break
         }
-        foreach inst $insts {
-            $inst setLocation [dict get $spread $inst x] [dict get $spread $inst y]
-        }
+        set half [expr {$half + [lindex $cell 1]}]
+        incr split
+    }
+    set share [expr {$half / $total}]
+    set first [lrange $cells 0 [expr {$split - 1}]]
+    set second [lrange $cells $split end]
+    if {$horizontal} {
+        set cut [expr {round($x0 + $share * ($x1 - $x0))}]
+        spread_by_area $first $x0 $y0 $cut $y1
+        spread_by_area $second $cut $y0 $x1 $y1
+    } else {
+        set cut [expr {round($y0 + $share * ($y1 - $y0))}]
+        spread_by_area $first $x0 $y0 $x1 $cut
+        spread_by_area $second $x0 $cut $x1 $y1
     }
 }
 
