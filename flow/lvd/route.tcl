@@ -34,8 +34,26 @@ route_clean $report.drc.rpt $route_iterations
 
 # Antennas
 # Each round repairs what the router's wires break and routes the diodes in.
+# On a route that has not converged, a round reruns the router's iterations
+# over every marker: in run 16 it ran for over an hour and was stopped. The
+# global route stage's antenna repair has already put in its diodes (18,126
+# in run 18), so a route that ends with more than route_marker_limit markers
+# takes no round, and the sign-off antenna check gives what is left.
+set route_marker_limit 1000
+set markers 0
+if {[file exists $report.drc.rpt]} {
+    set channel [open $report.drc.rpt]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+        }
+    }
+    close $channel
+}
+set antenna_rounds [expr {$markers > $route_marker_limit ? 0 : $route_antenna_rounds}]
+puts "route: $markers markers left, $antenna_rounds antenna rounds"
 set round 1
-while {[check_antennas -report_file $report.antenna.rpt] > 0 && $round <= $route_antenna_rounds} {
+while {[check_antennas -report_file $report.antenna.rpt] > 0 && $round <= $antenna_rounds} {
     repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
     route_clean $report.drc.rpt $route_iterations
     incr round
