@@ -45,6 +45,28 @@ load_ff = 10
 name = ["u_bank*/u_sram/u_macro/addr0*", "u_bank*/u_sram/u_macro/addr1*", "u_bank*/u_sram/u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns input transition limit is below what any sky130hd driver gives at ss"
 
+# Crossings between clk and ring_clk, as the specification's crossings
+# section gives them: four-phase handshakes on two-flop synchronizers, one
+# more synchronizer for the core's ready level, data held by the sender while
+# its request is high, and each domain's reset released through a two-flop
+# synchronizer of its own. In test mode the reset synchronizers pass the port
+# straight through for scan, so the reset entry is for the functional mode.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.cfg_ack", "u_core_config.snap_req", "u_ring_node.cfg_req", "u_ring_node.snap_ack", "u_core_config.core_ready"]
+reason = "handshake requests and acknowledges, and the core's ready level, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_data", "u_core_config.snap_data"]
+reason = "held data, stable while the sender's request is high and captured under the receiver's synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each domain's reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lvd.func.sdc"]
