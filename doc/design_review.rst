@@ -79,16 +79,18 @@ Serious
        entries east, near 70% of each edge.
      - routed partition with 40% of the list pins east and no global-route
        overflow (run 06); top global route with the four copies (runs 09,
-       10, 12 and 13: 2,286, 2,967, 1,638 and 1,129 over, the last with
-       44 congested cells in the spine, open)
+       10, 12, 13 and 18: 2,286, 2,967, 1,638, 1,129 and 1,186 over; run
+       18's report holds 21 congested cells in the spine's west arm, and
+       its detailed route left 2,969 of its 6,063 markers there; open)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
        1,630 x 1,520 um.
-     - top global route and its congestion map (runs 09, 10, 12 and 13):
-       arms of 430 x 340 um overflowed by 2,967, of 500 x 400 um by 1,638,
-       and of 520 x 420 um by 1,129, with 60 of the report's 197 in the
-       spine; open until a route without overflow
+     - top global route and its congestion map (runs 09, 10, 12, 13 and
+       18): arms of 430 x 340 um overflowed by 2,967, of 500 x 400 um by
+       1,638, and of 520 x 420 um by 1,129 and 1,186; run 18's detailed
+       route left 2,969 markers in the west arm beside P0's and P2's corner
+       pins; open until a route without overflow
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137
@@ -158,8 +160,10 @@ Lesser
        about 10 um at ss.
      - A strong driver beside each pin, and the pins listed with the SDC's
        limit where they still miss.
-     - sign-off electrical check of the top (not run, the top is not
-       routed)
+     - sign-off electrical check of the routed top (run 18): 86 SRAM pins
+       over the SDC's 1.0 ns at ss, in every bank, up to 4.33 ns at
+       ``din0`` of ``u_bank6`` (its write data register drives 620 fF);
+       open
    * - L9
      - Read address pins sit on each bank's side and far edge.
      - Gaps of about 60 um between banks carry them.
@@ -169,14 +173,16 @@ Lesser
      - Sender share 2.0 ns, top 4.0 ns with repeaters counted in the top's
        cells.
      - flat timing with the worst crossing named (``make
-       check-flat-timing``; run 10 gives an estimate on the placed top, not
-       on extracted wires)
+       check-flat-timing``): on the routed top's extracted wires (run 18)
+       the worst crossing between partitions has +3.916 ns of setup at ss
+       and +0.528 ns of hold at ff
    * - L11
      - Gated port registers in a partition spread 270 to 330 ps from the
        mean against 300 ps.
      - Clock gates placed and the tree built to hold the limit.
      - sign-off clocks check of the partition (run 08) and ``make
-       check-hierarchy``
+       check-hierarchy`` (run 18: port registers within 224 ps of their
+       mean at ss, 99 ps at ff)
    * - L12
      - A front end at the north strip's east end puts ``bm_data`` 3.6 mm
        from P0.

@@ -15,20 +15,25 @@ register ring node, and places four copies of one hardened partition
 The routed partition `lvd_acs` (runs 06 and 08): 474 um square, list-bus pins
 on its own east and south edges, met4 straps, two scan chains.
 
+![lvd routed](runs/img/lvd_route_18.png)
+
+The top `lvd` after the router's fifth iteration (run 18): the four
+partition copies around the spine, the eight banks in two rows with the
+crossbar fence between them, and the front end and output logic in the
+strips beside the banks. 3.05 x 2.69 mm bounding box; the route is not yet
+clean.
+
 ## Targets and results
 
 Figures come from the runs named in each row. The partition's come from its
 database of run 08 (the ECO stage of commit `2ebe884`), signed off again in
-run 15 on commit `30cc730`; the top's through its global route come from
-run 13 (flow of commit `30cc730`, with the global route stage of commit
-`530fa86`); the estimates across the levels come from run 10 (commits
-`d8bdf3d` and `809e070`). Nothing is signed off. The partition has a whole
-sign-off run that is open on slack and the electrical limits, as listed in
-`signoff/pending`. The top's global route still overflows (run 13), and its
-first detailed route came down from 48,721 to 16,806 violations in six
-iterations and was stopped (run 16), so the top has no GDS or sign-off run
-yet, and flat timing and the traceback timing are still estimates on the
-placed top.
+run 15 on commit `30cc730`. The top's come from run 18 (flow of commit
+`aa6afa0`, crossings entries of commit `38a58ad`), routed to the router's
+fifth iteration on run 08's partition views, with its first whole sign-off
+run and the measurements across the levels on both levels' sign-off data.
+Nothing is signed off. The partition's sign-off run is open on slack and
+the electrical limits; the top's fails on its unfinished route and on
+timing, as `signoff/pending` lists.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -45,16 +50,16 @@ placed top.
 | partition static IR drop | 1.0% | 0.017% | 15 |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
-| top global route | no overflow, none at the spine | 1,129 over, 197 of it in the report's cells and 60 of that in the spine (open) | 13 |
-| top detailed route | no violations | 16,806 after six iterations, most at the crossbar fence's west end, the front end and the spine's west arm; stopped (open) | 16 |
-| top setup at ss and hold at ff | at least 0 | +0.20 ns and +0.06 ns after the clock tree; -3.81 ns on the global route's wires (flow view) | 13 |
-| top registers against the partitions' own insertion delay | balanced | partition pins 2.27 ns ahead of the top's register mean at ss, for a view path of 2.16 ns | 13 |
-| top logic regions' utilization | 46% at the start | 45.9 to 46.0% | 13 |
-| top static IR drop | 2.0% | 0.57% estimate (OpenROAD, activity 0.1) | 09 |
-| partition clock pins' spread | within 100 ps | 1 ps at ss (estimate) | 10 |
-| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,276 um, +7.2 ns on the address flight at ss (estimate) | 10 |
-| flat timing across both levels | at least 0 | func +0.238 ns at ss, +0.042 ns hold at ff; shift +0.598 ns at ss (estimate on the placed top) | 10 |
-| scan shift through every chain | every bit | partition final netlist 1,384 bits; top placed netlist 7,676 bits | 08, 10 |
+| top global route | no overflow, none at the spine | 1,186 over, 186 congested cells in the report: 113 in the bank gap west of banks 4 and 0, 21 in the spine's west arm (open) | 18 |
+| top detailed route | no violations | 6,063 markers after five iterations (the stage's cap), most in the spine's west arm and at the crossbar fence's west end; sign-off routing 5,660 items, DRC 832, LVS 135 shorts, antenna 820 nets (open) | 18 |
+| top setup at ss and hold at ff | at least 0 | -4.308 ns (output byte index to `m_axis_tdata`, 17 endpoints) and -0.00005 ns (one endpoint), sign-off on the routed top; +0.44 ns and +0.06 ns after the clock tree (open) | 18 |
+| top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 301 ps ahead of the partitions' registers at ss, 115 ps at ff (routed) | 18 |
+| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; 50.4% (crossbar), 51.1% (front end), 54.0% (output ring) placed | 13, 18 |
+| top static IR drop | 2.0% | sign-off `ir` passes; 0.31% (VDD) and 0.36% (VSS) at the partition pins, 0.55% worst at `u_bank0`'s SRAM | 18 |
+| partition clock pins' spread | within 100 ps | 52 ps at ss, 25 ps at ff (routed top) | 18 |
+| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,171 um, +5.131 ns on the address flight at ss (routed, extracted) | 18 |
+| flat timing across both levels | at least 0 | func -4.308 ns at ss (the top's own output path), worst crossing between partitions +3.916 ns setup and +0.528 ns hold at ff; shift -1.519 ns (open) | 18 |
+| scan shift through every chain | every bit | partition final netlist 1,384 bits; top routed netlist 7,676 bits in 12 chains | 08, 18 |
 | four-state reset simulation | no control output unknown | pass | CI |
 
 ## What is closed and what is open
@@ -64,9 +69,12 @@ table, the bit-exact model and its self-checks, the full-size RTL of both
 levels at list depth 3 (frozen, see the specification's RTL freeze section),
 the self-checking bench (all runs pass, 40 Mb/s sustained, 100% of lines),
 the partition from synthesis to a routed, filled GDS with its views and a
-recorded sign-off run, the four-state reset simulation, the scan flush, and
-the project's own checks of the hierarchy (`make check-flat-timing`,
-`check-traceback`, `check-hierarchy`).
+recorded sign-off run, the top's first pass to GDS with a whole, recorded
+sign-off run (run 18, failing as listed below), the four-state reset
+simulation, the scan flush on both levels' final netlists, the traceback
+latency and the hierarchy figures on the routed top, and the project's own
+checks of the hierarchy (`make check-flat-timing`, `check-traceback`,
+`check-hierarchy`).
 
 Open, with figures in `signoff/pending` and the runs:
 
@@ -75,16 +83,19 @@ Open, with figures in `signoff/pending` and the runs:
   list input nets. An ECO on the routed partition cannot place the larger
   input buffers without tearing up the routes around them (run 14), so
   these are to be met before detailed routing;
-- the top's global route still overflows by 1,129 (run 13), and its timing
-  on the global route's wires reads -3.81 ns; its first detailed route was
-  at 16,806 violations, mostly met1 and met2 shorts at the crossbar fence's
-  west end, the front end and the spine's west arm, after six iterations
-  (run 16). The route stage now stops at the router's iteration 5, with one
-  antenna round, to give a complete, dirty database, which has not yet been
-  run to GDS and sign-off. Extracted flat timing, the IR split and the top's SRAM
-  pin slew come with the top's sign-off run;
-- flat timing and the traceback latency are measured only on the placed
-  top (run 10), with estimated wires;
+- the top (run 18): its route stops at the router's iteration 5 and leaves
+  6,063 markers, most in the spine's west arm beside P0's and P2's corner
+  pins and at the crossbar fence's west end, and its global route still
+  overflows by 1,186. Its first whole sign-off run fails routing, DRC, LVS
+  and antenna on that unfinished route, slack on the output path from the
+  byte index (-4.308 ns at ss, with no repair yet on routed wires) and on
+  the ring reset's recovery in shift mode (-1.519 ns), the clock slew at tt
+  (153.8 ps on four pins), the electrical limits on the long nets with
+  antenna diodes, and levels, since the partition is not yet signed off.
+  Every item is in `signoff/pending` with its figure;
+- flat timing across the levels, measured on both levels' extracted data,
+  fails on the top's own output path (-4.308 ns); its worst crossing between
+  partitions has +3.916 ns of setup and +0.528 ns of hold (run 18);
 - the die outline for locking as `die_area_um2`: a bounding box of 3,049.8 x
   2,692.8 um (8.21 mm2), 6.06 mm2 inside the L, from run 13, not yet proven
   by a clean detailed route.
