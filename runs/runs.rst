@@ -28,5 +28,6 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 14   lvd_acs ECO placements      ECO route       -              -            -              0            45,139 (it. 0)  -
 15   lvd_acs sign-off, record    sign-off        -0.074         -0.116       +0.096         0            0               127,417
 16   lvd first detailed route    route, stopped  -              -            -              1,129        16,806 (it. 5)  -
+17   lvd_acs slew before route   routed, ECO     -0.079 (flow)  -0.08        +0.086         0            0 (route)       132,187
 18   lvd even fences, 1st GDS    sign-off        -4.308         -25.54       -0.00005       1,186        6,063 (it. 5)   206,090
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -43,9 +43,9 @@ timing, as `signoff/pending` lists.
 | mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | 02 |
 | mutants caught, partition (all / control) | 85% / 70% | 27 of 30 / 18 of 20 | 15 |
 | partition cells at first synthesis | nearest 16,000 over depths 2 to 4 | 14,986 at depth 3 | 01 |
-| partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | -0.074 ns on 2 endpoints (clock-gate enable from `rst_n`; open) | 15 |
+| partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | -0.074 ns on 2 endpoints (clock-gate enable from `rst_n`; open); -0.079 ns on one internal path on run 17's routed database (flow view) | 15, 17 |
 | partition hold at ff | at least 0 | +0.096 ns | 15 |
-| partition slew and capacitance | within the limits | 2,095 pins over 1.5 ns and 179 over the capacitance limit at ss, on the list input nets (open) | 15 |
+| partition slew and capacitance | within the limits | 2,095 pins over 1.5 ns and 179 over the capacitance limit at ss, on the list input nets (open); 37 pins over on run 17's routed database (flow view) | 15, 17 |
 | partition DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, no antenna or router violation | 15 |
 | partition static IR drop | 1.0% | 0.017% | 15 |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
@@ -80,9 +80,12 @@ Open, with figures in `signoff/pending` and the runs:
 
 - the partition's sign-off misses (run 15): setup -0.074 ns at ss on the
   clock-gate enable from `rst_n`, and 2,095 pins over the slew limit on the
-  list input nets. An ECO on the routed partition cannot place the larger
-  input buffers without tearing up the routes around them (run 14), so
-  these are to be met before detailed routing;
+  list input nets. Run 17 repairs both at the global route stage and
+  routed the partition again to 0 violations: in the flow's view the
+  routed database reads -0.079 ns on one internal path and 37 pins over
+  the slew limit. Its ECO stage changed 7 cells and its route stood at 90
+  violations, mostly met2 shorts where the legalized cells landed, when
+  this commit was made; the new database has no GDS or sign-off run yet;
 - the top (run 18): its route stops at the router's iteration 5 and leaves
   6,063 markers, most in the spine's west arm beside P0's and P2's corner
   pins and at the crossbar fence's west end, and its global route still
