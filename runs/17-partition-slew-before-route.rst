@@ -97,12 +97,26 @@ changed 7 cells on 17 nets::
    eco: 7 new or changed cells on 17 nets, 0 wires destroyed
 
 Its route started from 386 violations, came down to 90 (88 of them met2
-shorts and spacing) by the seventh iteration, and stayed there; the
-seventh iteration alone took 17 minutes. Four of the changed cells were
-legalized to new places among the routed wires, which is where run 14's
-attempts met their violations too, on a smaller scale. The ECO had not
-ended when this record was written, so run 17 has no GDS, views or sign-off
-run yet, and run 08's database stays the partition's signed-off one.
+shorts and spacing) by the sixth iteration, and stayed there; the seventh
+iteration alone took 17 minutes. Four of the changed cells were legalized
+to new places among the routed wires, which is where run 14's attempts met
+their violations too, on a smaller scale. That ECO was stopped in its eighth
+iteration.
+
+A second attempt (17b) stopped the ECO's route at iteration 6 and handed the
+90 markers to the marker rounds of ``flow/common/route_clean.tcl``::
+
+   route_clean: marker round 1, 189 wires destroyed on 190 nets
+   [INFO DRT-0199]   Number of violations = 1556.
+   [INFO DRT-0199]   Number of violations = 978.
+   [INFO DRT-0199]   Number of violations = 953.
+   [INFO DRT-0199]   Number of violations = 778.
+   [INFO DRT-0199]   Number of violations = 593.
+
+at about three minutes an iteration; it had not converged when this record
+was written, and the change to the ECO stage was not kept. So run 17 has no
+GDS, views or sign-off run, and run 08's database stays the partition's
+signed-off one.
 
 Next: repair at the global route stage to the margins the ECO asks for, so
 that the ECO finds nothing to move, and give the route stage's antenna

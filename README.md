@@ -83,9 +83,10 @@ Open, with figures in `signoff/pending` and the runs:
   list input nets. Run 17 repairs both at the global route stage and
   routed the partition again to 0 violations: in the flow's view the
   routed database reads -0.079 ns on one internal path and 37 pins over
-  the slew limit. Its ECO stage changed 7 cells and its route stood at 90
-  violations, mostly met2 shorts where the legalized cells landed, when
-  this commit was made; the new database has no GDS or sign-off run yet;
+  the slew limit. Its ECO stage changed 7 cells, and its route stopped at
+  90 violations, mostly met2 shorts where the legalized cells landed; a
+  marker round over those nets had not converged (run 17). The new
+  database therefore has no GDS or sign-off run yet;
 - the top (run 18): its route stops at the router's iteration 5 and leaves
   6,063 markers, most in the spine's west arm beside P0's and P2's corner
   pins and at the crossbar fence's west end, and its global route still
