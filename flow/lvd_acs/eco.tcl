@@ -67,9 +67,36 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $free] new or overlapping resized cells to legalize"
+# Their neighbours within eco_window um in the same row and the rows above and
+# below are free too, so that legalizing shifts a few cells by a few sites.
+# With every neighbour locked, run 17's ECO moved three list input buffers
+# from the dense band at the south edge by 16 to 46 um, and their rerouted
+# input nets crossed that band: the route then held 90 met2 markers from its
+# sixth iteration on.
+set eco_window 10.0
+set window [ord::microns_to_dbu $eco_window]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set neighbours {}
+foreach inst $free {
+    set box [$inst getBBox]
+    set lx [expr {[$box xMin] - $window}]
+    set ux [expr {[$box xMax] + $window}]
+    set ly [expr {[$box yMin] - $row_height}]
+    set uy [expr {[$box yMax] + $row_height}]
+    foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMax] > $lx && [$obox xMin] < $ux && [$obox yMax] > $ly && [$obox yMin] < $uy} {
+            dict set neighbours $other 1
+        }
+    }
+}
+foreach inst $free {
+    dict set neighbours $inst 1
+}
+puts "eco: [dict size $neighbours] cells free for legalization"
 set locked {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $free $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $neighbours $inst] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -110,11 +137,28 @@ puts "eco: $changed_cells new or changed cells on [dict size $changed_nets] nets
 global_route -end_incremental
 
 # Detailed route
+# With only the changed nets rerouted among wires that the router keeps, run
+# 17's ECO stopped at 90 markers and a second try, with the neighbours moved
+# instead, at 99, both in the dense band of list input buffers and diodes at
+# the south edge, and each later iteration took over 17 minutes. The route
+# stage's own first route, from the same guides, reached no violation in 40
+# minutes, so every signal wire is destroyed and routed again.
+set rerouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $rerouted signal wires destroyed for a full reroute"
 source flow/common/route_clean.tcl
-# Run 11 came down to two markers by the eighth iteration and the remaining
-# iterations took an hour without clearing them, so the ECO's routes stop at
-# iteration 20 (-droute_end_iter) and hand what is left to the marker rounds.
-route_clean $build/eco_drc.rpt 20
+# The full route runs all the router's iterations, as the route stage does:
+# run 17's route reached no violation only at its 21st, and a reroute stopped
+# at the 20th left ten met1 shorts that two marker rounds did not clear.
+# The antenna rounds reroute little, and stop at iteration 20, since run 11
+# came down to two markers by the eighth and the remaining iterations took an
+# hour without clearing them.
+route_clean $build/eco_drc.rpt
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
