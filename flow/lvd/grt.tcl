@@ -24,12 +24,29 @@ save_image -width 2000 -display_option {"Heat Maps/Routing Congestion" true} \
 # hour of reroute passes over 3,660 nets after inserting 7,091 diodes.
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
 
-# Timing repair
-# No repair on the global routes here: with overflow left, every move's
-# incremental reroute works at the overflow, and in run 13 repair_timing had
-# not finished its first pass over 288 endpoints after 20 minutes. The clock
-# tree stage repaired on placement wires; the rest goes to an ECO on the
-# routed database, with extracted wires.
+# Repair after the antennas
+# Run 18 repaired nothing here, and sign-off read 12,239 pins over the slew
+# limit at ss, most on long nets with the diodes above, among them 86 SRAM
+# inputs, and -4.3 ns of setup on the output path through such nets. Slew
+# keeps half its limit in hand for the route's own antenna diodes.
+# The repairs estimate wires from placement. With the global route's
+# parasitics every inserted repeater reroutes its nets at once, and each
+# reroute counts the overflow over the whole die: repair_design had not ended
+# after 50 minutes in run 19's first try, and in run 13 repair_timing had not
+# ended its first pass over 288 endpoints after 20 minutes.
+estimate_parasitics -placement
+repair_design -slew_margin 50 -cap_margin 30
+repair_timing -setup -hold -setup_margin 0.1 -hold_margin $hold_margin
+legalize
+
+# Global route again
+# An incremental reroute of the repaired nets left 541 congested cells in run
+# 19, against 71 from the full route before the repairs, so every net is
+# routed again, and the antenna repair follows.
+file delete -force $report.congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $report.congestion.rpt
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement
 global_connect
 

@@ -8,25 +8,37 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # Overflow left by global routing grows in detailed routing, so the stage
-# refuses to start on more congested routing cells than route_overflow_cells
-# (settings.tcl). The global router writes its congestion report only where
-# it leaves overflow.
+# refuses to start on more overflow than route_overflow_limit tracks, summed
+# over the congested cells of the global route's report. Run 18 routed from
+# 1,186 in 186 cells, mostly at the spine's corner pins and the bank gaps.
+# Run 19's second global route left 457 in 326 cells, one or two tracks each,
+# so the stage counts tracks rather than cells. The global router writes its
+# congestion report only where it leaves overflow.
+set route_overflow_limit 1200
 set overflow 0
 if {[file exists $build/reports/grt.congestion.rpt]} {
     set congestion [open $build/reports/grt.congestion.rpt]
     while {[gets $congestion line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr overflow
+        if {[regexp {overflow:([0-9]+)} $line -> tracks]} {
+            incr overflow $tracks
         }
     }
     close $congestion
 }
-puts "route: global route left $overflow congested routing cells, $route_overflow_cells allowed"
-if {$overflow > $route_overflow_cells} {
-    error "global route left $overflow congested routing cells, more than $route_overflow_cells"
+puts "route: global route left $overflow tracks of overflow, $route_overflow_limit allowed"
+if {$overflow > $route_overflow_limit} {
+    error "global route left $overflow tracks of overflow, more than $route_overflow_limit"
 }
 
 # Detailed route
+# The first full route of the top (run 16) fell from 48,721 violations to
+# 34,549 in three iterations of six to eight minutes, and run 18 stopped at
+# iteration 5 with 6,063. The route stops at the router's iteration
+# route_iterations (-droute_end_iter, which also runs that iteration), so that
+# the stage ends within a working session with a complete database for the
+# sign-off run to measure.
+set route_iterations 12
+set route_antenna_rounds 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report $build/reports/route
 source flow/common/route_clean.tcl

@@ -20,15 +20,21 @@ set scan_max_length 1100
 # the south strip and the front end in the north strip by about 100 each
 # (run 12): the channel is 40 um taller and both strips 10 um taller, the
 # south arm by 60 um in all.
+# Run 18's detailed route left 2,969 markers at the west arm's east end, where
+# the arm's wires turn into the spine's centre: 1,175 nets crossed there, on
+# 81% of the met1 tracks between the rails and 81% of met3. The arm is 100 um
+# taller. The crossbar fence's west end held 2,018 markers, with 518 nets
+# across the channel on 84% of its met3 tracks, so the channel and the south
+# arm are 50 um taller.
 set die_width 3050.0
-set south_arm_height 1320.0
+set south_arm_height 1370.0
 set spine_width 520.0
-set spine_height 420.0
+set spine_height 520.0
 set core_margin_x 5.52
 set core_margin_y 5.44
 set bank_gap 68.0
 set south_strip 100.0
-set channel_height 210.0
+set channel_height 260.0
 set north_strip_min 70.0
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
