@@ -77,18 +77,4 @@ set hold_margin 0.05
 # at met1 0.25, met2 0.2 and 0.1 above.
 set layer_adjustments {met1 0.15 met2 0.15 met3 0.05 met4 0.05 met5 0.0}
 set congestion_iterations 10
-# Detailed routing starts with at most this many congested cells in the global
-# route's report. The outline grew by 0.5 mm2 from run 10 to run 13 to bring
-# the overflow from 2,967 to 1,129, with 149 cells left along fence edges and
-# the partitions' corner pins; the first full route takes them as they are,
-# and the router's own violations then show what is left.
-set route_overflow_cells 200
-# The first full route of the top (run 16) fell from 48,721 violations to
-# 34,549 in three iterations of six to eight minutes, so it cannot converge
-# within a working session. Until the global route is clean, the top's routes
-# stop at the router's iteration route_iterations (-droute_end_iter, which
-# also runs that iteration), with one antenna round, which gives a complete,
-# dirty database for the sign-off run to measure.
-set route_iterations 5
-set route_antenna_rounds 1
 set diode_cell sky130_fd_sc_hd__diode_2
