@@ -81,7 +81,10 @@ Serious
        overflow (run 06); top global route with the four copies (runs 09,
        10, 12, 13 and 18: 2,286, 2,967, 1,638, 1,129 and 1,186 over; run
        18's report holds 21 congested cells in the spine's west arm, and
-       its detailed route left 2,969 of its 6,063 markers there; open)
+       its detailed route left 2,969 of its 6,063 markers there; run 19,
+       with arms of 520 um: 490 over in cells of one or two tracks, about
+       150 at the corner pins around the spine's centre, and 1,634 markers
+       after the router's eleventh iteration; open)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -90,7 +93,9 @@ Serious
        18): arms of 430 x 340 um overflowed by 2,967, of 500 x 400 um by
        1,638, and of 520 x 420 um by 1,129 and 1,186; run 18's detailed
        route left 2,969 markers in the west arm beside P0's and P2's corner
-       pins; open until a route without overflow
+       pins, where 1,175 nets crossed on 81% of the met1 and met3 tracks;
+       arms of 520 x 520 um (run 19) overflowed by 490; open until a route
+       without overflow
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137
@@ -162,8 +167,10 @@ Lesser
        limit where they still miss.
      - sign-off electrical check of the routed top (run 18): 86 SRAM pins
        over the SDC's 1.0 ns at ss, in every bank, up to 4.33 ns at
-       ``din0`` of ``u_bank6`` (its write data register drives 620 fF);
-       open
+       ``din0`` of ``u_bank6`` (its write data register drives 620 fF).
+       Run 19's global route stage repairs slew with a 50% margin after the
+       antenna diodes (4,296 slew violations found, 1,891 buffers); it has
+       no sign-off run yet; open
    * - L9
      - Read address pins sit on each bank's side and far edge.
      - Gaps of about 60 um between banks carry them.

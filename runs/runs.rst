@@ -30,4 +30,6 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 16   lvd first detailed route    route, stopped  -              -            -              1,129        16,806 (it. 5)  -
 17   lvd_acs slew before route   routed, ECO     -0.079 (flow)  -0.08        +0.086         0            0 (route)       132,187
 18   lvd even fences, 1st GDS    sign-off        -4.308         -25.54       -0.00005       1,186        6,063 (it. 5)   206,090
+19   lvd taller arms, repair     route, stopped  -2.01 (grt)    -5.00 (grt)  +0.07 (grt)    490          1,634 (it. 11)  -
+20   lvd_acs ECO full reroute    sign-off        -0.1012        -0.195       +0.082         0            0               128,907
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

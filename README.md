@@ -10,10 +10,10 @@ The hardened top `lvd` in sky130hd holds the front end, eight
 register ring node, and places four copies of one hardened partition
 `lvd_acs`, each holding 16 of the 64 states.
 
-![lvd_acs routed](runs/img/lvd_acs_route.png)
+![lvd_acs routed](runs/img/lvd_acs_route_20.png)
 
-The routed partition `lvd_acs` (runs 06 and 08): 474 um square, list-bus pins
-on its own east and south edges, met4 straps, two scan chains.
+The routed partition `lvd_acs` (run 20): 474 um square, list-bus pins on its
+own east and south edges, met4 straps, two scan chains.
 
 ![lvd routed](runs/img/lvd_route_18.png)
 
@@ -26,14 +26,17 @@ clean.
 ## Targets and results
 
 Figures come from the runs named in each row. The partition's come from its
-database of run 08 (the ECO stage of commit `2ebe884`), signed off again in
-run 15 on commit `30cc730`. The top's come from run 18 (flow of commit
+run 20 (the ECO stage of commit `400d6bd` on run 17's routed database),
+with a recorded sign-off run. The top's come from run 18 (flow of commit
 `aa6afa0`, crossings entries of commit `38a58ad`), routed to the router's
 fifth iteration on run 08's partition views, with its first whole sign-off
 run and the measurements across the levels on both levels' sign-off data.
-Nothing is signed off. The partition's sign-off run is open on slack and
-the electrical limits; the top's fails on its unfinished route and on
-timing, as `signoff/pending` lists.
+Run 19 (flow of commit `c916e7f`) gives the top's newer global route and
+the router's progress to iteration 11; its route was stopped in iteration
+12, so it has no GDS or sign-off run. Nothing is signed off. The
+partition's sign-off run is open on slack and the electrical limits, and
+fails on its mutant control draw; the top's fails on its unfinished route
+and on timing, as `signoff/pending` lists.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -41,17 +44,17 @@ timing, as `signoff/pending` lists.
 | bench on RTL, and on the partition's netlists | all pass | 11 of 11 runs; partition gate-level 22 of 22 items | 02, 15 |
 | coverage of lines and branches | 90% | top 100% and 99.6%, partition 100% and 100% | CI, 15 |
 | mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | 02 |
-| mutants caught, partition (all / control) | 85% / 70% | 27 of 30 / 18 of 20 | 15 |
+| mutants caught, partition (all / control) | 85% / 70% | 27 of 30 / 18 of 20; control 13 of 20 in run 20 on the same RTL (the draw varies, see `signoff/pending`) | 15, 20 |
 | partition cells at first synthesis | nearest 16,000 over depths 2 to 4 | 14,986 at depth 3 | 01 |
-| partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | -0.074 ns on 2 endpoints (clock-gate enable from `rst_n`; open); -0.079 ns on one internal path on run 17's routed database (flow view) | 15, 17 |
-| partition hold at ff | at least 0 | +0.096 ns | 15 |
-| partition slew and capacitance | within the limits | 2,095 pins over 1.5 ns and 179 over the capacitance limit at ss, on the list input nets (open); 37 pins over on run 17's routed database (flow view) | 15, 17 |
-| partition DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, no antenna or router violation | 15 |
-| partition static IR drop | 1.0% | 0.017% | 15 |
+| partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | -0.1012 ns on 2 endpoints (clock-gate enables from `rst_n`; open) | 20 |
+| partition hold at ff | at least 0 | +0.082 ns | 20 |
+| partition slew and capacitance | within the limits | 23 pins over 1.5 ns (worst 1.631 ns, at antenna diodes) and 1 over the capacitance limit at ss (open); run 15 read 2,095 and 179 | 20 |
+| partition DRC, LVS, antennas, routing | clean | 0 DRC, LVS clean, no antenna violation, sign-off routing check clean; the router's own report keeps one met1 short against a VSS rail | 20 |
+| partition static IR drop | 1.0% | sign-off `ir` passes (0.017% in run 15) | 15, 20 |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
-| top global route | no overflow, none at the spine | 1,186 over, 186 congested cells in the report: 113 in the bank gap west of banks 4 and 0, 21 in the spine's west arm (open) | 18 |
-| top detailed route | no violations | 6,063 markers after five iterations (the stage's cap), most in the spine's west arm and at the crossbar fence's west end; sign-off routing 5,660 items, DRC 832, LVS 135 shorts, antenna 820 nets (open) | 18 |
+| top global route | no overflow, none at the spine | 490 over in 326 cells of one or two tracks, about 150 of them at the partitions' corner pins around the spine's centre (open); run 18: 1,186 over | 19 |
+| top detailed route | no violations | 1,634 markers after iteration 11, route stopped in iteration 12 (run 19, no database); run 18's routed database: 6,063 markers, sign-off routing 5,660 items, DRC 832, LVS 135 shorts, antenna 820 nets (open) | 18, 19 |
 | top setup at ss and hold at ff | at least 0 | -4.308 ns (output byte index to `m_axis_tdata`, 17 endpoints) and -0.00005 ns (one endpoint), sign-off on the routed top; +0.44 ns and +0.06 ns after the clock tree (open) | 18 |
 | top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 301 ps ahead of the partitions' registers at ss, 115 ps at ff (routed) | 18 |
 | top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; 50.4% (crossbar), 51.1% (front end), 54.0% (output ring) placed | 13, 18 |
@@ -69,7 +72,7 @@ table, the bit-exact model and its self-checks, the full-size RTL of both
 levels at list depth 3 (frozen, see the specification's RTL freeze section),
 the self-checking bench (all runs pass, 40 Mb/s sustained, 100% of lines),
 the partition from synthesis to a routed, filled GDS with its views and a
-recorded sign-off run, the top's first pass to GDS with a whole, recorded
+recorded sign-off run (run 20, open as listed below), the top's first pass to GDS with a whole, recorded
 sign-off run (run 18, failing as listed below), the four-state reset
 simulation, the scan flush on both levels' final netlists, the traceback
 latency and the hierarchy figures on the routed top, and the project's own
@@ -78,15 +81,14 @@ checks of the hierarchy (`make check-flat-timing`, `check-traceback`,
 
 Open, with figures in `signoff/pending` and the runs:
 
-- the partition's sign-off misses (run 15): setup -0.074 ns at ss on the
-  clock-gate enable from `rst_n`, and 2,095 pins over the slew limit on the
-  list input nets. Run 17 repairs both at the global route stage and
-  routed the partition again to 0 violations: in the flow's view the
-  routed database reads -0.079 ns on one internal path and 37 pins over
-  the slew limit. Its ECO stage changed 7 cells, and its route stopped at
-  90 violations, mostly met2 shorts where the legalized cells landed; a
-  marker round over those nets had not converged (run 17). The new
-  database therefore has no GDS or sign-off run yet;
+- the partition's sign-off misses (run 20): setup -0.1012 ns at ss on the
+  clock-gate enables from `rst_n`, 23 pins over the slew limit (worst 1.631
+  ns at antenna diodes) and one over the capacitance limit. Its ECO repairs
+  on the routed wires and then routes every signal net again, which changed
+  the reset net's routes after the repair, and its two antenna rounds added
+  102 diodes after the slew repair. The mutant control draw read 13 of 20
+  (70% needed) on the RTL that read 18 in run 15; it varies between runs on
+  the same files;
 - the top (run 18): its route stops at the router's iteration 5 and leaves
   6,063 markers, most in the spine's west arm beside P0's and P2's corner
   pins and at the crossbar fence's west end, and its global route still
@@ -100,9 +102,19 @@ Open, with figures in `signoff/pending` and the runs:
 - flat timing across the levels, measured on both levels' extracted data,
   fails on the top's own output path (-4.308 ns); its worst crossing between
   partitions has +3.916 ns of setup and +0.528 ns of hold (run 18);
-- the die outline for locking as `die_area_um2`: a bounding box of 3,049.8 x
-  2,692.8 um (8.21 mm2), 6.06 mm2 inside the L, from run 13, not yet proven
-  by a clean detailed route.
+- the top's run 19: the spine's arms and the channel are taller, and the
+  global route stage repairs slew and timing after its antenna diodes. Its
+  global route overflows by 490 (run 18: 1,186), and its detailed route fell
+  to 1,634 markers by iteration 11. It was stopped in iteration 12, so it
+  has no routed database, GDS or sign-off run; its late iterations take 15
+  to 50 minutes each;
+- the floorplan check (`make lvd-check`) fails its bounding box, notch and
+  spine arm items against the plan's outline, since the arms and channel
+  grew to route (runs 10 to 19);
+- the die outline for locking as `die_area_um2`: the flow now builds a
+  bounding box of 3,049.8 x 2,842.4 um (8.67 mm2), 6.35 mm2 inside the L
+  (run 19's floorplan), not yet proven by a clean detailed route. The
+  routed top of run 18 has 3,049.8 x 2,692.8 um (8.21 mm2).
 
 ## Using the repository
 
