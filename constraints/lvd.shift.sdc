@@ -20,3 +20,7 @@ source constraints/lvd.ports.sdc
 # reset tree. The tester changes rst_n only between shift bursts, so its
 # flight is bounded by a shift cycle instead.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+# ring_rst_n reaches the ring node's registers the same way in test mode, and
+# the tester changes it under the same rule. Under the functional mode's
+# 10 ns bound, run 18 read -1.519 ns of recovery slack on its 82 endpoints.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]

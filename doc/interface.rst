@@ -35,7 +35,9 @@ port                 dir  width  clock      reset   meaning
 ===================  ===  =====  =========  ======  ==============================================
 
 In functional use ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is
-ignored.
+ignored. In test mode the resets pass their synchronizers, so the tester
+changes ``rst_n`` and ``ring_rst_n`` only between shift bursts, at least one
+shift cycle before the next clock edge.
 
 Symbol input
 ~~~~~~~~~~~~
