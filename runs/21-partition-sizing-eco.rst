@@ -1,5 +1,5 @@
 Run 21: a sizing ECO on the partition's routed ECO database
-==========================================================
+===========================================================
 
 Run 20's sign-off run left the partition with two kinds of miss: setup
 -0.1012 ns at ss on the ``rst_n`` paths to the merge and add clock gates'

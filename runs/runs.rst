@@ -32,5 +32,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 18   lvd even fences, 1st GDS    sign-off        -4.308         -25.54       -0.00005       1,186        6,063 (it. 5)   206,090
 19   lvd taller arms, repair     route, stopped  -2.01 (grt)    -5.00 (grt)  +0.07 (grt)    490          1,634 (it. 11)  -
 20   lvd_acs ECO full reroute    sign-off        -0.1012        -0.195       +0.082         0            0               128,907
-21   lvd_acs sizing ECO          ECO route, no   +0.183 (eco)   -            +0.088 (eco)   0            222,714 (it. 0) -
+21   lvd_acs sizing ECO          ECO, no route   +0.183 (eco)   -            +0.088 (eco)   0            222,714 (it0)   -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============
