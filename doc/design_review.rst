@@ -83,8 +83,9 @@ Serious
        18's report holds 21 congested cells in the spine's west arm, and
        its detailed route left 2,969 of its 6,063 markers there; run 19,
        with arms of 520 um: 490 over in cells of one or two tracks, about
-       150 at the corner pins around the spine's centre, and 1,634 markers
-       after the router's eleventh iteration; open)
+       150 at the corner pins around the spine's centre; run 22, its route
+       carried to the router's twelfth iteration: 1,460 markers, 544 of them
+       at the west arm's edges beside P0's and P2's pins; open)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -94,8 +95,9 @@ Serious
        1,638, and of 520 x 420 um by 1,129 and 1,186; run 18's detailed
        route left 2,969 markers in the west arm beside P0's and P2's corner
        pins, where 1,175 nets crossed on 81% of the met1 and met3 tracks;
-       arms of 520 x 520 um (run 19) overflowed by 490; open until a route
-       without overflow
+       arms of 520 x 520 um (run 19) overflowed by 490, and their route
+       (run 22) left 1,460 markers after twelve iterations; open until a
+       route without overflow
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137
@@ -169,8 +171,9 @@ Lesser
        over the SDC's 1.0 ns at ss, in every bank, up to 4.33 ns at
        ``din0`` of ``u_bank6`` (its write data register drives 620 fF).
        Run 19's global route stage repairs slew with a 50% margin after the
-       antenna diodes (4,296 slew violations found, 1,891 buffers); it has
-       no sign-off run yet; open
+       antenna diodes (4,296 slew violations found, 1,891 buffers); its
+       routed top (run 22) reads 3,013 pins over at ss in all, and one SRAM
+       output pin over its capacitance limit at tt and ff; open
    * - L9
      - Read address pins sit on each bank's side and far edge.
      - Gaps of about 60 um between banks carry them.
@@ -182,14 +185,16 @@ Lesser
      - flat timing with the worst crossing named (``make
        check-flat-timing``): on the routed top's extracted wires (run 18)
        the worst crossing between partitions has +3.916 ns of setup at ss
-       and +0.528 ns of hold at ff
+       and +0.528 ns of hold at ff; run 22: +5.077 ns
+       (``u_acs1/list_out[392]`` to ``u_acs2/candidate[824]``) and
+       +0.571 ns
    * - L11
      - Gated port registers in a partition spread 270 to 330 ps from the
        mean against 300 ps.
      - Clock gates placed and the tree built to hold the limit.
      - sign-off clocks check of the partition (run 08) and ``make
        check-hierarchy`` (run 18: port registers within 224 ps of their
-       mean at ss, 99 ps at ff)
+       mean at ss, 99 ps at ff; run 22: 217 ps and 101 ps)
    * - L12
      - A front end at the north strip's east end puts ``bm_data`` 3.6 mm
        from P0.
