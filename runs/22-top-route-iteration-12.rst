@@ -73,7 +73,10 @@ now fails under (removed since), and clocks on the new port skew item;
 ``levels`` is open while the partition is not signed off. Every other check
 passes: lock, design, size, RTL, bench, gate-level simulation, coverage,
 mutants, equivalence, structure, placement, macros, grid, power, IR,
-corners, parasitics, SDC, constraints, exceptions and goals. The shift mode's recovery now
+corners, parasitics, SDC, constraints, exceptions and goals. A second run
+of only slack and clocks (``--only slack,clocks``) with the updated pending
+rows reads both OPEN: every item that fails now stands on a row, so every
+failing check of the whole run is on the pending list. The shift mode's recovery now
 passes under the shift cycle bound that commit ``f01c2a7`` gives
 ``ring_rst_n``.
 
