@@ -21,7 +21,7 @@ LVD_ACS_EARLY_DB := $(ACS_BUILD)/global_place.odb
 LVD_ACS_FLOORPLAN_CHECK := openroad -python -no_splash -exit scripts/check_floorplan_acs.py $(ACS_BUILD)
 
 .PHONY: lvd_acs-synth lvd_acs-scan lvd_acs-floorplan lvd_acs-pdn lvd_acs-global-place lvd_acs-place \
-	lvd_acs-cts lvd_acs-grt lvd_acs-route lvd_acs-eco lvd_acs-eco2 lvd_acs-gds lvd_acs-views lvd_acs-final lvd_acs-ci lvd_acs-check lvd_acs-depths lvd_acs-clean lvd_acs-force
+	lvd_acs-cts lvd_acs-grt lvd_acs-route lvd_acs-eco lvd_acs-gds lvd_acs-views lvd_acs-final lvd_acs-ci lvd_acs-check lvd_acs-depths lvd_acs-clean lvd_acs-force
 .DELETE_ON_ERROR:
 
 lvd_acs-synth: $(ACS_BUILD)/1_synth.v
@@ -34,7 +34,6 @@ lvd_acs-cts: $(ACS_BUILD)/cts.odb
 lvd_acs-grt: $(ACS_BUILD)/grt.odb
 lvd_acs-route: $(ACS_BUILD)/6_final.odb
 lvd_acs-eco: $(ACS_BUILD)/7_eco.odb
-lvd_acs-eco2: $(ACS_BUILD)/8_eco2.odb
 lvd_acs-gds: $(ACS_BUILD)/lvd_acs.gds
 lvd_acs-views: $(ACS_BUILD)/lvd_acs.lef $(ACS_BUILD)/lvd_acs_ss.lib $(ACS_BUILD)/lvd_acs_tt.lib $(ACS_BUILD)/lvd_acs_ff.lib
 lvd_acs-final: lvd_acs-gds lvd_acs-views
@@ -140,33 +139,19 @@ $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final.def $(ACS_BUILD)/6_final.v $(ACS_B
 	test -s $(ACS_BUILD)/route.png -a -s $(ACS_BUILD)/route_corner.png
 
 # Timing ECO on the routed database
-# It repairs the last setup and hold misses with the extracted parasitics,
-# reroutes only the nets of new or changed cells, and gives the sign-off
-# database.
-$(ACS_BUILD)/stamps/eco: $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final_ss.spef $(ACS_BUILD)/6_final_ff.spef \
-	flow/lvd_acs/eco.tcl flow/common/route_clean.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+# It repairs slew, capacitance, setup and hold with the route stage's wires
+# extracted, sizes cells for the clock-gating checks that the resizer leaves
+# alone, routes every signal net again with antenna rounds, and gives the
+# sign-off database.
+$(ACS_BUILD)/stamps/eco: $(ACS_BUILD)/6_final.odb \
+	flow/lvd_acs/eco.tcl flow/common/eco_size.tcl flow/common/eco_route.tcl flow/common/route_clean.tcl \
+	flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
 ACS_SETTINGS_eco = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
 
 $(ACS_BUILD)/7_eco.odb $(ACS_BUILD)/7_eco.def $(ACS_BUILD)/7_eco.v &: $(ACS_BUILD)/stamps/eco | $(ACS_BUILD)/logs
 	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/eco.tcl $(ACS_LOG)/eco.log
 	PICTURE_DB=$(ACS_BUILD)/7_eco.odb PICTURE_PNG=$(ACS_BUILD)/eco.png $(ACS_PICTURE) > $(ACS_BUILD)/logs/eco_picture.log 2>&1
 	test -s $(ACS_BUILD)/eco.png
-
-# Sizing ECO on the first ECO's routed database (not in the chain)
-# It sizes cells in place for the misses that the first ECO's reroute left,
-# and routes again only the nets of cells that changed or moved, so it runs
-# at the stage thread count rather than the router's. Its detailed route does
-# not converge on run 20's database (run 21), so the GDS, the views and the
-# sign-off run still read the first ECO's database.
-$(ACS_BUILD)/stamps/eco2: $(ACS_BUILD)/7_eco.odb flow/lvd_acs/eco2.tcl flow/common/eco_size.tcl \
-	flow/common/eco_route.tcl flow/common/route_clean.tcl flow/common/ext_junctions.py flow/common/picture.tcl \
-	$(ACS_COMMON) $(ACS_FUNC_SDC)
-
-$(ACS_BUILD)/8_eco2.odb $(ACS_BUILD)/8_eco2.def $(ACS_BUILD)/8_eco2.v &: $(ACS_BUILD)/stamps/eco2 | $(ACS_BUILD)/logs
-	openroad -python -no_splash -exit flow/common/ext_junctions.py $(ACS_BUILD)/7_eco.odb $(ACS_BUILD)/eco2_ext_nets.txt
-	set -o pipefail; $(ACS_OPENROAD) flow/lvd_acs/eco2.tcl $(ACS_LOG)/eco2.log
-	PICTURE_DB=$(ACS_BUILD)/8_eco2.odb PICTURE_PNG=$(ACS_BUILD)/eco2.png $(ACS_PICTURE) > $(ACS_BUILD)/logs/eco2_picture.log 2>&1
-	test -s $(ACS_BUILD)/eco2.png
 
 # GDS
 # KLayout reads the LEFs that its technology file names relative to the DEF,

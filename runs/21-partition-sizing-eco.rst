@@ -83,3 +83,9 @@ sizing itself holds: two cells clear every partition miss in the ECO's own
 extraction. Next: carry the sizing into the first ECO stage, before its
 full reroute, with the margins that this run measured (setup 0.15 ns, hold
 floor 0.05 ns), and judge the result by the sign-off run.
+
+The sizing was carried into the first ECO stage in run 23, which does its
+own extraction ahead of the repair and sizes with ``flow/common/eco_size.tcl``
+before its full reroute. This run's stage (``flow/lvd_acs/eco2.tcl``) and
+``flow/common/ext_junctions.py`` left the flow then; they stand in commit
+``fc898b7``.

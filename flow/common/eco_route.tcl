@@ -4,7 +4,6 @@
 # edits; eco_legalize then moves only the cells that changed and their close
 # neighbours; eco_changed_nets gives the nets whose pins moved or changed,
 # whose wires the caller destroys before the incremental global route ends.
-# The partition's first ECO stage carries the same steps inline.
 
 proc eco_snapshot {} {
     set snapshot {}

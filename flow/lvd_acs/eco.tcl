@@ -1,6 +1,9 @@
 # lvd_acs timing ECO on the routed database
 
 source flow/common/open.tcl
+source flow/common/eco_size.tcl
+source flow/common/eco_route.tcl
+source flow/common/route_clean.tcl
 source flow/lvd_acs/settings.tcl
 set build $::env(BUILD_DIR)
 
@@ -8,132 +11,89 @@ set ::clock_tree_built 1
 open_design -db $build/6_final.odb -sdc constraints/lvd_acs.func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-read_spef -corner ss $build/6_final_ss.spef
-read_spef -corner ff $build/6_final_ff.spef
+
+# Cell names
+# The placement stage's fan-out trees can name a buffer and a net alike, which
+# Yosys and Icarus refuse in a netlist and which makes SPEF nodes ambiguous:
+# reading the route stage's SPEF, the timer took the nodes of such nets for
+# pins of the buffers and left the nets without their wires. On run 20 it
+# read the rst_n tree to the merge and add clock gates with 40 and 100 fF
+# where sign-off read 219 and 144 fF, so the ECO saw +0.59 ns on the gates'
+# enables where sign-off read -0.101 ns. Such buffers get a suffix first,
+# and the ECO reads the route stage's wires through its own extraction.
+proc rename_clashing_cells {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach inst [$block getInsts] {
+        if {[$block findNet [$inst getName]] ne "NULL"} {
+            $inst rename "[$inst getName]_cell"
+            incr renamed
+        }
+    }
+    return $renamed
+}
+puts "eco: [rename_clashing_cells] cells renamed"
+
+# Every signal wire is routed again below, so the extraction's loss of the
+# router's patches does not reach the ECO database.
+read_extracted max ss $build/eco_in_ss.spef
+read_extracted min ff $build/eco_in_ff.spef
 
 report_to $build/eco_before.rpt {
     {report_corner_slack {ss ff}}
     {report_tns -max}
     {report_tns -min}
     {report_worst_paths ss 10}
-}
-
-# Cells before the ECO
-set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    {report_checks -path_delay max -scenes ss -through u_gate_merge.u_cell/GATE -fields {fanout cap slew}}
+    {report_checks -path_delay max -scenes ss -through u_gate_add.u_cell/GATE -fields {fanout cap slew}}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }
 
 # Repair
 # The list input buffers are the smallest, for hold, and the antenna diodes on
-# their long nets to the candidate register took the slew to 3.6 ns at ss, so
-# slew and capacitance are repaired first and hold after them. Sign-off read
-# the clock-gate enable path from rst_n 0.18 ns worse than this session, so
-# setup is repaired to a margin of 0.25 ns. Unchanged cells stay locked, so
-# that only new and resized cells move.
+# their long nets to the candidate register took the slew to 3.6 ns at ss
+# (run 08). The antenna rounds after the reroute add diodes on such nets
+# again: on run 20 one list input net went from 1.5 ns to 1.63 ns and from
+# 199 fF to 215 fF. Slew and capacitance are therefore repaired to 20% inside
+# their limits, and hold after them. Setup is repaired to a margin of
+# 0.25 ns, and the resizer leaves clock-gating checks alone (RSZ-0062 on
+# run 20), so the ECO's own sizer (flow/common/eco_size.tcl) takes the
+# endpoints still under that margin, the clock gates' enables among them,
+# without taking hold at ff below 0.05 ns.
+set snapshot [eco_snapshot]
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin 0.05
+set sized [eco_size_setup 0.25 0.05]
+puts "eco: [llength $sized] cells sized for setup after the resizer"
+
 # Placement of new and resized cells
-# New cells and resized cells that now overlap a neighbour are legalized;
-# every other cell stays locked where it is. Run 14 padded and moved every
-# new and resized cell instead (195 cells, up to 63 um), and the router then
-# met 54,534 violations where they landed on other nets' wires.
-set rows {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set free {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)]} {
-        lappend free $inst
-        continue
-    }
-    if {[lindex $before($name) 1] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach other [dict get $rows [$box yMin]] {
-        lassign $other x0 x1 neighbour
-        if {$neighbour ne $inst && $x0 < [$box xMax] && $x1 > [$box xMin]} {
-            lappend free $inst
-            break
-        }
-    }
-}
-puts "eco: [llength $free] new or overlapping resized cells to legalize"
-# Their neighbours within eco_window um in the same row and the rows above and
-# below are free too, so that legalizing shifts a few cells by a few sites.
+# New cells and resized cells that now overlap a neighbour are legalized with
+# their neighbours within eco_window um in the same row and the rows above
+# and below; every other cell stays locked where it is. Run 14 padded and
+# moved every new and resized cell instead (195 cells, up to 63 um), and the
+# router then met 54,534 violations where they landed on other nets' wires.
 # With every neighbour locked, run 17's ECO moved three list input buffers
 # from the dense band at the south edge by 16 to 46 um, and their rerouted
 # input nets crossed that band: the route then held 90 met2 markers from its
 # sixth iteration on.
 set eco_window 10.0
-set window [ord::microns_to_dbu $eco_window]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set neighbours {}
-foreach inst $free {
-    set box [$inst getBBox]
-    set lx [expr {[$box xMin] - $window}]
-    set ux [expr {[$box xMax] + $window}]
-    set ly [expr {[$box yMin] - $row_height}]
-    set uy [expr {[$box yMax] + $row_height}]
-    foreach other [$block getInsts] {
-        set obox [$other getBBox]
-        if {[$obox xMax] > $lx && [$obox xMin] < $ux && [$obox yMax] > $ly && [$obox yMin] < $uy} {
-            dict set neighbours $other 1
-        }
-    }
-}
-foreach inst $free {
-    dict set neighbours $inst 1
-}
-puts "eco: [dict size $neighbours] cells free for legalization"
-set locked {}
-foreach inst [$block getInsts] {
-    if {![dict exists $neighbours $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+eco_legalize $snapshot $eco_window
 
 # Nets of the changed cells
 # A new, moved or resized cell gives its nets new pins. The incremental global
 # route has already dropped the wires of the nets that repair touched, and
 # any that are left are destroyed here, so the router joins them afresh.
-set changed_cells 0
-set changed_nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[info exists before($name)] && $before($name) eq $now} {
-        continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets [$net getName] $net
-        }
-    }
-}
 set destroyed 0
-foreach net [dict values $changed_nets] {
+foreach net [dict values [eco_changed_nets $snapshot]] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
-puts "eco: $changed_cells new or changed cells on [dict size $changed_nets] nets, $destroyed wires destroyed"
+puts "eco: $destroyed wires destroyed"
 global_route -end_incremental
 
 # Detailed route
@@ -143,6 +103,7 @@ global_route -end_incremental
 # the south edge, and each later iteration took over 17 minutes. The route
 # stage's own first route, from the same guides, reached no violation in 40
 # minutes, so every signal wire is destroyed and routed again.
+set block [ord::get_db_block]
 set rerouted 0
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -151,7 +112,6 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $rerouted signal wires destroyed for a full reroute"
-source flow/common/route_clean.tcl
 # The full route runs all the router's iterations, as the route stage does:
 # run 17's route reached no violation only at its 21st, and a reroute stopped
 # at the 20th left ten met1 shorts that two marker rounds did not clear.
@@ -172,18 +132,8 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 check_placement
 global_connect
 
-# Cell names
-# The placement stage's fan-out trees can name a buffer and a net alike, which
-# Yosys and Icarus refuse in a netlist and which makes SPEF nodes ambiguous,
-# so such buffers get a suffix.
-set renamed 0
-foreach inst [$block getInsts] {
-    if {[$block findNet [$inst getName]] ne "NULL"} {
-        $inst rename "[$inst getName]_cell"
-        incr renamed
-    }
-}
-puts "eco: $renamed cells renamed"
+# Cells that the repair added under a net's name
+puts "eco: [rename_clashing_cells] cells renamed"
 
 # ECO database, DEF and netlist
 write_db $build/7_eco.odb
