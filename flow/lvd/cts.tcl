@@ -248,6 +248,20 @@ set ring_net [[$block findBTerm ring_clk] getNet]
 set ring_location [lmap value [pin_point [lindex [$ring_net getITerms] 0]] {um $value}]
 lassign [add_delay [root_pins $ring_net ""] $ring_location ring_gap] ring_delay_cells ring_gap
 puts [format "balance: ring_clk, %d delay cells, gap %.3f ns" $ring_delay_cells $ring_gap]
+
+# Clock ports
+# The clk port sits at the notch, 600 to 800 um from the register tree's
+# delay cells and the spine's buffer. In run 22 its net carried 36 antenna
+# diodes, 518 fF at the port against its 353 fF limit and 2.2 ns of slew at
+# ss. A root buffer beside each clock port takes over all of the port's
+# loads, so that the port's own net is a few um long; both sides of the
+# balance gain the same delay.
+foreach port {clk ring_clk} {
+    set bterm [$block findBTerm $port]
+    lassign [pin_centre [lindex [$bterm getBPins] 0]] x y
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [root_pins [$bterm getNet] ""] \
+        -location [list [um $x] [um $y]] -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
 legalize
 
 # Timing repair

@@ -114,6 +114,203 @@ proc place_in_fences {args} {
         }]
         spread_by_area $cells $x0 $y0 $x1 $y1
     }
+    place_free_cells 8
+}
+
+# Cells outside the fences
+# The global placement runs without the fences, and place_in_fences then
+# moves only the fences' members, so every other cell keeps the place that
+# the placer gave it next to fenced cells that have since moved. In run 22's
+# global route, 1,917 cells whose fenced neighbours all lay in one fence sat
+# outside it (scripts/fence_strays.py): the output fence's 188 at 218 um
+# from it on average, the crossbar fence's 613 at 65 um, each bank write
+# fence's 40 to 89 at 250 to 430 um. The output path from
+# m_axis_tready ran through two such buffers 500 um north of the fence and
+# back (-2.93 ns at sign-off). Each cell that no fence holds and that has no
+# port is moved, in a few rounds, to the mean of the centres of its nets'
+# other pins, so that chains settle evenly between their ends.
+proc pin_centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc fence_members {} {
+    set members {}
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                dict set members $inst $group
+            }
+        }
+    }
+    return $members
+}
+
+# Signal nets of a cell
+proc cell_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc place_free_cells {rounds} {
+    set block [ord::get_db_block]
+    set members [fence_members]
+    set free {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE" || [dict exists $members $inst] || [$inst isFixed]} {
+            continue
+        }
+        set nets [cell_nets $inst]
+        set at_port 0
+        foreach net $nets {
+            if {[llength [$net getBTerms]]} {
+                set at_port 1
+            }
+        }
+        if {!$at_port && [llength $nets]} {
+            lappend free [list $inst $nets]
+        }
+    }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # Each net's pin centres, summed once a round
+        set sums {}
+        foreach entry $free {
+            foreach net [lindex $entry 1] {
+                if {[dict exists $sums $net]} {
+                    continue
+                }
+                set sx 0.0
+                set sy 0.0
+                set count 0
+                foreach iterm [$net getITerms] {
+                    lassign [pin_centre $iterm] x y
+                    set sx [expr {$sx + $x}]
+                    set sy [expr {$sy + $y}]
+                    incr count
+                }
+                dict set sums $net [list $sx $sy $count]
+            }
+        }
+        set moves {}
+        set travel 0.0
+        foreach entry $free {
+            lassign $entry inst nets
+            set mx 0.0
+            set my 0.0
+            set used 0
+            foreach net $nets {
+                lassign [dict get $sums $net] sx sy count
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getNet] eq $net} {
+                        lassign [pin_centre $iterm] x y
+                        set sx [expr {$sx - $x}]
+                        set sy [expr {$sy - $y}]
+                        incr count -1
+                    }
+                }
+                if {$count > 0} {
+                    set mx [expr {$mx + $sx / $count}]
+                    set my [expr {$my + $sy / $count}]
+                    incr used
+                }
+            }
+            if {$used == 0} {
+                continue
+            }
+            set master [$inst getMaster]
+            set x [expr {round($mx / $used - [$master getWidth] / 2.0)}]
+            set y [expr {round($my / $used - [$master getHeight] / 2.0)}]
+            lassign [$inst getLocation] x0 y0
+            set travel [expr {$travel + abs($x - $x0) + abs($y - $y0)}]
+            lappend moves [list $inst $x $y]
+        }
+        foreach move $moves {
+            lassign $move inst x y
+            $inst setLocation $x $y
+        }
+        puts [format "place_free_cells: round %d, %d cells moved by %.1f um on average" $round [llength $moves] \
+            [expr {[llength $moves] ? [um $travel] / [llength $moves] : 0.0}]]
+    }
+}
+
+# Cells that belong in a fence
+# A cell that repair adds between members of one fence belongs to no fence,
+# and the legalizer moves it out of a bank's fence, which keeps its group,
+# to the nearest free site: in run 22 one repeater between two cells of bank
+# 7's read fence went 400 um west. Before each legalization, a cell of no
+# fence whose pins meet members of exactly one fence, and no port, macro,
+# partition or member of another fence, joins that fence, where its origin
+# lies within join_margin um of the fence and the fence's cells then fill no
+# more than join_utilization of it. Repeaters of a long net to a port or
+# another fence stay out.
+set join_margin 50.0
+set join_utilization 0.70
+
+proc join_fences {} {
+    global join_margin join_utilization
+    set block [ord::get_db_block]
+    set members [fence_members]
+    set fill {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set area 0.0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                set master [$inst getMaster]
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+            }
+            dict set fill $group [list $area [expr {double([$box getDX]) * [$box getDY]}] $box]
+        }
+    }
+    set margin [dbu $join_margin]
+    set joined 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [dict exists $members $inst] || [$inst isFixed]} {
+            continue
+        }
+        set groups {}
+        set foreign 0
+        foreach net [cell_nets $inst] {
+            if {[llength [$net getBTerms]]} {
+                set foreign 1
+            }
+            foreach iterm [$net getITerms] {
+                set other [$iterm getInst]
+                if {$other eq $inst} {
+                    continue
+                }
+                if {[dict exists $members $other]} {
+                    dict set groups [dict get $members $other] 1
+                } elseif {[[$other getMaster] getType] ne "CORE"} {
+                    set foreign 1
+                }
+            }
+        }
+        if {$foreign || [dict size $groups] != 1} {
+            continue
+        }
+        set group [lindex [dict keys $groups] 0]
+        lassign [dict get $fill $group] area fence box
+        lassign [$inst getLocation] x y
+        if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin || $y < [$box yMin] - $margin || $y > [$box yMax] + $margin} {
+            continue
+        }
+        set cell [expr {double([$master getWidth]) * [$master getHeight]}]
+        if {$area + $cell > $join_utilization * $fence} {
+            continue
+        }
+        $group addInst $inst
+        dict set fill $group [list [expr {$area + $cell}] $fence $box]
+        incr joined
+    }
+    puts "join_fences: $joined cells joined their neighbours' fences"
 }
 
 # Legalizing with the fences
@@ -127,6 +324,7 @@ proc place_in_fences {args} {
 # banks' fences, three rows tall, keep theirs: without them, legalizing pushed
 # their members a row out, and back again each time they were put inside.
 proc legalize {args} {
+    join_fences
     set block [ord::get_db_block]
     set fences {}
     foreach region [$block getRegions] {
