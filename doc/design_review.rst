@@ -85,7 +85,8 @@ Serious
        with arms of 520 um: 490 over in cells of one or two tracks, about
        150 at the corner pins around the spine's centre; run 22, its route
        carried to the router's twelfth iteration: 1,460 markers, 544 of them
-       at the west arm's edges beside P0's and P2's pins; open)
+       at the west arm's edges beside P0's and P2's pins; run 24, with the
+       cells outside the fences placed by their nets: no overflow)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -96,8 +97,9 @@ Serious
        route left 2,969 markers in the west arm beside P0's and P2's corner
        pins, where 1,175 nets crossed on 81% of the met1 and met3 tracks;
        arms of 520 x 520 um (run 19) overflowed by 490, and their route
-       (run 22) left 1,460 markers after twelve iterations; open until a
-       route without overflow
+       (run 22) left 1,460 markers after twelve iterations; on the same
+       arms, with the cells outside the fences placed by their nets, the
+       global route has no overflow (run 24)
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137

@@ -15,28 +15,30 @@ register ring node, and places four copies of one hardened partition
 The routed partition `lvd_acs` (run 20): 474 um square, list-bus pins on its
 own east and south edges, met4 straps, two scan chains.
 
-![lvd routed](runs/img/lvd_route_22.png)
+![lvd routed](runs/img/lvd_route_24.png)
 
-The top `lvd` after the router's twelfth iteration (run 22): the four
+The top `lvd` after the router's twelfth iteration (run 24): the four
 partition copies around the spine, the eight banks in two rows with the
 crossbar fence between them, and the front end and output logic in the
 strips beside the banks. 3.05 x 2.84 mm bounding box; the route is not yet
-clean (1,460 markers).
+clean (1,554 markers, all in the spine's west arm).
 
 ## Targets and results
 
 Figures come from the runs named in each row. The partition's come from its
 run 20 (the ECO stage of commit `400d6bd` on run 17's routed database),
 with a recorded sign-off run; run 21 (commit `fc898b7`) found a two-cell
-sizing that clears its misses but could not route it in. The top's come
-from run 22: run 19's stages (flow of commit `c916e7f`) and the route stage
-of commit `4391111`, routed to the router's twelfth iteration on run 08's
-partition views, merged with run 20's partition GDS, with a whole, recorded
-sign-off run (SDC of commit `f01c2a7`) and the measurements across the
-levels on both levels' sign-off data. Nothing is signed off. The
-partition's sign-off run is open on slack and the electrical limits, and on
-its mutant control draw (a 'tool:' row); the top's fails on its unfinished
-route and on timing and clocks, as `signoff/pending` lists.
+sizing that clears its misses but could not route it in, and run 23 (ECO
+stage of commit `5c6056f`, which now extracts and sizes before its
+reroute) was stopped in its detailed route. The top's come from run 24:
+the flow of commit `b52807c` from synthesis on run 20's partition views,
+routed to the router's twelfth iteration, merged with run 20's partition
+GDS, with a whole, recorded sign-off run (SDC of commit `f01c2a7`) and the
+measurements across the levels on both levels' sign-off data. Nothing is
+signed off. The partition's sign-off run is open on slack and the
+electrical limits, and on its mutant control draw (a 'tool:' row); the
+top's fails on its unfinished route, on one clock slew and on slew at ss,
+as `signoff/pending` lists.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -53,16 +55,16 @@ route and on timing and clocks, as `signoff/pending` lists.
 | partition static IR drop | 1.0% | sign-off `ir` passes (0.017% in run 15) | 15, 20 |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
-| top global route | no overflow, none at the spine | 490 over in 326 cells of one or two tracks, about 150 of them at the partitions' corner pins around the spine's centre (open); run 18: 1,186 over | 19 |
-| top detailed route | no violations | 1,460 markers after iteration 12; sign-off routing 1,406 rule items and 547 shorts between nets, DRC 250, LVS 49 shorts and 77 wires at SRAM edges, antenna 601 nets (open); run 18: 6,063 markers, 5,660 items, DRC 832 | 22 |
-| top setup at ss and hold at ff | at least 0 | -2.933 ns (`m_axis_tready` to the output stage, 13 endpoints; open) and hold passes, sign-off on the routed top; run 18: -4.308 ns and -0.00005 ns | 22 |
-| top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 14 ps after the partitions' registers at ss, 15 ps before them at ff (routed); run 18: 301 and 115 ps ahead | 22 |
-| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 45.4% (crossbar), 47.7% (front end), 48.5% (output ring), banks' regions 43.9 to 62.2% | 19, 22 |
-| top static IR drop | 2.0% | sign-off `ir` passes; 0.38% (VDD) and 0.41% (VSS) at the partition pins, 0.50% worst at `u_bank0`'s SRAM | 22 |
-| partition clock pins' spread | within 100 ps | 58 ps at ss, 26 ps at ff (routed top) | 22 |
-| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,151 um, +6.520 ns on the address flight at ss (routed, extracted) | 22 |
-| flat timing across both levels | at least 0 | func -2.781 ns at ss (the top's own output path; open), hold +0.062 ns at ff; worst crossing between partitions +5.077 ns setup at ss and +0.571 ns hold at ff; shift passes | 22 |
-| scan shift through every chain | every bit | partition final netlist 1,384 bits; top routed netlist 7,676 bits in 12 chains | 08, 22 |
+| top global route | no overflow, none at the spine | none (run 19: 490 over, about 150 at the partitions' corner pins around the spine's centre; run 18: 1,186) | 24 |
+| top detailed route | no violations | 1,554 markers after iteration 12, all in the spine's west arm; sign-off routing 1,480 rule items and 682 shorts between nets, DRC 169, LVS 27 shorts, antenna 421 nets (open); run 22: 1,460 markers, 1,406 items, DRC 250, LVS 49 shorts and 77 wires at SRAM edges | 24 |
+| top setup at ss and hold at ff | at least 0 | +0.201 ns (`m_axis_tready` to the output stage's byte counter) and +0.013 ns, sign-off on the routed top; run 22: -2.933 ns and +0.062 ns | 24 |
+| top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 392 ps after the partitions' registers at ss, 100 ps at ff (routed; open); run 22: 14 and 15 ps | 24 |
+| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 51.7% (crossbar), 52.8% (front end), 53.3% (output ring), banks' regions 45.4 to 67.2% | 24 |
+| top static IR drop | 2.0% | sign-off `ir` passes; 0.37% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM | 24 |
+| partition clock pins' spread | within 100 ps | 187 ps at ss (`u_acs2` early; open), 84 ps at ff (routed top); run 22: 58 and 26 ps | 24 |
+| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,120 um, +6.951 ns on the address flight at ss (routed, extracted) | 24 |
+| flat timing across both levels | at least 0 | func +0.413 ns at ss and +0.013 ns at ff; worst crossing between partitions +5.222 ns setup at ss and +0.498 ns hold at ff; shift passes at ss and ff | 24 |
+| scan shift through every chain | every bit | partition final netlist 1,384 bits; top routed netlist 7,676 bits in 12 chains | 08, 24 |
 | four-state reset simulation | no control output unknown | pass | CI |
 
 ## What is closed and what is open
@@ -73,50 +75,54 @@ levels at list depth 3 (frozen, see the specification's RTL freeze section),
 the self-checking bench (all runs pass, 40 Mb/s sustained, 100% of lines),
 the partition from synthesis to a routed, filled GDS with its views and a
 recorded sign-off run (run 20, open as listed below), the top to GDS on the
-taller outline with a whole, recorded sign-off run (run 22, failing as
-listed below), the four-state reset simulation, the scan flush on both
-levels' final netlists, the traceback latency and the hierarchy figures on
-the routed top, and the project's own checks of the hierarchy (`make
-check-flat-timing`, `check-traceback`, `check-hierarchy`).
+taller outline with a whole, recorded sign-off run (run 24, failing as
+listed below), with setup, hold, output timing, the crossings, the port
+registers' skew, capacitance and IR passing, the four-state reset
+simulation, the scan flush on both levels' final netlists, flat timing
+across both levels in both modes, the traceback latency and the hierarchy
+figures on the routed top, and the project's own checks of the hierarchy
+(`make check-flat-timing`, `check-traceback`, `check-hierarchy`).
 
 Open, with figures in `signoff/pending` and the runs:
 
 - the partition's sign-off misses (run 20): setup -0.1012 ns at ss on the
   clock-gate enables from `rst_n`, 23 pins over the slew limit (worst 1.631
   ns at antenna diodes) and one over the capacitance limit, all on one net.
-  Run 21 found that two cells sized in place (the `rst_n` input buffer and
-  that net's buffer) clear all of them in the ECO's own extraction, but the
-  router could not route the change into run 20's database: it stops on
-  wires of untouched nets that it cannot read back (`DRT-1010`), and with
-  those wires destroyed its route does not converge. The sizing goes into
-  the first ECO stage, ahead of its full reroute, next. The mutant control
-  draw read 13 of 20 (70% needed) in run 20 and again in a retry today, on
-  the RTL that read 18 in run 15; it varies between runs on the same files
-  ('tool:' row);
-- the top (run 22): its route stops at the router's iteration 12 with 1,460
-  markers, at the west arm's edges beside P0's and P2's pins, at the
-  crossbar fence and in the south strip, and its global route overflows by
-  490. Its sign-off run fails routing, DRC, LVS and antenna on that
-  unfinished route; setup on the path from `m_axis_tready` across the
-  output logic (-2.933 ns at ss, no repair on routed wires yet); the clock
-  slew at tt on one bank register hung on an upper tree level (558.9 ps);
-  the port registers' skew (0.550 ns against 0.5 ns on 7 of 37); the
-  electrical limits (3,013 slew pins at ss, and the clock port's 518.1 fF);
-  and levels, since the partition is not yet signed off. Hold, output
-  timing, the crossings and the shift mode's recovery now pass;
-- flat timing across the levels fails on the same output path (-2.781 ns at
-  ss); its worst crossing between partitions has +5.077 ns of setup and
-  +0.571 ns of hold (run 22);
+  The ECO had read the route stage's SPEF, in which the nets that share a
+  buffer's name lost part of their wires, so it saw the enables at +0.59
+  ns. The ECO stage now extracts the wires itself, sizes the enables' NAND
+  gates (+0.30 and +0.28 ns in its own view) and repairs slew 20% inside
+  the limit before its full reroute (commit `5c6056f`), but its detailed
+  route in run 23 converged far more slowly than run 20's (1,435 markers at
+  iteration 11 against 205) and was stopped at the landing. The mutant
+  control draw read 13 of 20 (70% needed) in run 20 and again in a retry,
+  on the RTL that read 18 in run 15; it varies between runs on the same
+  files ('tool:' row);
+- the top (run 24): cells that no fence held had kept the global
+  placement's places beside fenced cells that had moved (1,917 of them
+  outside the fence they serve in run 22, the output path's two buffers
+  500 um away); they now follow their nets, and a root buffer sits at each
+  clock port. Its global route has no overflow and its route took 2 h 14 min
+  (run 22: 4 h 36 min), but the route stops at the router's iteration 12
+  with 1,554 markers, all in the spine's west arm, where 379 repeaters of
+  the partitions' nets and 1,173 antenna diodes sit in one 150 x 70 um
+  patch. Its sign-off run fails routing, DRC, LVS and antenna on that patch;
+  the clock slew at tt on five register clock pins hung on an upper tree
+  level (354.64 ps against 150); slew at ss on 785 pins (none at tt or ff);
+  and levels, since the partition is not yet signed off;
+- `make check-hierarchy` misses the partition clock pins' spread (187 ps at
+  ss against 100), and the top's registers on partition paths reach their
+  clock 392 ps after the partitions' registers at ss (run 24);
 - `make signoff` from a clean checkout has not been run end to end: the
-  partition's ECO stage takes about four and a half hours and the top's
-  route about the same, so the levels were built stage by stage across
-  sessions (runs 17 to 22);
+  partition's route and ECO stages take about six hours together and the
+  top to GDS about three, so the levels were built stage by stage across
+  sessions (runs 17 to 24);
 - the floorplan check (`make lvd-check`) fails its bounding box, notch and
   spine arm items against the plan's outline, since the arms and channel
   grew to route (runs 10 to 19);
 - the die outline for locking as `die_area_um2`: the flow builds a bounding
-  box of 3,049.8 x 2,842.4 um (8.67 mm2), 6.35 mm2 inside the L (runs 19
-  and 22), routed to 1,460 markers but not yet clean.
+  box of 3,049.8 x 2,842.4 um (8.67 mm2), 6.35 mm2 inside the L (runs 19,
+  22 and 24), routed to 1,554 markers but not yet clean.
 
 ## Using the repository
 
@@ -160,5 +166,5 @@ the hierarchy's own targets. Each was seen to fail on a bad input (run 10).
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings, our own OpenROAD stages by level, make rules of the checks |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and pending items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and reports of the layout (`fence_strays.py`) |
 | `runs/` | the table of runs, run records, layout pictures, `signoff.csv` |
