@@ -126,9 +126,14 @@ proc place_in_fences {args} {
 # from it on average, the crossbar fence's 613 at 65 um, each bank write
 # fence's 40 to 89 at 250 to 430 um. The output path from
 # m_axis_tready ran through two such buffers 500 um north of the fence and
-# back (-2.93 ns at sign-off). Each cell that no fence holds and that has no
-# port is moved, in a few rounds, to the mean of the centres of its nets'
-# other pins, so that chains settle evenly between their ends.
+# back (-2.93 ns at sign-off). Each cell that no fence holds, that has no
+# port and that meets a fence's member is moved, in a few rounds, to the
+# mean of the centres of its nets' other pins. Cells that meet no member
+# keep the placer's place: in run 24 the repeaters between P0's list
+# outputs and P2's list inputs, moved the same way, all landed on the
+# midpoint of the two pin rows, and 379 of them with 1,173 antenna diodes
+# in one patch of the spine's west arm held 1,180 of the route's 1,554
+# markers; the placer had spread them along the arm (run 22).
 proc pin_centre {object} {
     set box [$object getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -168,12 +173,18 @@ proc place_free_cells {rounds} {
         }
         set nets [cell_nets $inst]
         set at_port 0
+        set by_fence 0
         foreach net $nets {
             if {[llength [$net getBTerms]]} {
                 set at_port 1
             }
+            foreach iterm [$net getITerms] {
+                if {[dict exists $members [$iterm getInst]]} {
+                    set by_fence 1
+                }
+            }
         }
-        if {!$at_port && [llength $nets]} {
+        if {!$at_port && $by_fence} {
             lappend free [list $inst $nets]
         }
     }
