@@ -86,7 +86,10 @@ Serious
        150 at the corner pins around the spine's centre; run 22, its route
        carried to the router's twelfth iteration: 1,460 markers, 544 of them
        at the west arm's edges beside P0's and P2's pins; run 24, with the
-       cells outside the fences placed by their nets: no overflow)
+       cells outside the fences placed by their nets: no overflow, but its
+       route left 1,554 markers on a pile of repeaters in the west arm;
+       run 25, with those repeaters left to the placer: 218 over at the
+       partitions' corner pins; open)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -99,7 +102,10 @@ Serious
        arms of 520 x 520 um (run 19) overflowed by 490, and their route
        (run 22) left 1,460 markers after twelve iterations; on the same
        arms, with the cells outside the fences placed by their nets, the
-       global route has no overflow (run 24)
+       global route has no overflow (run 24) and overflows by 218 at the
+       partitions' corner pins once the repeaters between partitions keep
+       the placer's places (run 25); open until a route without overflow
+       or markers
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137

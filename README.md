@@ -55,7 +55,7 @@ as `signoff/pending` lists.
 | partition static IR drop | 1.0% | sign-off `ir` passes (0.017% in run 15) | 15, 20 |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
-| top global route | no overflow, none at the spine | none (run 19: 490 over, about 150 at the partitions' corner pins around the spine's centre; run 18: 1,186) | 24 |
+| top global route | no overflow, none at the spine | none in run 24; 218 in run 25, with the arm's repeaters left to the placer, at the partitions' corner pins (open; run 19: 490, run 18: 1,186) | 24, 25 |
 | top detailed route | no violations | 1,554 markers after iteration 12, all in the spine's west arm; sign-off routing 1,480 rule items and 682 shorts between nets, DRC 169, LVS 27 shorts, antenna 421 nets (open); run 22: 1,460 markers, 1,406 items, DRC 250, LVS 49 shorts and 77 wires at SRAM edges | 24 |
 | top setup at ss and hold at ff | at least 0 | +0.201 ns (`m_axis_tready` to the output stage's byte counter) and +0.013 ns, sign-off on the routed top; run 22: -2.933 ns and +0.062 ns | 24 |
 | top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 392 ps after the partitions' registers at ss, 100 ps at ff (routed; open); run 22: 14 and 15 ps | 24 |
@@ -109,7 +109,13 @@ Open, with figures in `signoff/pending` and the runs:
   patch. Its sign-off run fails routing, DRC, LVS and antenna on that patch;
   the clock slew at tt on five register clock pins hung on an upper tree
   level (354.64 ps against 150); slew at ss on 785 pins (none at tt or ff);
-  and levels, since the partition is not yet signed off;
+  and levels, since the partition is not yet signed off. The patch was of
+  the flow's own making: its relocation had moved the placer's repeaters
+  between P0's and P2's pins to one midpoint. Run 25 (the flow of commit
+  `cbb2c9b`, unchanged since) leaves them to the placer: the patch is gone, but
+  the global route overflows again by 218, at the partitions' corner pins
+  beside the spine's centre; it has not been routed. Those repeaters need
+  places spread along the arm;
 - `make check-hierarchy` misses the partition clock pins' spread (187 ps at
   ss against 100), and the top's registers on partition paths reach their
   clock 392 ps after the partitions' registers at ss (run 24);
