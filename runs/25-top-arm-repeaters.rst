@@ -69,3 +69,23 @@ along the arm's length, between the two pin rows, and the choice is judged
 at global route and by a route. This run was not routed.
 
 The congestion map after global route: ``runs/img/lvd_grt_congestion_25.png``.
+
+Registers on upper clock tree levels
+------------------------------------
+
+Run 24's sign-off clock slew miss (354.64 ps at tt on 5 of 2,108 clock
+pins) and run 22's (558.9 ps on 1) start at a register that the tree
+builder left among the inputs of an upper level's leaf buffers: in run 24,
+``candidates[714]`` on ``clknet_4_14__leaf_clk`` with nine clkbuf_16 loads,
+about 730 um from that net's driver. The clock tree stage
+(``flow/lvd/cts.tcl``) now moves every register on an upper level of clk's
+tree (nets ``clknet_..._clk`` other than ``clknet_leaf_*``) to the leaf net
+whose driver is nearest to it. The ring's shallow tree has no separate leaf
+level and is left alone. On run 25's placement the builder left no such
+register (``stray registers: 0``); on run 24's placement, in a scratch run
+of the same stage, it moved the one::
+
+   stray register: u_traceback/u_candidate_buffer/candidates\[714\]$_DFFE_PN0P_ from clknet_4_14__leaf_clk to clknet_leaf_104_clk, 24 um from its driver
+
+with the stage's functional setup unchanged (+1.46 ns) and no register left
+on an upper level. Neither database was routed with it.

@@ -97,6 +97,57 @@ foreach iterm $bank_clocks {
     $iterm connect $best_net
 }
 
+# Registers on upper tree levels
+# The tree builder can leave a register among the inputs of an upper level's
+# leaf buffers: one clock pin in run 22 and five in run 24, about 700 um from
+# their driver, read 558.9 and 354.64 ps of slew at tt against 150 ps. Such a
+# register joins the leaf net whose driver is nearest to it. The builder
+# names clk's leaf nets clknet_leaf_N_clk and its upper levels clknet_..._clk.
+# The ring's shallow tree has no level of its own for the leaves (its nets
+# are clknet_..._ring_clk) and is left alone.
+proc clk_tree_net {net} {
+    return [expr {[string match clknet_*_clk [$net getName]] && ![string match *_ring_clk [$net getName]]}]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[clk_tree_net $net] && [string match clknet_leaf_* [$net getName]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaves [list $net {*}[pin_point $iterm]]
+            }
+        }
+    }
+}
+set strays 0
+foreach net [$block getNets] {
+    if {![clk_tree_net $net] || [string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+            continue
+        }
+        lassign [pin_point $iterm] x y
+        set best NULL
+        set best_distance inf
+        foreach leaf $leaves {
+            lassign $leaf leaf_net lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $best_distance} {
+                set best $leaf_net
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "stray register: %s from %s to %s, %.0f um from its driver" [[$iterm getInst] getName] \
+            [$net getName] [$best getName] [um $best_distance]]
+        incr strays
+    }
+}
+puts "stray registers: $strays moved to leaf nets"
+
 # Partition branch
 # The partitions' clock pins meet at the spine centre. One buffer there
 # drives all four, and one at the spine's mouth brings the clock up the arm
