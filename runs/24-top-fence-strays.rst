@@ -175,6 +175,14 @@ DRC and LVS item lies in the spine's west arm or at its centre (DRC: 157
 and 12). The pending rows for setup, the port registers' skew and
 capacitance were removed, since nothing fails under them; the rows for the
 route's checks, the clock slew and slew were rewritten with these figures.
+The whole run's verdict, and that of a second run of the three failed
+checks against the rewritten rows (``signoff run signoff/lvd.toml -j 6
+--only slack,clocks,electrical --out build/signoff/lvd-recheck``)::
+
+   SIGNOFF FAIL lvd (not signed off): 22 passed; failed: slack, clocks, electrical; open: routing, antenna, drc, lvs, levels; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PARTIAL lvd (not signed off): 1 passed; open: clocks, electrical; ...
+
+so slack now passes, and clocks and electrical are open on their rows.
 
 Measurements on both sign-off runs' data (``make check-flat-timing``,
 ``check-traceback``, ``check-hierarchy``, ``check-scan-lvd``):
