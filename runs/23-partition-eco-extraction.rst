@@ -8,8 +8,8 @@ list input net whose diodes the ECO's own antenna rounds had added. Run 21
 found the sizing that clears both but could not route it into run 20's
 database. This run is the ECO stage of commit ``5c6056f`` on run 17's
 routed database (the route stage's ``6_final.odb``, unchanged since run 20),
-at eight threads, then the GDS, the views and a whole, recorded sign-off
-run.
+at eight threads. Its detailed route did not converge within the session,
+so it has no database, GDS or sign-off run.
 
 Diagnosis
 ---------
@@ -68,3 +68,33 @@ nand2_4::
 
 Legalizing 108 new or resized cells freed 1,728 cells around them (run 20:
 4 and 95).
+
+Detailed route
+--------------
+
+Every signal wire (14,505) was routed again at eight threads, with the top's
+run 24 routing beside it. The router's counts against run 20's::
+
+   iteration   0       1       2       3       4      5      6      7
+   run 20      24,222  18,410  17,880  7,669   3,423  2,065  1,492  1,198
+   run 23      45,589  30,324  27,579  13,314  8,784  6,445  5,479  4,887
+   minutes     13      11      11      15      10     8      7      10
+
+   iteration   8       9       10      11      12     13     14
+   run 20      971     814     335     205     173    86     74
+   run 23      3,976   3,316   1,958   1,435   1,052  877    792
+   minutes     12      24      35      30      30     27     24
+
+Run 20's route reached no violation after 27 iterations and 1 h 33 min;
+this one stood at 792 markers after 4 h 35 min and was stopped there for the
+landing, without a database. The partition's GDS, views and sign-off run
+stay run 20's.
+
+The change that slowed it is not yet isolated. What differs from run 20 is
+the repair ahead of the reroute: 99 cells resized and 7 buffers added for
+the 20% slew and capacitance margins and two NAND gates sized, against 4 new
+or resized cells in run 20, and the legalizer freed 1,728 cells around them
+against 95. Run 17 had already stuck on moves in the dense band of list
+input buffers and diodes at the south edge. Next: the margins only on the
+nets that the antenna rounds load (the list input nets), with the two NAND
+gates, and the route judged against run 20's counts in its first iterations.

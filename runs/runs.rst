@@ -34,7 +34,7 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 20   lvd_acs ECO full reroute    sign-off        -0.1012        -0.195       +0.082         0            0               128,907
 21   lvd_acs sizing ECO          ECO, no route   +0.183 (eco)   -            +0.088 (eco)   0            222,714 (it0)   -
 22   lvd route to it. 12, GDS    sign-off        -2.933         -13.86       +0.062         490          1,460 (it. 12)  282,970
-23   lvd_acs ECO extraction      ECO, stopped    -              -            -              0            1,435 (it. 11)  -
+23   lvd_acs ECO extraction      ECO, stopped    -              -            -              0            792 (it. 14)    -
 24   lvd fence strays, ports     sign-off        +0.201         0.00         +0.013         0            1,554 (it. 12)  239,985
 25   lvd arm repeaters kept      global route    +1.40 (grt)    0.00 (grt)   +0.06 (grt)    218          -               -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

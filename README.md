@@ -93,8 +93,12 @@ Open, with figures in `signoff/pending` and the runs:
   ns. The ECO stage now extracts the wires itself, sizes the enables' NAND
   gates (+0.30 and +0.28 ns in its own view) and repairs slew 20% inside
   the limit before its full reroute (commit `5c6056f`), but its detailed
-  route in run 23 converged far more slowly than run 20's (1,435 markers at
-  iteration 11 against 205) and was stopped at the landing. The mutant
+  route in run 23 converged far more slowly than run 20's (792 markers at
+  iteration 14 against 74) and was stopped at the landing; its repair
+  resized 99 cells and added 7 against 4 new or resized cells in run 20
+  (in run 21 a 10% margin had resized 17 list input buffers in the dense
+  band at the south edge), so the margins go next onto the list input nets
+  alone. The mutant
   control draw read 13 of 20 (70% needed) in run 20 and again in a retry,
   on the RTL that read 18 in run 15; it varies between runs on the same
   files ('tool:' row);
