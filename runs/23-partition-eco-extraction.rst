@@ -90,11 +90,20 @@ this one stood at 792 markers after 4 h 35 min and was stopped there for the
 landing, without a database. The partition's GDS, views and sign-off run
 stay run 20's.
 
-The change that slowed it is not yet isolated. What differs from run 20 is
-the repair ahead of the reroute: 99 cells resized and 7 buffers added for
-the 20% slew and capacitance margins and two NAND gates sized, against 4 new
-or resized cells in run 20, and the legalizer freed 1,728 cells around them
-against 95. Run 17 had already stuck on moves in the dense band of list
-input buffers and diodes at the south edge. Next: the margins only on the
-nets that the antenna rounds load (the list input nets), with the two NAND
-gates, and the route judged against run 20's counts in its first iterations.
+What differs from run 20 is the repair ahead of the reroute: 99 cells
+resized and 7 buffers added for the 20% slew and capacitance margins and two
+NAND gates sized, against 4 new or resized cells in run 20, and the
+legalizer freed 1,728 cells around them against 95. A repeat of the same
+repair alone on the same database, in a scratch session, counted where the
+changed cells lie::
+
+   changed by y band (um): 0 61 50 6 100 3 150 12 200 5 250 6 300 4 350 8 400 1
+   changed by name: place 2 _ 22 input 75 wire 7
+
+75 of the 106 are input buffers, and 61 lie within 50 um of the south edge,
+the dense band of list input buffers and diodes where run 17's ECO had
+stuck on moves too. The route's slower start is likely that band's doing,
+though not yet shown by a route without it. Next: the ECO keeps the input
+buffers' sizes and places, takes its margins on the other nets, sizes the
+two NAND gates, and is judged against run 20's counts in its first
+iterations.

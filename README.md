@@ -95,10 +95,10 @@ Open, with figures in `signoff/pending` and the runs:
   the limit before its full reroute (commit `5c6056f`), but its detailed
   route in run 23 converged far more slowly than run 20's (792 markers at
   iteration 14 against 74) and was stopped at the landing; its repair
-  resized 99 cells and added 7 against 4 new or resized cells in run 20
-  (in run 21 a 10% margin had resized 17 list input buffers in the dense
-  band at the south edge), so the margins go next onto the list input nets
-  alone. The mutant
+  resized 99 cells and added 7 against 4 new or resized cells in run 20,
+  75 of them input buffers and 61 in the dense band within 50 um of the
+  south edge (a repeat of the repair alone), so the next ECO keeps those
+  buffers' sizes and moves and takes the margins elsewhere. The mutant
   control draw read 13 of 20 (70% needed) in run 20 and again in a retry,
   on the RTL that read 18 in run 15; it varies between runs on the same
   files ('tool:' row);
