@@ -181,7 +181,11 @@ Lesser
        Run 19's global route stage repairs slew with a 50% margin after the
        antenna diodes (4,296 slew violations found, 1,891 buffers); its
        routed top (run 22) reads 3,013 pins over at ss in all, and one SRAM
-       output pin over its capacitance limit at tt and ff; open
+       output pin over its capacitance limit at tt and ff. Run 24's routed
+       top has no SRAM pin over the SDC's 1.0 ns at any corner (worst
+       0.68 ns at ss, ``u_bank5`` ``addr1[3]``, from the sign-off run's
+       report) and none over its capacitance limit; its 785 pins over at
+       ss are on the partitions' list nets; open until a clean route
    * - L9
      - Read address pins sit on each bank's side and far edge.
      - Gaps of about 60 um between banks carry them.
@@ -195,14 +199,16 @@ Lesser
        the worst crossing between partitions has +3.916 ns of setup at ss
        and +0.528 ns of hold at ff; run 22: +5.077 ns
        (``u_acs1/list_out[392]`` to ``u_acs2/candidate[824]``) and
-       +0.571 ns
+       +0.571 ns; run 24: +5.222 ns (``u_acs1/list_out[377]`` to
+       ``u_acs2/candidate[809]``) and +0.498 ns, with flat timing passing
+       in both modes
    * - L11
      - Gated port registers in a partition spread 270 to 330 ps from the
        mean against 300 ps.
      - Clock gates placed and the tree built to hold the limit.
      - sign-off clocks check of the partition (run 08) and ``make
        check-hierarchy`` (run 18: port registers within 224 ps of their
-       mean at ss, 99 ps at ff; run 22: 217 ps and 101 ps)
+       mean at ss, 99 ps at ff; runs 22 and 24: 217 ps and 101 ps)
    * - L12
      - A front end at the north strip's east end puts ``bm_data`` 3.6 mm
        from P0.
