@@ -60,7 +60,20 @@ report_to $build/eco_before.rpt {
 # run 20), so the ECO's own sizer (flow/common/eco_size.tcl) takes the
 # endpoints still under that margin, the clock gates' enables among them,
 # without taking hold at ff below 0.05 ns.
+#
+# The port buffers and the nets they drive stay as the route stage left them.
+# On run 23 the margins resized 75 input buffers, 61 of them in the full band
+# of list input buffers and diodes within 50 um of the south edge, and the
+# reroute then stood at 792 markers after 14 iterations where run 20's, with
+# 4 changed cells, stood at 74. The buffers are marked dont_touch for the
+# repair only, so that the antenna rounds after the reroute can still add
+# diodes on their nets.
 set snapshot [eco_snapshot]
+set port_buffers [get_cells -quiet {input* output*}]
+set port_nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $port_buffers -filter "direction==output"]]
+set_dont_touch $port_buffers
+set_dont_touch $port_nets
+puts "eco: [llength $port_buffers] port buffers and [llength $port_nets] of their nets kept"
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -68,6 +81,8 @@ repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin 0.05
 set sized [eco_size_setup 0.25 0.05]
 puts "eco: [llength $sized] cells sized for setup after the resizer"
+unset_dont_touch $port_buffers
+unset_dont_touch $port_nets
 
 # Placement of new and resized cells
 # New cells and resized cells that now overlap a neighbour are legalized with
