@@ -126,14 +126,18 @@ proc place_in_fences {args} {
 # from it on average, the crossbar fence's 613 at 65 um, each bank write
 # fence's 40 to 89 at 250 to 430 um. The output path from
 # m_axis_tready ran through two such buffers 500 um north of the fence and
-# back (-2.93 ns at sign-off). Each cell that no fence holds, that has no
-# port and that meets a fence's member is moved, in a few rounds, to the
-# mean of the centres of its nets' other pins. Cells that meet no member
-# keep the placer's place: in run 24 the repeaters between P0's list
-# outputs and P2's list inputs, moved the same way, all landed on the
-# midpoint of the two pin rows, and 379 of them with 1,173 antenna diodes
-# in one patch of the spine's west arm held 1,180 of the route's 1,554
-# markers; the placer had spread them along the arm (run 22).
+# back (-2.93 ns at sign-off). Each cell that no fence holds and that has no
+# port is moved, in a few rounds, to the mean of the centres of its nets'
+# other pins, so that chains settle evenly between their ends, and
+# spread_free_cells then spreads the moved cells wherever they pile up.
+# Without the spreading, in run 24, the repeaters between P0's list outputs
+# and P2's list inputs all landed on the midpoint of the two pin rows, and
+# 379 of them with 1,173 antenna diodes in one patch of the spine's west arm
+# held 1,180 of the route's 1,554 markers. Left where the placer put them
+# (run 25), the partitions' repeaters crowd the arms beside the pin rows
+# (366 in the top 140 um of the south arm against run 24's 116, 291 in the
+# spine's centre against 1,221), and the global route overflowed by 218 at
+# the south arm's mouth and P0's corner, against none in run 24.
 proc pin_centre {object} {
     set box [$object getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -173,18 +177,12 @@ proc place_free_cells {rounds} {
         }
         set nets [cell_nets $inst]
         set at_port 0
-        set by_fence 0
         foreach net $nets {
             if {[llength [$net getBTerms]]} {
                 set at_port 1
             }
-            foreach iterm [$net getITerms] {
-                if {[dict exists $members [$iterm getInst]]} {
-                    set by_fence 1
-                }
-            }
         }
-        if {!$at_port && $by_fence} {
+        if {!$at_port && [llength $nets]} {
             lappend free [list $inst $nets]
         }
     }
@@ -248,6 +246,140 @@ proc place_free_cells {rounds} {
         puts [format "place_free_cells: round %d, %d cells moved by %.1f um on average" $round [llength $moves] \
             [expr {[llength $moves] ? [um $travel] / [llength $moves] : 0.0}]]
     }
+    spread_free_cells [lmap entry $free {lindex $entry 0}]
+}
+
+# Spreading the moved cells
+# The die is cut into square bins of spread_bin um. A bin offers the moved
+# cells spread_density of its row area, less what macros, placement
+# blockages and fences cover and what the cells that stay there already
+# take. Each moved cell, in name order, goes to the bin that holds its
+# target if that bin has room, or else to the nearest bin that has, at the
+# same offset inside that bin; the legalizer then puts it on a row.
+# The antenna diodes of the global route stage, about three for each
+# partition repeater in run 24's patch, come on top, hence the low density.
+set spread_bin 20.0
+set spread_density 0.25
+set spread_reach 40
+
+proc box_overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
+    set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+    set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+    return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+
+proc spread_free_cells {cells} {
+    global spread_bin spread_density spread_reach
+    set block [ord::get_db_block]
+    set bin [dbu $spread_bin]
+    set die [$block getDieArea]
+    set columns [expr {[$die xMax] / $bin + 1}]
+    set lines [expr {[$die yMax] / $bin + 1}]
+
+    # Row area of each bin
+    set room {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set j [expr {[$box yMin] / $bin}]
+        for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin && $i < $columns} {incr i} {
+            set area [box_overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [expr {$i * $bin}] [expr {$j * $bin}] [expr {($i + 1) * $bin}] [expr {($j + 1) * $bin}]]
+            if {![dict exists $room "$i,$j"]} {
+                dict set room "$i,$j" 0.0
+            }
+            dict set room "$i,$j" [expr {[dict get $room "$i,$j"] + $area}]
+        }
+    }
+    # Macros, placement blockages and fences
+    set covers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend covers [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        lappend covers [$blockage getBBox]
+    }
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend covers $box
+        }
+    }
+    foreach box $covers {
+        for {set i [expr {max(0, [$box xMin] / $bin)}]} {$i <= [$box xMax] / $bin && $i < $columns} {incr i} {
+            for {set j [expr {max(0, [$box yMin] / $bin)}]} {$j <= [$box yMax] / $bin && $j < $lines} {incr j} {
+                if {![dict exists $room "$i,$j"]} {
+                    continue
+                }
+                set area [box_overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [expr {$i * $bin}] [expr {$j * $bin}] [expr {($i + 1) * $bin}] [expr {($j + 1) * $bin}]]
+                dict set room "$i,$j" [expr {max(0.0, [dict get $room "$i,$j"] - $area)}]
+            }
+        }
+    }
+    dict for {key area} $room {
+        dict set room $key [expr {$spread_density * $area}]
+    }
+    # Cells that stay
+    set moving {}
+    foreach inst $cells {
+        dict set moving $inst 1
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $moving $inst]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set key "[expr {$x / $bin}],[expr {$y / $bin}]"
+        if {[dict exists $room $key]} {
+            dict set room $key [expr {[dict get $room $key] - double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    # Moved cells, nearest bin with room
+    set moved 0
+    set travel 0.0
+    set stuck 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        lassign [$inst getLocation] x y
+        set i0 [expr {$x / $bin}]
+        set j0 [expr {$y / $bin}]
+        set best ""
+        for {set reach 0} {$reach <= $spread_reach && $best eq ""} {incr reach} {
+            set nearest ""
+            for {set i [expr {$i0 - $reach}]} {$i <= $i0 + $reach} {incr i} {
+                for {set j [expr {$j0 - $reach}]} {$j <= $j0 + $reach} {incr j} {
+                    if {max(abs($i - $i0), abs($j - $j0)) != $reach} {
+                        continue
+                    }
+                    set key "$i,$j"
+                    if {![dict exists $room $key] || [dict get $room $key] < $area} {
+                        continue
+                    }
+                    set distance [expr {hypot($i - $i0, $j - $j0)}]
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set nearest $distance
+                        set best [list $i $j]
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            incr stuck
+            continue
+        }
+        lassign $best i j
+        dict set room "$i,$j" [expr {[dict get $room "$i,$j"] - $area}]
+        if {$i != $i0 || $j != $j0} {
+            $inst setLocation [expr {$x + ($i - $i0) * $bin}] [expr {$y + ($j - $j0) * $bin}]
+            set travel [expr {$travel + hypot($i - $i0, $j - $j0) * $spread_bin}]
+            incr moved
+        }
+    }
+    puts [format "spread_free_cells: %d of %d cells moved to a bin with room, by %.1f um on average; %d without room within reach" \
+        $moved [llength $cells] [expr {$moved ? $travel / $moved : 0.0}] $stuck]
 }
 
 # Cells that belong in a fence
