@@ -180,6 +180,22 @@ estimate_parasitics -placement
 set partition_pins [lmap iterm $partition_clocks {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 set centre_buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins $partition_pins \
     -location [centre_of $partition_clocks] -buffer_name clk_partitions_buffer -net_name clk_partitions]
+# Each partition pin then gets a leg of its own: a buffer beside the centre
+# buffer drives one pin over a two-pin net, so that the four legs have the
+# same length and none shares a trunk. In run 24 the centre buffer drove the
+# four pins over one net, whose tree brought u_acs2's pin 142 to 188 ps
+# before the other three at ss (sign-off), against a limit of 100 ps.
+set leg 0
+foreach iterm $partition_clocks {
+    lassign [centre_of $partition_clocks] cx cy
+    lassign [pin_point $iterm] px py
+    set lx [expr {$cx + ([um $px] > $cx ? 8.0 : -8.0)}]
+    set ly [expr {$cy + ([um $py] > $cy ? 8.0 : -8.0)}]
+    insert_buffer -buffer_cell $clock_root_buffer \
+        -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [list $lx $ly] -buffer_name clk_partition_leg$leg -net_name clk_partition_leg$leg
+    incr leg
+}
 set branch_input [get_pins [get_full_name $centre_buffer]/A]
 set spine_clock_buffer [get_full_name [insert_buffer -buffer_cell $clock_root_buffer -load_pins $branch_input \
     -location $mouth -buffer_name clk_spine_buffer -net_name clk_spine]]
@@ -192,7 +208,11 @@ set centre [centre_of $partition_clocks]
 # where it brings the two closer without passing over, and smaller cells
 # follow.
 proc arrival {pin corner} {
-    set vertex [lindex [[get_pins $pin] vertices] 0]
+    if {[llength [info commands $pin]] == 0} {
+        set pin [get_pins $pin]
+    }
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
     set latest ""
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -214,9 +234,63 @@ proc partition_arrival {corner} {
     return [expr {$sum / [llength $::partition_clocks]}]
 }
 
+# The top's registers that send to or take from the partitions are the ones
+# that the balance serves. Run 24 balanced the mean of every register of clk,
+# and sign-off read the 219 on partition paths 392 ps after the partitions'
+# registers at ss. Data ends count only at D pins, so that the reset and the
+# scan chains bring in no register.
+proc partition_partners {} {
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            dict set clock_pins [get_full_name [$pin instance]] $pin
+        }
+    }
+    set partners {}
+    foreach iterm $::partition_clocks {
+        set cell [get_cells [[$iterm getInst] getName]]
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set pins [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled]
+        foreach pin [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+            if {![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "D"} {
+                lappend pins $pin
+            }
+        }
+        foreach pin $pins {
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $clock_pins $name]} {
+                dict set partners $name [dict get $clock_pins $name]
+            }
+        }
+    }
+    return [dict values $partners]
+}
+set partners [partition_partners]
+puts "balance: [llength $partners] registers on partition paths"
+
+proc partners_arrival {corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $::partners {
+        set time [arrival $pin $corner]
+        if {$time ne ""} {
+            set sum [expr {$sum + $time}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no register on a partition path has a clock arrival"
+    }
+    return [expr {$sum / $count}]
+}
+
 proc partition_gap {} {
     estimate_parasitics -placement
-    return [expr {[mean_clock_arrival clk ss] - [partition_arrival ss] - $::partition_latency}]
+    return [expr {[partners_arrival ss] - [partition_arrival ss] - $::partition_latency}]
 }
 
 proc remove_delay {inst} {
@@ -274,8 +348,8 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 set gap [partition_gap]
-puts [format "balance: registers %.3f ns, partition pins %.3f ns, gap %.3f ns" \
-    [mean_clock_arrival clk ss] [partition_arrival ss] $gap]
+puts [format "balance: registers %.3f ns, on partition paths %.3f ns, partition pins %.3f ns, gap %.3f ns" \
+    [mean_clock_arrival clk ss] [partners_arrival ss] [partition_arrival ss] $gap]
 if {$gap > 0} {
     lassign [add_delay $branch_input $centre partition_gap] delay_cells gap
 } else {
@@ -352,6 +426,7 @@ puts $clock_report [format "ring_clk delayed by %d delay cells to clk's mean arr
 foreach corner {ss ff} {
     puts $clock_report [format "\n%s: mean register arrival clk %.3f ns, ring_clk %.3f ns" $corner \
         [mean_clock_arrival clk $corner] [mean_clock_arrival ring_clk $corner]]
+    puts $clock_report [format "  %d registers on partition paths, mean %.3f ns" [llength $partners] [partners_arrival $corner]]
     foreach iterm [concat $partition_clocks $bank_clocks] {
         set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         puts $clock_report [format "  %-32s %.3f ns" $name [arrival $name $corner]]
