@@ -47,6 +47,20 @@ file delete -force $report.congestion.rpt
 global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
     -congestion_report_file $report.congestion.rpt
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+
+# Slew after the last antenna round
+# The diodes of that round come after repair_design. In run 24's global-route
+# database a new repair_design with the same margins still found 336 slew
+# violations on placement estimates, on nets with up to 22 diodes such as
+# list[299] from u_acs0 (0.66 ns at its pin, 0.15 pF), which sign-off read
+# at 1.6 ns and 0.25 pF on the routed top: 785 pins over the limit at ss.
+# The repair runs once more, and only the nets that it changed are routed
+# again.
+estimate_parasitics -placement
+global_route -start_incremental -allow_congestion
+repair_design -slew_margin 50 -cap_margin 30
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 check_placement
 global_connect
 
