@@ -38,7 +38,7 @@ if {$overflow > $route_overflow_limit} {
 # the stage ends within a working session with a complete database for the
 # sign-off run to measure.
 set route_iterations 12
-set route_antenna_rounds 1
+set route_antenna_rounds 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report $build/reports/route
 source flow/common/route_clean.tcl
@@ -51,6 +51,11 @@ route_clean $report.drc.rpt $route_iterations
 # global route stage's antenna repair has already put in its diodes (18,126
 # in run 18), so a route that ends with more than route_marker_limit markers
 # takes no round, and the sign-off antenna check gives what is left.
+# Run 27's round on a route of 165 markers put in 2,772 diodes and 100
+# jumpers, and the router then started again from 61,349 markers and stood at
+# 13,658 after four iterations and 55 minutes, where the first route had
+# reached 3,295. The route stage therefore takes no antenna round, and the
+# sign-off antenna check gives what is left.
 set route_marker_limit 1000
 set markers 0
 if {[file exists $report.drc.rpt]} {
