@@ -89,7 +89,9 @@ Serious
        cells outside the fences placed by their nets: no overflow, but its
        route left 1,554 markers on a pile of repeaters in the west arm;
        run 25, with those repeaters left to the placer: 218 over at the
-       partitions' corner pins; open)
+       partitions' corner pins; run 27, with them spread to 25% of each
+       20 um bin: no overflow, and 165 markers after the route's twelfth
+       iteration; open)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -104,8 +106,9 @@ Serious
        arms, with the cells outside the fences placed by their nets, the
        global route has no overflow (run 24) and overflows by 218 at the
        partitions' corner pins once the repeaters between partitions keep
-       the placer's places (run 25); open until a route without overflow
-       or markers
+       the placer's places (run 25); spread from their nets' mean to 25%
+       of each 20 um bin, no overflow and 165 markers after twelve
+       iterations (run 27); open until a route without markers
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137
