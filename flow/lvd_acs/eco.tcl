@@ -68,12 +68,30 @@ report_to $build/eco_before.rpt {
 # 4 changed cells, stood at 74. The buffers are marked dont_touch for the
 # repair only, so that the antenna rounds after the reroute can still add
 # diodes on their nets.
+# A port buffer whose own net is over a limit is repaired all the same: run
+# 26 kept input811, input975, input767 and input725, whose nets read 1.60 to
+# 1.69 ns against 1.5 at ss before the repair.
 set snapshot [eco_snapshot]
-set port_buffers [get_cells -quiet {input* output*}]
+set over_limit {}
+foreach name [eco_electrical_violators] {
+    set pin [get_pins -quiet [string map {\\ \\\\ [ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+        error "eco: violator $name is no single pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set over_limit [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+set port_buffers {}
+foreach cell [get_cells -quiet {input* output*}] {
+    if {![dict exists $over_limit [get_full_name $cell]]} {
+        lappend port_buffers $cell
+    }
+}
 set port_nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $port_buffers -filter "direction==output"]]
 set_dont_touch $port_buffers
 set_dont_touch $port_nets
-puts "eco: [llength $port_buffers] port buffers and [llength $port_nets] of their nets kept"
+puts "eco: [llength $port_buffers] port buffers and [llength $port_nets] of their nets kept, [dict size $over_limit] drivers of nets over a limit repaired"
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
