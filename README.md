@@ -15,13 +15,13 @@ register ring node, and places four copies of one hardened partition
 The routed partition `lvd_acs` (run 20): 474 um square, list-bus pins on its
 own east and south edges, met4 straps, two scan chains.
 
-![lvd routed](runs/img/lvd_route_24.png)
+![lvd routed](runs/img/lvd_route_27.png)
 
-The top `lvd` after the router's twelfth iteration (run 24): the four
+The top `lvd` after the router's twelfth iteration (run 27): the four
 partition copies around the spine, the eight banks in two rows with the
 crossbar fence between them, and the front end and output logic in the
 strips beside the banks. 3.05 x 2.84 mm bounding box; the route is not yet
-clean (1,554 markers, all in the spine's west arm).
+clean (165 markers, 122 of them in the spine's west arm beside P0's pins).
 
 ## Targets and results
 
@@ -30,15 +30,19 @@ run 20 (the ECO stage of commit `400d6bd` on run 17's routed database),
 with a recorded sign-off run; run 21 (commit `fc898b7`) found a two-cell
 sizing that clears its misses but could not route it in, and run 23 (ECO
 stage of commit `5c6056f`, which now extracts and sizes before its
-reroute) was stopped in its detailed route. The top's come from run 24:
-the flow of commit `b52807c` from synthesis on run 20's partition views,
-routed to the router's twelfth iteration, merged with run 20's partition
-GDS, with a whole, recorded sign-off run (SDC of commit `f01c2a7`) and the
-measurements across the levels on both levels' sign-off data. Nothing is
+reroute) was stopped in its detailed route. Run 26 (the ECO stage of commit
+`b45e946`, which keeps the port buffers) routed clean with no antenna
+violation, but its database was lost before any view or sign-off run (see
+its record). The top's come from run 27: the flow of commit `0cef3d3` from
+synthesis on run 20's partition views, routed to the router's twelfth
+iteration, merged with run 20's partition GDS, with a sign-off run of the
+layout and timing groups (`signoff run --only layout,timing`, not recorded);
+rows that name run 24 come from run 24's whole, recorded sign-off run and
+the measurements across the levels on both levels' sign-off data. Nothing is
 signed off. The partition's sign-off run is open on slack and the
 electrical limits, and on its mutant control draw (a 'tool:' row); the
-top's fails on its unfinished route, on one clock slew and on slew at ss,
-as `signoff/pending` lists.
+top's is open on its unfinished route, antennas, a clock slew at tt and slew
+at ss, as `signoff/pending` lists.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -55,12 +59,12 @@ as `signoff/pending` lists.
 | partition static IR drop | 1.0% | sign-off `ir` passes (0.017% in run 15) | 15, 20 |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
-| top global route | no overflow, none at the spine | none in run 24; 218 in run 25, with the arm's repeaters left to the placer, at the partitions' corner pins (open; run 19: 490, run 18: 1,186) | 24, 25 |
-| top detailed route | no violations | 1,554 markers after iteration 12, all in the spine's west arm; sign-off routing 1,480 rule items and 682 shorts between nets, DRC 169, LVS 27 shorts, antenna 421 nets (open); run 22: 1,460 markers, 1,406 items, DRC 250, LVS 49 shorts and 77 wires at SRAM edges | 24 |
-| top setup at ss and hold at ff | at least 0 | +0.201 ns (`m_axis_tready` to the output stage's byte counter) and +0.013 ns, sign-off on the routed top; run 22: -2.933 ns and +0.062 ns | 24 |
+| top global route | no overflow, none at the spine | none in run 27, with the partitions' repeaters spread along the spine; run 24: none, run 25: 218, run 19: 490 | 27 |
+| top detailed route | no violations | 165 markers after iteration 12, 122 in the west arm beside P0's pins and 43 in the south arm; sign-off routing 159 rule items and 63 shorts between nets, antenna 480 nets (open); run 24: 1,554 markers, 1,480 items, 682 shorts, DRC 169, LVS 27 shorts; DRC and LVS not run on run 27 | 27, 24 |
+| top setup at ss and hold at ff | at least 0 | +1.302 ns and +0.031 ns (sign-off layout and timing groups on the routed top); run 24: +0.201 ns and +0.013 ns | 27 |
 | top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 392 ps after the partitions' registers at ss, 100 ps at ff (routed; open); run 22: 14 and 15 ps | 24 |
 | top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 51.7% (crossbar), 52.8% (front end), 53.3% (output ring), banks' regions 45.4 to 67.2% | 24 |
-| top static IR drop | 2.0% | sign-off `ir` passes; 0.37% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM | 24 |
+| top static IR drop | 2.0% | sign-off `ir` passes (run 27); 0.37% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM (run 24) | 27, 24 |
 | partition clock pins' spread | within 100 ps | 187 ps at ss (`u_acs2` early; open), 84 ps at ff (routed top); run 22: 58 and 26 ps | 24 |
 | traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,120 um, +6.951 ns on the address flight at ss (routed, extracted) | 24 |
 | flat timing across both levels | at least 0 | func +0.413 ns at ss and +0.013 ns at ff; worst crossing between partitions +5.222 ns setup at ss and +0.498 ns hold at ff; shift passes at ss and ff | 24 |
@@ -97,29 +101,29 @@ Open, with figures in `signoff/pending` and the runs:
   iteration 14 against 74) and was stopped at the landing; its repair
   resized 99 cells and added 7 against 4 new or resized cells in run 20,
   75 of them input buffers and 61 in the dense band within 50 um of the
-  south edge (a repeat of the repair alone), so the next ECO keeps those
-  buffers' sizes and moves and takes the margins elsewhere. The mutant
+  south edge (a repeat of the repair alone). Run 26's ECO kept the port
+  buffers and routed clean, with no antenna violation, in three antenna
+  rounds, but its database was lost to an edit of its script during the
+  run, and it had left four input buffers' nets over the slew limit, which
+  the ECO now repairs (commit `35d2d49`). The mutant
   control draw read 13 of 20 (70% needed) in run 20 and again in a retry,
   on the RTL that read 18 in run 15; it varies between runs on the same
   files ('tool:' row);
-- the top (run 24): cells that no fence held had kept the global
-  placement's places beside fenced cells that had moved (1,917 of them
-  outside the fence they serve in run 22, the output path's two buffers
-  500 um away); they now follow their nets, and a root buffer sits at each
-  clock port. Its global route has no overflow and its route took 2 h 14 min
-  (run 22: 4 h 36 min), but the route stops at the router's iteration 12
-  with 1,554 markers, all in the spine's west arm, where 379 repeaters of
-  the partitions' nets and 1,173 antenna diodes sit in one 150 x 70 um
-  patch. Its sign-off run fails routing, DRC, LVS and antenna on that patch;
-  the clock slew at tt on five register clock pins hung on an upper tree
-  level (354.64 ps against 150); slew at ss on 785 pins (none at tt or ff);
-  and levels, since the partition is not yet signed off. The patch was of
-  the flow's own making: its relocation had moved the placer's repeaters
-  between P0's and P2's pins to one midpoint. Run 25 (the flow of commit
-  `cbb2c9b`, unchanged since) leaves them to the placer: the patch is gone, but
-  the global route overflows again by 218, at the partitions' corner pins
-  beside the spine's centre; it has not been routed. Those repeaters need
-  places spread along the arm;
+- the top (run 27): the repeaters of the partitions' nets now move to their
+  nets' mean and spread to a quarter of each 20 um bin, each partition
+  clock pin has a buffer of its own beside the spine's centre, the tree is
+  balanced on the 219 registers on partition paths, and the global route
+  stage repairs slew once more after its last antenna round. Its global
+  route has no overflow and its route stands at 165 markers after twelve
+  iterations in 1 h 21 min (run 24: 1,554 after 2 h 14 min). The route
+  stage's antenna round restarted the router from 61,349 markers on that
+  route, so the stage now takes none (commit `0cef3d3`). The layout and
+  timing groups of sign-off pass slack (+1.302 ns, +0.031 ns), IR, power
+  and the grid, and stay open on routing (159 items, 63 shorts), antenna
+  (480 nets), slew at ss (126 pins, worst 1.395 ns, run 24: 785) and clock
+  slew at tt (170.71 ps on 4 pins, run 24: 354.64 ps on 5); DRC, LVS and
+  the function and logic groups were not run on run 27, and run 24's
+  whole run stands for them;
 - `make check-hierarchy` misses the partition clock pins' spread (187 ps at
   ss against 100), and the top's registers on partition paths reach their
   clock 392 ps after the partitions' registers at ss (run 24);
@@ -132,7 +136,7 @@ Open, with figures in `signoff/pending` and the runs:
   grew to route (runs 10 to 19);
 - the die outline for locking as `die_area_um2`: the flow builds a bounding
   box of 3,049.8 x 2,842.4 um (8.67 mm2), 6.35 mm2 inside the L (runs 19,
-  22 and 24), routed to 1,554 markers but not yet clean.
+  22, 24 and 27), routed to 165 markers (run 27) but not yet clean.
 
 ## Using the repository
 
