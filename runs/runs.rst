@@ -38,5 +38,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 24   lvd fence strays, ports     sign-off        +0.201         0.00         +0.013         0            1,554 (it. 12)  239,985
 25   lvd arm repeaters kept      global route    +1.40 (grt)    0.00 (grt)   +0.06 (grt)    218          -               -
 26   lvd_acs ECO, ports kept     ECO, db lost    -              -            -              0            0 (route)       132,769
-27   lvd spread repeaters, legs  route           +1.71 (grt)    0.00 (grt)   +0.08 (grt)    0            165 (it. 12)    -
+27   lvd spread repeaters, legs  sign-off part   +1.302         0.00         +0.031         0            165 (it. 12)    239,996
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -62,13 +62,13 @@ at ss, as `signoff/pending` lists.
 | top global route | no overflow, none at the spine | none in run 27, with the partitions' repeaters spread along the spine; run 24: none, run 25: 218, run 19: 490 | 27 |
 | top detailed route | no violations | 165 markers after iteration 12, 122 in the west arm beside P0's pins and 43 in the south arm; sign-off routing 159 rule items and 63 shorts between nets, antenna 480 nets (open); run 24: 1,554 markers, 1,480 items, 682 shorts, DRC 169, LVS 27 shorts; DRC and LVS not run on run 27 | 27, 24 |
 | top setup at ss and hold at ff | at least 0 | +1.302 ns and +0.031 ns (sign-off layout and timing groups on the routed top); run 24: +0.201 ns and +0.013 ns | 27 |
-| top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 392 ps after the partitions' registers at ss, 100 ps at ff (routed; open); run 22: 14 and 15 ps | 24 |
-| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 51.7% (crossbar), 52.8% (front end), 53.3% (output ring), banks' regions 45.4 to 67.2% | 24 |
+| top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 628 ps before the partitions' registers at ss, 227 ps at ff (routed; open); the tree balances to the partition view's clock tree path (2.180 ns), 0.49 ns short of the port registers' mean insertion in the partition's sign-off data (2.666 ns); run 24: 392 ps after | 27 |
+| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 51.8% (crossbar), 53.4% (front end), 55.4% (output ring), banks' regions 45.7 to 70.0% | 27 |
 | top static IR drop | 2.0% | sign-off `ir` passes (run 27); 0.37% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM (run 24) | 27, 24 |
-| partition clock pins' spread | within 100 ps | 187 ps at ss (`u_acs2` early; open), 84 ps at ff (routed top); run 22: 58 and 26 ps | 24 |
-| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,120 um, +6.951 ns on the address flight at ss (routed, extracted) | 24 |
-| flat timing across both levels | at least 0 | func +0.413 ns at ss and +0.013 ns at ff; worst crossing between partitions +5.222 ns setup at ss and +0.498 ns hold at ff; shift passes at ss and ff | 24 |
-| scan shift through every chain | every bit | partition final netlist 1,384 bits; top routed netlist 7,676 bits in 12 chains | 08, 24 |
+| partition clock pins' spread | within 100 ps | 13 ps at ss, 7 ps at ff (routed top, a leg per pin); run 24: 187 and 84 ps | 27 |
+| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,105 um; least address-flight slack +6.468 ns at `u_bank3` at ss (routed, extracted) | 27 |
+| flat timing across both levels | at least 0 | func +0.414 ns at ss and +0.031 ns at ff; worst crossing between partitions +5.299 ns setup at ss and +0.561 ns hold at ff; shift passes at ss and ff | 27 |
+| scan shift through every chain | every bit | partition final netlist 1,384 bits; top routed netlist 7,676 bits in 12 chains | 08, 27 |
 | four-state reset simulation | no control output unknown | pass | CI |
 
 ## What is closed and what is open
@@ -81,8 +81,9 @@ the partition from synthesis to a routed, filled GDS with its views and a
 recorded sign-off run (run 20, open as listed below), the top to GDS on the
 taller outline with a whole, recorded sign-off run (run 24, failing as
 listed below), with setup, hold, output timing, the crossings, the port
-registers' skew, capacitance and IR passing, the four-state reset
-simulation, the scan flush on both levels' final netlists, flat timing
+registers' skew, capacitance and IR passing, a run of the layout and timing
+groups on run 27's route with slack, IR and the grid passing and the
+partition clock pins within 13 ps, the four-state reset simulation, the scan flush on both levels' final netlists, flat timing
 across both levels in both modes, the traceback latency and the hierarchy
 figures on the routed top, and the project's own checks of the hierarchy
 (`make check-flat-timing`, `check-traceback`, `check-hierarchy`).
@@ -124,9 +125,11 @@ Open, with figures in `signoff/pending` and the runs:
   slew at tt (170.71 ps on 4 pins, run 24: 354.64 ps on 5); DRC, LVS and
   the function and logic groups were not run on run 27, and run 24's
   whole run stands for them;
-- `make check-hierarchy` misses the partition clock pins' spread (187 ps at
-  ss against 100), and the top's registers on partition paths reach their
-  clock 392 ps after the partitions' registers at ss (run 24);
+- the top's registers on partition paths reach their clock 628 ps before
+  the partitions' registers at ss (run 27; run 24: 392 ps after), since the
+  partition view's clock tree path (2.180 ns at ss) is 0.49 ns shorter than
+  the port registers' mean insertion in the partition's own sign-off data;
+  setup and hold pass in flat timing across both levels;
 - `make signoff` from a clean checkout has not been run end to end: the
   partition's route and ECO stages take about six hours together and the
   top to GDS about three, so the levels were built stage by stage across
