@@ -129,3 +129,22 @@ database.
 
 The routed layout: ``runs/img/lvd_route_27.png``, and the GDS:
 ``runs/img/lvd_gds_27.png``.
+
+Measurements across the levels
+------------------------------
+
+On the sign-off run's data, with run 20's partition sign-off data::
+
+   figure                                      run 24          run 27
+   partition clock pins' spread, ss / ff       187 / 84 ps     13 / 7 ps
+   top partition-path registers vs partitions  +392 ps         -628 ps (ss)
+   flat timing, func, ss / ff                  +0.413 / +0.013 +0.414 / +0.031 ns
+   worst crossing, setup / hold                +5.222 / +0.498 +5.299 / +0.561 ns
+   traceback, cycles at every bank             4               4
+   scan flush, top routed netlist              7,676 bits      7,676 bits
+
+The balance now puts the 219 registers on partition paths on the partition
+pins plus the view's clock tree path (2.180 ns at ss), but the partition's
+own sign-off data gives its port registers a mean insertion of 2.666 ns, so
+the top's registers come 628 ps early at ss; setup and hold pass in flat
+timing.
