@@ -123,9 +123,10 @@ signoff/lvd.toml --only layout,timing -j 9``, not recorded), against run
    antenna      421 nets                         480 nets
    ir, power    pass, 147.3 mW                   pass, 147.9 mW
 
-DRC and LVS (``--only decks``) were started beside it and had not finished
-at the landing; the function, logic and project groups were not run on this
-database.
+A second run, ``--only decks -j 5``, read 20 LVS shorts between nets (run
+24: 27), one of which merges VDD, VSS and list nets at u_acs0's pins; its
+DRC had not finished at the landing. The function, logic and project groups
+were not run on this database.
 
 The routed layout: ``runs/img/lvd_route_27.png``, and the GDS:
 ``runs/img/lvd_gds_27.png``.
