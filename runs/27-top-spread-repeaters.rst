@@ -124,8 +124,9 @@ signoff/lvd.toml --only layout,timing -j 9``, not recorded), against run
    ir, power    pass, 147.3 mW                   pass, 147.9 mW
 
 A second run, ``--only decks -j 5``, read 20 LVS shorts between nets (run
-24: 27), one of which merges VDD, VSS and list nets at u_acs0's pins; its
-DRC had not finished at the landing. The function, logic and project groups
+24: 27), one of which merges VDD, VSS and list nets at u_acs0's pins, and 33 DRC
+items (m1.2 20, m2.2 10, m1.7 2, m3.2 1; run 24: 169), all at x 398 to 419
+um, y 2,312 to 2,322 um beside P0's south-edge list pins. The function, logic and project groups
 were not run on this database.
 
 The routed layout: ``runs/img/lvd_route_27.png``, and the GDS:

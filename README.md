@@ -60,7 +60,7 @@ at ss, as `signoff/pending` lists.
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
 | top global route | no overflow, none at the spine | none in run 27, with the partitions' repeaters spread along the spine; run 24: none, run 25: 218, run 19: 490 | 27 |
-| top detailed route | no violations | 165 markers after iteration 12, 122 in the west arm beside P0's pins and 43 in the south arm; sign-off routing 159 rule items and 63 shorts between nets, antenna 480 nets (open); LVS 20 shorts; run 24: 1,554 markers, 1,480 items, 682 shorts, DRC 169, LVS 27 shorts | 27, 24 |
+| top detailed route | no violations | 165 markers after iteration 12, 122 in the west arm beside P0's pins and 43 in the south arm; sign-off routing 159 rule items and 63 shorts between nets, antenna 480 nets (open); DRC 33 items, LVS 20 shorts; run 24: 1,554 markers, 1,480 items, 682 shorts, DRC 169, LVS 27 shorts | 27, 24 |
 | top setup at ss and hold at ff | at least 0 | +1.302 ns and +0.031 ns (sign-off layout and timing groups on the routed top); run 24: +0.201 ns and +0.013 ns | 27 |
 | top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 628 ps before the partitions' registers at ss, 227 ps at ff (routed; open); the tree balances to the partition view's clock tree path (2.180 ns), 0.49 ns short of the port registers' mean insertion in the partition's sign-off data (2.666 ns); run 24: 392 ps after | 27 |
 | top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 51.8% (crossbar), 53.4% (front end), 55.4% (output ring), banks' regions 45.7 to 70.0% | 27 |
@@ -123,7 +123,7 @@ Open, with figures in `signoff/pending` and the runs:
   and the grid, and stay open on routing (159 items, 63 shorts), antenna
   (480 nets), slew at ss (126 pins, worst 1.395 ns, run 24: 785) and clock
   slew at tt (170.71 ps on 4 pins, run 24: 354.64 ps on 5); a decks run
-  reads 20 LVS shorts (run 24: 27), and the function and logic groups
+  reads 33 DRC items and 20 LVS shorts (run 24: 169 and 27), and the function and logic groups
   were not run on run 27, so run 24's whole run stands for them;
 - the top's registers on partition paths reach their clock 628 ps before
   the partitions' registers at ss (run 27; run 24: 392 ps after), since the
