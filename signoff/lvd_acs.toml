@@ -34,6 +34,12 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer or bank select to hold in test, and keeps the port so that every level shares the test interface"
 
+# Partition bench at its own ports: step timing, reset clear, start values, merge results
+[[extra_bench]]
+top = "lvd_acs_tb"
+files = ["tb/lvd_acs_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The partition is tested in place by the top's bench, whose RTL holds the banks.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
