@@ -89,7 +89,7 @@ HANDOFF := build/handoff
 
 handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp build/lvd/7_eco.gds $(HANDOFF)/lvd.gds
+	cp build/lvd/6_final.gds $(HANDOFF)/lvd.gds
 	cp build/lvd_acs/lvd_acs.gds $(HANDOFF)/lvd_acs.gds
 	cp build/lvd_acs/lvd_acs.lef build/lvd_acs/lvd_acs_ss.lib build/lvd_acs/lvd_acs_tt.lib build/lvd_acs/lvd_acs_ff.lib $(HANDOFF)/
 	for level in lvd lvd_acs; do \

@@ -47,7 +47,7 @@ LVD_PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui fl
 LVD_EARLY_DB := $(LVD_BUILD)/scan.odb
 LVD_FLOORPLAN_CHECK := env LVD_CHECK_DB=$(LVD_BUILD)/scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan_lvd.tcl
 
-.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-cts lvd-grt lvd-route lvd-eco lvd-gds lvd-final lvd-early lvd-check lvd-clean lvd-force
+.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-cts lvd-grt lvd-route lvd-gds lvd-final lvd-early lvd-check lvd-clean lvd-force
 .DELETE_ON_ERROR:
 
 lvd-synth: $(LVD_BUILD)/synth.v
@@ -58,8 +58,7 @@ lvd-place: $(LVD_BUILD)/place.odb
 lvd-cts: $(LVD_BUILD)/cts.odb
 lvd-grt: $(LVD_BUILD)/grt.odb
 lvd-route: $(LVD_BUILD)/6_final.odb
-lvd-eco: $(LVD_BUILD)/7_eco.odb
-lvd-gds: $(LVD_BUILD)/7_eco.gds
+lvd-gds: $(LVD_BUILD)/6_final.gds
 lvd-final: lvd-gds
 lvd-early: $(LVD_EARLY_DB)
 
@@ -121,10 +120,6 @@ $(eval $(call lvd_stage,cts,$(LVD_BUILD)/place.odb))
 $(eval $(call lvd_stage,grt,$(LVD_BUILD)/cts.odb))
 $(eval $(call lvd_stage,route,$(LVD_BUILD)/grt.odb,6_final))
 $(LVD_BUILD)/stamps/route: flow/common/route_clean.tcl
-$(eval $(call lvd_stage,eco,$(LVD_BUILD)/6_final.odb,7_eco))
-$(LVD_BUILD)/stamps/eco: flow/common/route_clean.tcl flow/common/eco_route.tcl flow/common/open.tcl $(LVD_BUILD)/reports/route.drc.rpt
-$(LVD_BUILD)/reports/route.drc.rpt: $(LVD_BUILD)/6_final.odb ;
-$(LVD_BUILD)/7_eco.def $(LVD_BUILD)/7_eco.v: $(LVD_BUILD)/7_eco.odb ;
 
 # GDS
 # The stream merges the standard cells, the SRAM and the partition's own GDS
@@ -134,14 +129,16 @@ $(LVD_BUILD)/7_eco.def $(LVD_BUILD)/7_eco.v: $(LVD_BUILD)/7_eco.odb ;
 LVD_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 LVD_ACS_GDS ?= build/lvd_acs/lvd_acs.gds
 
-$(LVD_BUILD)/stamps/gds: $(LVD_BUILD)/7_eco.def $(LVD_ACS_GDS) $(LVD_ACS_LEF) $(LVD_SRAM_LEF) flow/common/gds_picture.py
+$(LVD_BUILD)/6_final.def: $(LVD_BUILD)/6_final.odb ;
 
-$(LVD_BUILD)/7_eco.gds: $(LVD_BUILD)/stamps/gds
+$(LVD_BUILD)/stamps/gds: $(LVD_BUILD)/6_final.def $(LVD_ACS_GDS) $(LVD_ACS_LEF) $(LVD_SRAM_LEF) flow/common/gds_picture.py
+
+$(LVD_BUILD)/6_final.gds: $(LVD_BUILD)/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LVD_PLATFORM)/sky130hd.lyt \
 		--output $(LVD_BUILD)/klayout.lyt --reference-dir $(LVD_BUILD) \
 		--lef-files $(LVD_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(LVD_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 		$(LVD_SRAM_LEF) $(LVD_ACS_LEF)
-	klayout -zz -rd design_name=lvd -rd in_def=$(LVD_BUILD)/7_eco.def \
+	klayout -zz -rd design_name=lvd -rd in_def=$(LVD_BUILD)/6_final.def \
 		-rd in_files="$(LVD_PLATFORM)/gds/sky130_fd_sc_hd.gds $(LVD_SRAM_DIR)/gds/$(LVD_SRAM).gds $(LVD_ACS_GDS)" \
 		-rd seal_file= -rd layer_map= -rd tech_file=$(LVD_BUILD)/klayout.lyt -rd out_file=$@ \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LVD_BUILD)/logs/gds.log 2>&1 || { tail -30 $(LVD_BUILD)/logs/gds.log; exit 1; }

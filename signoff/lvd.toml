@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/lvd/synth.v"
-odb = "build/lvd/7_eco.odb"
-gds = "build/lvd/7_eco.gds"
+odb = "build/lvd/6_final.odb"
+gds = "build/lvd/6_final.gds"
 
 # Budgets of the ports that the specification leaves to this level
 [[timing.port]]
