@@ -50,7 +50,7 @@ at ss, as `signoff/pending` lists.
 | bench on RTL, and on the partition's netlists | all pass | 11 of 11 runs; partition gate-level 22 of 22 items | 02, 15 |
 | coverage of lines and branches | 90% | top 100% and 99.6%, partition 100% and 100% | CI, 15 |
 | mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | 02 |
-| mutants caught, partition (all / control) | 85% / 70% | 27 of 30 / 18 of 20; control 13 of 20 in run 20 and again in a retry on the same RTL (the draw varies, see `signoff/pending`) | 15, 20 |
+| mutants caught, partition (all / control) | 85% / 70% | 29 of 30 / 14 of 20 with the partition's own bench (`tb/lvd_acs_tb.sv`); 27 of 30 / 13 of 20 with the top's bench alone | 30 |
 | partition cells at first synthesis | nearest 16,000 over depths 2 to 4 | 14,986 at depth 3 | 01 |
 | partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | -0.1012 ns on 2 endpoints (clock-gate enables from `rst_n`; open); +0.183 ns with run 21's sizing in the ECO's own extraction, not routed | 20, 21 |
 | partition hold at ff | at least 0 | +0.082 ns | 20 |
