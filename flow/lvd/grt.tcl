@@ -56,9 +56,45 @@ repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
 # at 1.6 ns and 0.25 pF on the routed top: 785 pins over the limit at ss.
 # The repair runs once more, and only the nets that it changed are routed
 # again.
+#
+# Run 27's repair put 35 buf_6 repeaters in a 30 x 18 um patch of the west
+# arm below P0's south-edge list pins, and 122 of the route's 165 markers
+# lay there. The cells that this repair adds outside the fences are spread
+# like the placement stage's repeaters, to half of each bin's row area, so
+# that they move only out of bins that they overfill.
 estimate_parasitics -placement
 global_route -start_incremental -allow_congestion
+set existing {}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
 repair_design -slew_margin 50 -cap_margin 30
+set fence_boxes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set added {}
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set fenced 0
+    foreach box $fence_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set fenced 1
+            break
+        }
+    }
+    if {!$fenced} {
+        lappend added $inst
+    }
+}
+set spread_density 0.5
+spread_free_cells $added
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 check_placement
