@@ -91,7 +91,8 @@ Serious
        run 25, with those repeaters left to the placer: 218 over at the
        partitions' corner pins; run 27, with them spread to 25% of each
        20 um bin: no overflow, and 165 markers after the route's twelfth
-       iteration; open)
+       iteration; run 31, with the late repair's cells spread as well: no
+       overflow and 131 markers, 20 of them in the west arm; open)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -108,7 +109,9 @@ Serious
        partitions' corner pins once the repeaters between partitions keep
        the placer's places (run 25); spread from their nets' mean to 25%
        of each 20 um bin, no overflow and 165 markers after twelve
-       iterations (run 27); open until a route without markers
+       iterations (run 27), and 131 with the late repair's cells spread
+       too (run 31, 111 of them among the traceback's cells in the south
+       arm); open until a route without markers
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137

@@ -150,3 +150,17 @@ pins plus the view's clock tree path (2.180 ns at ss), but the partition's
 own sign-off data gives its port registers a mean insertion of 2.666 ns, so
 the top's registers come 628 ps early at ss; setup and hold pass in flat
 timing.
+
+Whole sign-off
+--------------
+
+A whole, recorded sign-off run on the same database (``signoff run
+signoff/lvd.toml -j 7 --record``) gave SIGNOFF OPEN, with 23 checks
+passing and every failure on the pending list: routing, antenna (480
+nets), DRC (33 items), LVS (20 shorts), clock slew at tt (4 pins),
+slew at ss (126 pins) and levels. Setup +1.302 ns, hold +0.031 ns,
+power 147.9 mW; the function and logic groups (bench, gate-level runs,
+coverage, mutants, equivalence, crossings) all pass on this netlist. The
+four clock pins over the slew limit hang on one leaf of
+``clkbuf_4_10__f_clk``, a clkbuf_16 that drives 13 leaf buffers over a
+990 x 479 um net in the south arm, whose inputs read 1.03 to 1.06 ns at ss.

@@ -1,5 +1,5 @@
 Run 29: an ECO of the routed top, stopped in its reroute
-======================================================
+========================================================
 
 Run 27's route stage left 165 markers at the router's twelfth iteration,
 122 of them in the west arm at x 380 to 455 um, y 2,132 to 2,332 um, and
@@ -77,17 +77,17 @@ route::
 
 From the seventh iteration on each took about 18 minutes at about two
 threads' worth of work (``cpu time = 00:36:40, elapsed time = 00:17:49``).
-At that pace it could not reach run 27's 165 markers in the session, so it
+At that pace it could not reach run 27's 165 markers in the time left, so it
 was stopped after iteration 8. Commit ``d036b3b`` takes the ECO stage out
 again, and the top's GDS and sign-off stay on the route stage's database.
 
 What is left
 ------------
 
-- An ECO on the top must route in the session that reads the routed
-  database, so it cannot keep the route stage's wires; a full reroute at
-  the route stage's eight threads, or the spreading moved into the global
-  route stage ahead of the route stage, are the candidates.
+- An ECO on the top must route every net again, since the router cannot
+  take up the saved route's wires. A full reroute at the route stage's
+  eight threads, or the spreading moved into the global route stage ahead
+  of the route stage (run 31), are the candidates.
 - The repair found no repeater to insert on the list nets over the slew
   limit. Those nets need buffers placed beside the partition pins, which
   the spine's density leaves little room for.

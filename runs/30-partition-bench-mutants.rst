@@ -1,5 +1,5 @@
 Run 30: the partition's own bench and its mutants
-================================================
+=================================================
 
 The partition's mutant check read 13 of 20 control mutants in run 20, in a
 retry on the same files, and again with sign-off 1.6d on the current RTL

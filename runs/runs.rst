@@ -38,5 +38,9 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 24   lvd fence strays, ports     sign-off        +0.201         0.00         +0.013         0            1,554 (it. 12)  239,985
 25   lvd arm repeaters kept      global route    +1.40 (grt)    0.00 (grt)   +0.06 (grt)    218          -               -
 26   lvd_acs ECO, ports kept     ECO, db lost    -              -            -              0            0 (route)       132,769
-27   lvd spread repeaters, legs  sign-off part   +1.302         0.00         +0.031         0            165 (it. 12)    239,996
+27   lvd spread repeaters, legs  sign-off        +1.302         0.00         +0.031         0            165 (it. 12)    239,996
+28   lvd_acs ECO, ports freed    ECO, stopped    -              -            -              0            280 (it. 13)    -
+29   lvd ECO, full reroute       ECO, stopped    -              -            -              0            4,678 (it. 8)   -
+30   lvd_acs own bench           mutants         -              -            -              -            -               -
+31   lvd late repeaters spread   sign-off        +1.436         0.00         +0.026         0            131 (it. 12)    239,996
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

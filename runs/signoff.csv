@@ -5,14 +5,14 @@ lvd,core_area_um2,8.60431e+06
 lvd,die_area_um2,8.66875e+06
 lvd,excepted_endpoints,6510
 lvd,exceptions,18
-lvd,hold_slack_ns,0.030988
+lvd,hold_slack_ns,0.025537
 lvd,max_delays_ns,50
 lvd,period_ns,12.5
-lvd,power_mw,147.898
-lvd,setup_slack_ns,1.30181
+lvd,power_mw,147.887
+lvd,setup_slack_ns,1.43616
 lvd,synth_cells,10663
 lvd,timed_endpoints,20486
-lvd,wire_length_um,4.40046e+06
+lvd,wire_length_um,4.39781e+06
 lvd_acs,bench_decoded_mbps,40
 lvd_acs,cell_area_um2,128907
 lvd_acs,core_area_um2,213980
