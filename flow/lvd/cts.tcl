@@ -66,6 +66,19 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -obstruction_aware -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# Long clock wires
+# The builder's upper levels can span an arm: in run 31 clkbuf_4_10__f_clk
+# drove 13 leaf buffers over a 990 x 479 um net in the south arm, whose
+# inputs read 1.03 to 1.06 ns of slew at ss, and four registers behind one of
+# them 170.67 ps at tt against the 150 ps clock slew limit. repair_clock_nets
+# puts repeaters on the register tree's wires longer than clock_wire_length;
+# the banks and the partition branch join afterwards and are balanced below.
+# Left to itself it takes the resizer's limit for the clock buffer, 7,631 um,
+# and repairs nothing.
+set clock_wire_length 600
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_length
+
 # Banks on the register tree
 # Each SRAM clock pin joins the leaf net of the bank register nearest to it,
 # so that the bank is clocked with its own registers.

@@ -35,9 +35,12 @@ if {$overflow > $route_overflow_limit} {
 # 34,549 in three iterations of six to eight minutes, and run 18 stopped at
 # iteration 5 with 6,063. The route stops at the router's iteration
 # route_iterations (-droute_end_iter, which also runs that iteration), so that
-# the stage ends within a working session with a complete database for the
-# sign-off run to measure.
-set route_iterations 12
+# the stage ends in bounded time with a complete database for the sign-off run
+# to measure. Run 31 stopped at iteration 12 with 131 markers, still falling
+# (395, 231, 131 over the last three), and its iterations 10 to 12 took about
+# five minutes each at eight threads, so the route goes on to iteration 24,
+# after which route_clean's marker rounds take what is left.
+set route_iterations 24
 set route_antenna_rounds 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report $build/reports/route
