@@ -92,7 +92,9 @@ Serious
        partitions' corner pins; run 27, with them spread to 25% of each
        20 um bin: no overflow, and 165 markers after the route's twelfth
        iteration; run 31, with the late repair's cells spread as well: no
-       overflow and 131 markers, 20 of them in the west arm; open)
+       overflow and 131 markers, 20 of them in the west arm; run 33, the
+       same global route carried to the router's 22nd iteration: no
+       marker, and the sign-off routing, DRC and LVS checks pass; closed)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -111,7 +113,8 @@ Serious
        of each 20 um bin, no overflow and 165 markers after twelve
        iterations (run 27), and 131 with the late repair's cells spread
        too (run 31, 111 of them among the traceback's cells in the south
-       arm); open until a route without markers
+       arm); carried on to the router's 22nd iteration, no marker (run 33),
+       with routing, DRC and LVS passing at sign-off; closed
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137

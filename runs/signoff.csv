@@ -1,18 +1,18 @@
 name,figure,value
 lvd,bench_decoded_mbps,40
-lvd,cell_area_um2,239996
+lvd,cell_area_um2,238289
 lvd,core_area_um2,8.60431e+06
 lvd,die_area_um2,8.66875e+06
-lvd,excepted_endpoints,6510
+lvd,excepted_endpoints,6569
 lvd,exceptions,18
-lvd,hold_slack_ns,0.025537
+lvd,hold_slack_ns,0.03996
 lvd,max_delays_ns,50
 lvd,period_ns,12.5
-lvd,power_mw,147.887
-lvd,setup_slack_ns,1.43616
+lvd,power_mw,148.242
+lvd,setup_slack_ns,1.37577
 lvd,synth_cells,10663
-lvd,timed_endpoints,20486
-lvd,wire_length_um,4.39781e+06
+lvd,timed_endpoints,20509
+lvd,wire_length_um,4.40316e+06
 lvd_acs,bench_decoded_mbps,40
 lvd_acs,cell_area_um2,128907
 lvd_acs,core_area_um2,213980
