@@ -70,25 +70,17 @@ proc eco_sizable {inst} {
 # cell on its worst path: the narrowest change that reaches the margin, or
 # else the one that gains most for each site it adds, as long as hold at the
 # fast corner stays at least hold_floor. The endpoints are collected first,
-# since a path found before a change is stale after it. When only is given,
-# the endpoints are those pins alone. Returns the changes.
+# since a path found before a change is stale after it. Returns the changes.
 proc eco_width {master} {
     return [[[ord::get_db] findMaster $master] getWidth]
 }
 
-proc eco_size_setup {margin hold_floor {passes 8} {only {}}} {
+proc eco_size_setup {margin hold_floor {passes 8}} {
     set block [ord::get_db_block]
     set changes {}
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        if {[llength $only]} {
-            set endpoints [lmap pin $only {
-                if {[eco_endpoint_slack $pin] >= $margin} continue
-                set pin
-            }]
-        } else {
-            set endpoints [lmap path [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
-                -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {get_full_name [get_property $path endpoint]}]
-        }
+        set endpoints [lmap path [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {get_full_name [get_property $path endpoint]}]
         if {[llength $endpoints] == 0} {
             break
         }

@@ -1,8 +1,6 @@
 # lvd_acs global routing: global route, repair on global routes and antennas
 
 source flow/common/open.tcl
-source flow/common/eco_size.tcl
-source flow/common/rename_cells.tcl
 source flow/lvd_acs/settings.tcl
 set build $::env(BUILD_DIR)
 
@@ -35,34 +33,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Setup is repaired here, where cells can still move, to a margin that
-# covers what the routed wires add. Run 17's route, extracted with every net
-# read (see rename_cells.tcl), put step_metric[14] -> list_out[295] at
-# -0.079 ns where this stage had read +0.748 ns: the route stage's antenna
-# round gave the last net, from a nand2_1, a diode and a longer route, 49 fF
-# to 91 fF and 0.79 ns to 1.46 ns of slew. A margin of 0.8 ns (run 32a)
-# inserted 346 buffers and resized 647 cells, +3.4% of area, and the antenna
-# repair's fifth global route then stopped on congestion (GRT-0232), so the
-# margin is 0.6 ns.
+# Sign-off read the clock-gate enable path from rst_n 0.18 ns worse than the
+# flow's extraction (runs 08 and 15), so setup is repaired to a margin of
+# 0.3 ns here, where cells can still move.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.6 -hold_margin 0.1
-
-# Clock-gate enables
-# The resizer leaves clock-gating checks alone (RSZ-0062 on run 20). The
-# rst_n paths to the merge and add gates' enables read +0.419 ns here and
-# -0.136 ns on run 17's route, since the routed rst_n tree carries more
-# capacitance (input1440 drives 248 fF there against 200 fF here). The
-# project's sizer (eco_size.tcl) takes these endpoints to a margin of 1.0 ns,
-# without taking hold at ff below 0.05 ns.
-set gate_enables [lmap inst [instances_of *dlclkp*] {get_full_name [get_pins [$inst getName]/GATE]}]
-foreach pin $gate_enables {
-    puts [format "grt: %s %.3f ns before sizing" $pin [eco_endpoint_slack $pin]]
-}
-set sized [eco_size_setup 1.0 0.05 8 $gate_enables]
-puts "grt: [llength $sized] cells sized on [llength $gate_enables] clock-gate enables"
-foreach pin $gate_enables {
-    puts [format "grt: %s %.3f ns after sizing" $pin [eco_endpoint_slack $pin]]
-}
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -85,13 +60,8 @@ global_route -end_incremental
 if {[check_antennas]} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 }
-# The last repair keeps the same margin: run 17's route read 1.70 ns at
-# candidate[744] and 1.69 ns at input811/X, on nets with twelve diodes, where
-# a repair to the plain limit had passed them here. Larger drivers on the
-# list inputs shorten their hold paths, so hold is repaired after it.
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 30
-repair_timing -hold -hold_margin 0.1
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -108,5 +78,4 @@ report_to $build/route_global_timing.rpt {
 
 # Global-routed database
 # It keeps the routing guides, from which the detailed route stage starts.
-puts "grt: [rename_clashing_cells] cells renamed"
 write_db $build/grt.odb

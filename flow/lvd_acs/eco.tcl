@@ -1,0 +1,149 @@
+# lvd_acs sizing ECO on the routed layout, read from its DEF
+
+source flow/common/open.tcl
+source flow/common/eco_route.tcl
+source flow/common/rename_cells.tcl
+source flow/common/route_clean.tcl
+source flow/lvd_acs/settings.tcl
+source flow/lvd_acs/eco_cells.tcl
+set build $::env(BUILD_DIR)
+
+# The routed layout
+# The router cannot take up a route read back from the saved database: its
+# first iteration stops with DRT-1010 (an unsupported non-orthogonal wire) on
+# nets that the ECO has not touched (runs 21 and 29), and the earlier ECO
+# stage, which destroyed every wire and routed again, took five to six hours
+# (runs 20 to 28). The route stage's DEF carries the same wires in a form
+# that the router takes up; it carries no routing guides, so a global route
+# gives them anew before the changed nets are routed.
+set_thread_count $::env(NUM_CORES)
+define_corners ss ff
+foreach corner {ss ff} {
+    read_liberty -corner $corner $corner_lib($corner)
+}
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+read_def $build/6_final.def
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/lvd_acs.func.sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Cells that share a net's name, renamed so that the SPEF below and the
+# sign-off's read every net's wires; the list names cells after this.
+puts "eco: [rename_clashing_cells] cells renamed"
+
+# Guides, with the global route stage's adjustments. The antenna diodes of
+# the route stage fill the pin edges further, so some overflow may stand;
+# the detailed router keeps the existing wires and routes only what changes.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.1
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
+remove_fillers
+global_route -allow_congestion
+
+# Clock nets' spacing rule
+# The clock tree's nets carry the tree builder's non-default rule, twice the
+# minimum spacing. Read from the DEF, the route of run 17 met 26 spacing
+# markers under it on the clock nets' met1 and met2 pin wires, which the
+# router could not clear in 20 iterations and two marker rounds (run 34a);
+# the route stage had ended with none. The rule is a margin against
+# crosstalk, not a layout rule of the process: the clock nets keep their
+# routed wires and lose the rule here, so that the router holds them to the
+# layer rules as it does every other net.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "eco: $ndr_nets nets without the non-default rule"
+
+# Sizing
+# The route stage's wires, extracted with every net read, put the rst_n
+# paths to the clock gates' enables at -0.136 and -0.149 ns at ss,
+# step_metric[14] -> list_out[295] at -0.079 ns, and six nets over the slew
+# or capacitance limit (run 17). flow/lvd_acs/eco_list.tcl sized nine cells
+# on that extraction, which took setup to +0.274 ns and left no slew or
+# capacitance violator; flow/lvd_acs/eco_cells.tcl is its list. The changed
+# cells and their neighbours within 10 um are legalized, and the wires of
+# their nets destroyed and routed again.
+set block [ord::get_db_block]
+set snapshot [eco_snapshot]
+global_route -start_incremental
+foreach change $eco_cells {
+    lassign $change name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: listed cell $name is not in the design"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+        error "eco: listed cell $name is [[$inst getMaster] getName], the list expects $from"
+    }
+    replace_cell $name $to
+}
+puts "eco: [llength $eco_cells] listed cells sized"
+
+# Hold
+# A larger list input buffer shortens its hold path: run 34a sized input975
+# from buf_1 to buf_2 for slew, and its extraction put list_hi[71] ->
+# candidate[503] at -0.06 ns at ff. Hold is repaired after the sizing, to
+# the global route stage's margin of 0.1 ns, on placement parasitics, since
+# the global route's are not to be had while it is incremental (EST-0005).
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
+eco_legalize $snapshot 10.0
+set destroyed 0
+foreach net [dict values [eco_changed_nets $snapshot]] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: $destroyed wires destroyed"
+global_route -end_incremental -allow_congestion
+
+# Detailed route of the changed nets, and antenna rounds
+route_clean $build/eco_drc.rpt 20
+set rounds 0
+# The guides of the whole design come from a global route that allows
+# congestion (above), and a repair that does not stopped the router with
+# DRT-0352 (run 34a), so the antenna repair allows it too.
+while {[check_antennas] && $rounds < 2} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
+    route_clean $build/eco_drc.rpt 20
+    incr rounds
+}
+check_antennas -report_file $build/eco_antennas.rpt
+
+# Fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+
+# ECO database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+set fill_masters [lmap master {fill_8 fill_4 fill_2 fill_1 tapvpwrvgnd_1} {string cat sky130_fd_sc_hd__ $master}]
+write_verilog -remove_cells $fill_masters $build/7_eco.v
+
+# Reports with extracted wires
+read_extracted max ss $build/7_eco_ss.spef
+read_extracted min ff $build/7_eco_ff.spef
+report_to $build/eco_area.rpt {report_design_area}
+report_to $build/eco_timing.rpt {
+    {report_corner_slack {ss ff}}
+    {report_tns -max}
+    {report_tns -min}
+    {report_worst_paths ss 10}
+    {report_clock_skew -setup -scenes ss}
+    {report_clock_skew -hold -scenes ff}
+    {report_checks -path_delay max -scenes ss -fields {fanout cap slew}}
+    {report_checks -path_delay min -scenes ff}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
