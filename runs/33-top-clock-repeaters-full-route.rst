@@ -1,5 +1,5 @@
 Run 33: clock wire repeaters, and the top's route to no marker
-=============================================================
+==============================================================
 
 Run 31 left the top's route at 131 markers after the router's twelfth
 iteration, still falling, and four clock pins at 170.67 ps of slew at tt
@@ -58,6 +58,24 @@ recorded run (``signoff run signoff/lvd.toml -j 3 --record``)::
 The verdict was FAIL only because the pending rows of routing, DRC and LVS
 no longer matched a failure; they were removed. Otherwise the run is open on
 antenna, clock slew, the electrical limits and levels.
+
+Own checks
+----------
+
+On this run's sign-off data and run 20's partition sign-off data (its
+views run 20's as well), ``make check-flat-timing check-traceback
+check-hierarchy check-scan-lvd``::
+
+   flat timing, func   setup +0.414 ns at ss, hold +0.040 ns at ff (run 31: +0.414, +0.026)
+   worst crossing      +5.435 ns setup at ss, +0.563 ns hold at ff (run 31: +5.321, +0.546)
+   shift mode          passes at ss and ff
+   traceback read      four cycles at every bank, farthest u_bank7 (2,105 um),
+                       least address-flight slack +6.815 ns at u_bank3 (run 31: +6.533)
+   clock pins          spread 30 ps at ss, 14 ps at ff (run 31: 14 and 5)
+   partition paths     the top's registers 669 ps before the partitions' at ss,
+                       200 ps at ff (run 31: 652 ps at ss)
+   IR drop             0.39% VDD and 0.42% VSS across both levels
+   scan                7,676 bits through 12 chains of the routed netlist
 
 Clock slew
 ----------

@@ -43,4 +43,7 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 29   lvd ECO, full reroute       ECO, stopped    -              -            -              0            4,678 (it. 8)   -
 30   lvd_acs own bench           mutants         -              -            -              -            -               -
 31   lvd late repeaters spread   sign-off        +1.436         0.00         +0.026         0            131 (it. 12)    239,996
+32   lvd_acs repairs at grt      grt, stopped    +0.142 (grt)   -            +0.091 (grt)   0            18,121 (it. 1)  -
+33   lvd clock repeaters, it 22  sign-off        +1.376         0.00         +0.040         1            0 (it. 22)      238,289
+34   lvd_acs ECO on the DEF      sign-off        +0.251         0.00         -0.071         -            2 (it. 20)      128,675
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -14,15 +14,15 @@ lvd,synth_cells,10663
 lvd,timed_endpoints,20509
 lvd,wire_length_um,4.40316e+06
 lvd_acs,bench_decoded_mbps,40
-lvd_acs,cell_area_um2,128907
+lvd_acs,cell_area_um2,128675
 lvd_acs,core_area_um2,213980
 lvd_acs,die_area_um2,224240
 lvd_acs,excepted_endpoints,0
 lvd_acs,exceptions,2
-lvd_acs,hold_slack_ns,0.082045
+lvd_acs,hold_slack_ns,-0.078677
 lvd_acs,period_ns,12.5
-lvd_acs,power_mw,9.12511
-lvd_acs,setup_slack_ns,-0.101203
+lvd_acs,power_mw,9.06116
+lvd_acs,setup_slack_ns,0.250727
 lvd_acs,synth_cells,14986
 lvd_acs,timed_endpoints,9152
-lvd_acs,wire_length_um,747206
+lvd_acs,wire_length_um,737841

@@ -69,9 +69,10 @@ puts "eco: $ndr_nets nets without the non-default rule"
 # step_metric[14] -> list_out[295] at -0.079 ns, and six nets over the slew
 # or capacitance limit (run 17). flow/lvd_acs/eco_list.tcl sized nine cells
 # on that extraction, which took setup to +0.274 ns and left no slew or
-# capacitance violator; flow/lvd_acs/eco_cells.tcl is its list. The changed
-# cells and their neighbours within 10 um are legalized, and the wires of
-# their nets destroyed and routed again.
+# capacitance violator, and a tenth on this stage's own result, whose
+# reroute had lengthened place249's net (run 34b); flow/lvd_acs/eco_cells.tcl
+# is its list. The changed cells and their neighbours within 10 um are
+# legalized, and the wires of their nets destroyed and routed again.
 set block [ord::get_db_block]
 set snapshot [eco_snapshot]
 global_route -start_incremental
@@ -91,11 +92,15 @@ puts "eco: [llength $eco_cells] listed cells sized"
 # Hold
 # A larger list input buffer shortens its hold path: run 34a sized input975
 # from buf_1 to buf_2 for slew, and its extraction put list_hi[71] ->
-# candidate[503] at -0.06 ns at ff. Hold is repaired after the sizing, to
-# the global route stage's margin of 0.1 ns, on placement parasitics, since
-# the global route's are not to be had while it is incremental (EST-0005).
+# candidate[503] at -0.06 ns at ff. Hold is repaired after the sizing on
+# placement parasitics, since the global route's are not to be had while it
+# is incremental (EST-0005). At the global route stage's margin of 0.1 ns
+# the repair put 56 buffers among the list input buffers at the pin edges,
+# and the route of the 771 nets it touched stood at 330 markers after eight
+# iterations (run 34c); at 0.05 ns it takes the paths that the sizing made
+# short.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.05
 eco_legalize $snapshot 10.0
 set destroyed 0
 foreach net [dict values [eco_changed_nets $snapshot]] {
