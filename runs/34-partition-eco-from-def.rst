@@ -97,7 +97,9 @@ Sign-off
 --------
 
 A whole, recorded run on 34d (``signoff run signoff/lvd_acs.toml -j 10
---record``) gave SIGNOFF FAIL, 20 checks passing::
+--record``) gave SIGNOFF FAIL, 20 checks passing; with each miss then
+written into ``signoff/pending``, a second whole, recorded run gave SIGNOFF
+OPEN, the same 20 passing and the same figures::
 
    check        run 20                         run 34d
    slack        setup -0.1012 ns, hold +0.082  setup +0.251 ns, hold -0.0787 ns (tt), -0.0711 ns (ff)

@@ -32,11 +32,11 @@ that commit's in one comment), with a whole, recorded sign-off run. The top's co
 `8976e67` on run 20's partition views, routed to no marker and merged with
 run 20's partition GDS, with a whole, recorded sign-off run and the
 measurements across the levels on its sign-off data and run 20's partition
-sign-off data. Nothing is signed off. The partition's run 34d fails on 48
-open nets that its ECO left (routing, LVS, parasitics), on supply pins that
-the ECO left unconnected in its database (grid, and IR, which cannot run),
-and on hold at one list input; its slew and capacitance misses are on the
-pending list. The top's run 33 is open on antennas, a clock slew at tt,
+sign-off data. Nothing is signed off. The partition's run 34d is open, every
+failure on the pending list: 48 open nets that its ECO left (routing, LVS,
+parasitics), supply pins that the ECO left unconnected in its database
+(grid, and IR, which cannot run), hold at one list input, and slew and one
+capacitance. The top's run 33 is open on antennas, a clock slew at tt,
 slew and one capacitance at ss and the partition's verdict, as
 `signoff/pending` lists.
 
@@ -74,7 +74,7 @@ table, the bit-exact model and its self-checks, the full-size RTL of both
 levels at list depth 3 (frozen, see the specification's RTL freeze section),
 the self-checking bench (all runs pass, 40 Mb/s sustained, 100% of lines),
 the partition from synthesis to a routed, filled GDS with its views and a
-recorded sign-off run (run 34d, failing as listed below), the partition's
+recorded sign-off run (run 34d, open as listed below), the partition's
 own bench at its ports, with which its mutants pass (runs 30 and 34d), the
 top to GDS on the taller outline, routed without a marker, with a whole,
 recorded sign-off run (run 33, open as listed below), with setup, hold,
@@ -88,11 +88,11 @@ checks of the hierarchy (`make check-flat-timing`, `check-traceback`,
 
 Open, with figures in `signoff/pending` and the runs:
 
-- the partition (run 34d). Its ECO stage now reads the route stage's DEF,
+- the partition (run 34d, open). Its ECO stage now reads the route stage's DEF,
   on which the router keeps the wires it cannot take up from the saved
   database (DRT-1010), and routes only the changed nets: 40 minutes
   where the full reroute of runs 20 to 28 took five to six hours. Setup
-  passes (+0.251 ns; run 20: -0.1012 ns). It fails on 48 open nets
+  passes (+0.251 ns; run 20: -0.1012 ns). It is open on 48 open nets
   (routing, LVS, parasitics), among them port nets whose new wires do not
   reach the port and nets in pieces at their antenna diodes; on 69,948
   supply pins left on no net in the database, since the DEF carries no
