@@ -63,9 +63,9 @@ Tries
 
 The route of run 17 itself had come down from 23,431 violations to 0 in 21
 iterations (1 h 35 min at eight threads), and its two antenna rounds took
-two hours more. Every try's route followed that course, so none could reach
-a sign-off database with its antenna rounds in the hours left, and each was
-stopped after its second iteration.
+two hours more. Every try's route followed that course, so none could give
+a sign-off database with its antenna rounds in under three and a half
+hours; each was stopped after its second iteration.
 
 What follows
 ------------

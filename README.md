@@ -118,8 +118,8 @@ Open, with figures in `signoff/pending` and the runs:
   setup and hold pass in flat timing across both levels;
 - `make signoff` from a clean checkout has not been run end to end: the
   partition's route stage takes three and a half hours and the top to GDS
-  about two and a half, so the levels were built stage by stage across
-  sessions (runs 17 to 34);
+  about two and a half, so the levels were built stage by stage over
+  several runs (runs 17 to 34);
 - the floorplan check (`make lvd-check`) fails its bounding box, notch and
   spine arm items against the plan's outline, since the arms and channel
   grew to route (runs 10 to 19);
