@@ -111,9 +111,13 @@ OPEN, the same 20 passing and the same figures::
    IR           pass                           cannot run: hold1's supply pins on no net
    antenna, DRC, bench, gatesim, mutants, coverage, equiv, clocks: pass in both
 
-Among the open nets are port nets whose new wires do not reach their port
-(``list_hi[71]`` from ``input975/A``, ``list_out[329]`` from
-``output1748/X``) and nets in pieces at their antenna diodes. The grid and
+The 48 open nets carry no wire at all in the ECO's DEF (``list_hi[71]``,
+from its port to ``input975/A``, among them; counted over the DEF's nets of
+more than one pin): the ECO destroyed their wires, and the router, which
+counts no marker for an unrouted net, did not route them again. The second
+marker round of 34d had already found 11 of its 17 nets without wires. A
+global route that gives these nets guides after their wires are destroyed
+is what the stage lacks. The grid and
 IR failures come from the DEF read: it carries no global connection rules,
 so the ECO's ``global_connect`` tied nothing, and every cell it added or
 resized, and the fill, stand on no supply net in the database (their rails
@@ -122,8 +126,10 @@ abut in the layout, and DRC passes).
 What is left
 ------------
 
-34d is the partition's current database. Two things remain for
-the ECO: the short at the pin edge, and hold judged on extracted wires. The
+34d is the partition's current database. Three things remain for
+the ECO: guides for every net whose wires it destroys, the global
+connection rules that the DEF does not carry, and hold judged on extracted
+wires. The
 route read from the DEF can be extracted in the ECO's own session before
 anything changes, so the sizing, the electrical repair and the hold repair
 can all read the routed wires there, without a list made in a session of

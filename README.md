@@ -88,21 +88,21 @@ checks of the hierarchy (`make check-flat-timing`, `check-traceback`,
 
 Open, with figures in `signoff/pending` and the runs:
 
-- the partition (run 34d, open). Its ECO stage now reads the route stage's DEF,
-  on which the router keeps the wires it cannot take up from the saved
-  database (DRT-1010), and routes only the changed nets: 40 minutes
-  where the full reroute of runs 20 to 28 took five to six hours. Setup
-  passes (+0.251 ns; run 20: -0.1012 ns). It is open on 48 open nets
-  (routing, LVS, parasitics), among them port nets whose new wires do not
-  reach the port and nets in pieces at their antenna diodes; on 69,948
-  supply pins left on no net in the database, since the DEF carries no
-  global connection rules (grid, and IR, which cannot run); on hold, -0.0787
-  ns at one list input whose buffer it sized for slew, which its hold
-  repair on placement parasitics did not see; and on slew (19 pins, worst
-  1.514 ns) and one capacitance (199.4 fF against 198.7). Next: the
-  global connection rules in the ECO, no marker rounds that destroy wires
-  there, and the sizing and hold repair on the DEF-read wires extracted in
-  the ECO's own session;
+- the partition (run 34d, open). Its ECO stage now reads the route
+  stage's DEF, whose wires the router takes up where it refused them from
+  the saved database (DRT-1010), and routes only the changed nets: 40
+  minutes where the full reroute of runs 20 to 28 took five to six hours. Setup
+  passes (+0.251 ns; run 20: -0.1012 ns). It is open on 48 nets that
+  carry no wire at all (routing, LVS, parasitics): the ECO destroyed their
+  wires and the router, which counts no marker for an unrouted net, did not
+  route them again; on 69,948 supply pins left on no net in the database,
+  since the DEF carries no global connection rules (grid, and IR, which
+  cannot run); on hold, -0.0787 ns at one list input whose buffer it sized
+  for slew, which its hold repair on placement parasitics did not see; and
+  on slew (19 pins, worst 1.514 ns) and one capacitance (199.4 fF against
+  198.7). Next: guides from a global route for every net whose wires the
+  ECO destroys, the global connection rules, and the sizing and hold repair
+  on the DEF-read wires extracted in the ECO's own session;
 - the top (run 33), routed without a marker at the router's 22nd
   iteration: antenna (517 nets, 282 of them at partition pins, the worst
   on the tie nets to the partitions' `part_index` pins), clock slew at tt
