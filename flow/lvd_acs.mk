@@ -145,10 +145,15 @@ $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final.def $(ACS_BUILD)/6_final.v $(ACS_B
 # sign-off database.
 $(ACS_BUILD)/stamps/eco: $(ACS_BUILD)/6_final.def \
 	flow/lvd_acs/eco.tcl flow/lvd_acs/eco_cells.tcl flow/common/eco_route.tcl flow/common/rename_cells.tcl \
-	flow/common/route_clean.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+	flow/common/route_clean.tcl flow/common/eco_detail_route.tcl flow/common/eco_extract.tcl \
+	flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
 ACS_SETTINGS_eco = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
 
 $(ACS_BUILD)/7_eco.odb $(ACS_BUILD)/7_eco.def $(ACS_BUILD)/7_eco.v &: $(ACS_BUILD)/stamps/eco | $(ACS_BUILD)/logs
+	set -o pipefail; ECO_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" \
+		ECO_LEFS="$(ACS_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ACS_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef" \
+		ECO_DEF=$(ACS_BUILD)/6_final.def ECO_SPEF_SS=$(ACS_BUILD)/eco_in_ss.spef ECO_SPEF_FF=$(ACS_BUILD)/eco_in_ff.spef \
+		$(ACS_OPENROAD) flow/common/eco_extract.tcl $(ACS_LOG)/eco_extract.log
 	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/eco.tcl $(ACS_LOG)/eco.log
 	PICTURE_DB=$(ACS_BUILD)/7_eco.odb PICTURE_PNG=$(ACS_BUILD)/eco.png $(ACS_PICTURE) > $(ACS_BUILD)/logs/eco_picture.log 2>&1
 	test -s $(ACS_BUILD)/eco.png

@@ -4,6 +4,7 @@ source flow/common/open.tcl
 source flow/common/eco_route.tcl
 source flow/common/rename_cells.tcl
 source flow/common/route_clean.tcl
+source flow/common/eco_detail_route.tcl
 source flow/lvd_acs/settings.tcl
 source flow/lvd_acs/eco_cells.tcl
 set build $::env(BUILD_DIR)
@@ -14,8 +15,10 @@ set build $::env(BUILD_DIR)
 # nets that the ECO has not touched (runs 21 and 29), and the earlier ECO
 # stage, which destroyed every wire and routed again, took five to six hours
 # (runs 20 to 28). The route stage's DEF carries the same wires in a form
-# that the router takes up; it carries no routing guides, so a global route
-# gives them anew before the changed nets are routed.
+# that the router takes up. It carries no routing guides: the global router
+# gives guides only to nets without a wire, and the detailed router routes
+# only nets with guides, so flow/common/eco_detail_route.tcl gives guides
+# after every destruction of wires.
 set_thread_count $::env(NUM_CORES)
 define_corners ss ff
 foreach corner {ss ff} {
@@ -26,18 +29,44 @@ read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_def $build/6_final.def
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_* */sky130_fd_sc_hd__probec_p_* */sky130_fd_sc_hd__lpflow_*}]
 source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_constraints constraints/lvd_acs.func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Supplies
+# A DEF carries no global connection rules, so without these the cells that
+# the ECO adds or resizes, and the fill, stay off VDD and VSS in the database
+# (run 34d: 69,948 supply pins on no net).
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+global_connect
 
 # Cells that share a net's name, renamed so that the SPEF below and the
 # sign-off's read every net's wires; the list names cells after this.
 puts "eco: [rename_clashing_cells] cells renamed"
 
-# Guides, with the global route stage's adjustments. The antenna diodes of
-# the route stage fill the pin edges further, so some overflow may stand;
-# the detailed router keeps the existing wires and routes only what changes.
+# The route stage's wires, extracted in a session of their own
+# (flow/common/eco_extract.tcl), for the repairs below in place of
+# placement estimates.
+read_spef -corner ss $build/eco_in_ss.spef
+read_spef -corner ff $build/eco_in_ff.spef
+
+# Constraints, read after the parasitics as sign-off reads them: the port
+# budgets take as their reference the register whose clock arrives nearest
+# the mean when the SDC is read.
+set ::clock_tree_built 1
+read_constraints constraints/lvd_acs.func.sdc
+report_to $build/eco_before.rpt {
+    {report_wns -max}
+    {report_wns -min}
+    {report_checks -path_delay min -scenes ff -group_path_count 5 -format end}
+}
+
+# The global router's model of the routed layout, with the global route
+# stage's adjustments, for the incremental route of the changed nets below.
+# It gives no guides here, since every net has its wires. The antenna diodes
+# of the route stage fill the pin edges further, so some overflow may stand.
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.1
 set_global_routing_layer_adjustment met3 0.15
@@ -89,17 +118,34 @@ foreach change $eco_cells {
 }
 puts "eco: [llength $eco_cells] listed cells sized"
 
+# Slew and capacitance
+# After the listed sizing, run 34d's sign-off still read 19 pins over the slew
+# limit at ss (worst 1.514 ns at list_out[358]'s D pin and its antenna
+# diode) and one output over its capacitance limit (place353/X, 199.4 fF for
+# 198.7). Design repair on the extracted wires takes those, with a margin of
+# 5% against the difference between this extraction and sign-off's.
+repair_design -slew_margin 5 -cap_margin 5
+
+# A resized cell's nets lose their extracted parasitics to wire load models
+# (EST-0027); their wires are still those of the extraction, so it is read
+# again.
+read_spef -corner ss $build/eco_in_ss.spef
+read_spef -corner ff $build/eco_in_ff.spef
+report_to $build/eco_sized.rpt {
+    {report_wns -max}
+    {report_wns -min}
+    {report_checks -path_delay min -scenes ff -group_path_count 5 -format end}
+}
+
 # Hold
-# A larger list input buffer shortens its hold path: run 34a sized input975
-# from buf_1 to buf_2 for slew, and its extraction put list_hi[71] ->
-# candidate[503] at -0.06 ns at ff. Hold is repaired after the sizing on
-# placement parasitics, since the global route's are not to be had while it
-# is incremental (EST-0005). At the global route stage's margin of 0.1 ns
-# the repair put 56 buffers among the list input buffers at the pin edges,
-# and the route of the 771 nets it touched stood at 330 markers after eight
-# iterations (run 34c); at 0.05 ns it takes the paths that the sizing made
-# short.
-estimate_parasitics -placement
+# Run 34d's sign-off read list_hi[71] -> candidate[503] at -0.079 ns at tt:
+# the net from input975 to the register was one of the 48 that the ECO left
+# without a wire, so the timer saw no wire on it. Routed, the path has
+# +0.129 ns at ff on this stage's extraction after the sizing. At the global
+# route stage's margin of 0.1 ns the repair put 56 buffers among the list
+# input buffers at the pin edges, and the route of the 771 nets it touched
+# stood at 330 markers after eight iterations (run 34c); the margin here is
+# 0.05 ns.
 repair_timing -hold -hold_margin 0.05
 eco_legalize $snapshot 10.0
 set destroyed 0
@@ -112,17 +158,17 @@ foreach net [dict values [eco_changed_nets $snapshot]] {
 puts "eco: $destroyed wires destroyed"
 global_route -end_incremental -allow_congestion
 
-# Detailed route of the changed nets, and antenna rounds
-route_clean $build/eco_drc.rpt 20
-set rounds 0
-# The guides of the whole design come from a global route that allows
-# congestion (above), and a repair that does not stopped the router with
-# DRT-0352 (run 34a), so the antenna repair allows it too.
-while {[check_antennas] && $rounds < 2} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -allow_congestion
-    route_clean $build/eco_drc.rpt 20
-    incr rounds
-}
+# Detailed route of the changed nets
+eco_detail_route $build/eco_drc.rpt 20
+
+# Antennas, reported without a repair round
+# Run 35's two antenna rounds, each after one net over the ratio, put in 15
+# diodes each, left 62 and 26 nets without wires to be routed again, and
+# their routes and marker rounds lengthened other nets: _18239_'s net
+# (_00259_, to list_out[339] and 13 diodes) went from 93 to 317 fF of wire,
+# and the sign-off read setup at -0.224 ns through it, 45 pins over the slew
+# limit, two met1 shorts, and one net still over the ratio (net375 on met4).
+# The route's antenna misses are left to the sign-off check.
 check_antennas -report_file $build/eco_antennas.rpt
 
 # Fill
