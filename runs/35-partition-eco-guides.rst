@@ -79,8 +79,62 @@ A whole, recorded run (``signoff run signoff/lvd_acs.toml -j 8
    DRC, bench, gatesim, mutants, coverage, equiv, clocks: pass in both
 
 The rows of grid, parasitics, IR and hold in ``signoff/pending`` now
-failed as matching nothing. The new misses all trace to the antenna rounds:
+failed as matching nothing. The new misses trace to the antenna rounds:
 ``_18239_``'s net ``_00259_`` (to ``list_out[339]`` and 13 diodes) went
 from 93 fF of wire in run 17's route to 317 fF, and carries the setup
-miss, the worst slew and the worst capacitance. The ECO stage therefore
-takes no antenna round; run 35b is that stage.
+miss, the worst slew and the worst capacitance.
+
+35b, 35c and 35d
+----------------
+
+35b. No antenna round. The route ended at one marker again (a met1 spacing
+between ``_05447_`` and ``_08955_`` at (125.2, 332.8) um, which two marker
+rounds of 24 nets left), with one net over an antenna ratio, and the
+stage's own extraction put setup at -0.140 ns on ``step_metric[14] ->
+list_out[295]``: design repair had resized ``_22919_`` on that path, and
+its output net ``_00215_``, routed again, went from 88 to 190 fF of wire.
+
+35c. No design repair either, so that the ECO changes only the listed cells
+and their neighbours (25 new or changed cells, 40 nets). One marker, the
+same spacing, and no antenna violation. Sign-off (``-j 10 --record``)::
+
+   SIGNOFF FAIL lvd_acs (not signed off): 20 passed; failed: grid, routing, ir, lvs, parasitics, slack; open: electrical
+
+Every failure but ``electrical`` was a pending row that matched nothing:
+routing (the router's one spacing marker is not a sign-off routing item),
+LVS, parasitics, grid, IR and hold pass. Setup +0.1027 ns, hold +0.0786 ns.
+Open: slew, 24 pins over 1.5 ns at ss (worst ``candidate[547]``'s D pin,
+2.047 ns, and its diodes), and capacitance, 3 pins (``input592/X`` 266.1
+fF, ``input724/X`` 246.1 fF, against 198.7). ``input592``'s net,
+``net592``, was one of the 48 without a wire in 34d, which hid its load.
+
+``flow/lvd_acs/eco_list.tcl`` on 35c's database sized ``input592``,
+``input724`` and ``input725`` (to ``buf_4``), ``_14503_`` (setup +0.103 to
++0.316 ns in its extraction) and ``input1440`` (``rst_n``, +0.190 to +0.500
+ns at the merge gate's enable): 14 listed cells. 35d is the stage with that
+list.
+
+35d. 50 new or changed cells on 90 nets; five markers after the route,
+which two marker rounds of 68 nets left (three met1 shorts, two spacings),
+eight nets over an antenna ratio, and in its own extraction setup at
+-0.247 ns (``step_metric[14] -> list_out[330]``), -0.104 ns at the add
+gate's enable, slew up to 2.38 ns and ``place376/X`` at 0.31 pF: each
+resized buffer's nets, and its neighbours', were routed again through the
+crowded band at the pin edges, and other nets grew. It was not signed off.
+
+Result
+------
+
+35c is the partition's database: its list and stage were restored
+(``flow/lvd_acs/eco_cells.tcl`` as committed in ``1bf661d``, ``eco.tcl`` without
+design repair or antenna rounds), with its outputs and stamps. A second
+whole, recorded sign-off run, with the six rows that matched nothing taken
+out of ``signoff/pending``, gave the verdict in the README. The partition
+is open on slew and capacitance at ss on three list input nets.
+
+What the runs showed: an ECO that routes a net again in the band of list
+input buffers and antenna diodes along the pin edges can lengthen it or
+its neighbours several times over (``_00259_`` 93 to 317 fF, ``_00215_``
+88 to 190 fF), so each repair there moves the misses rather than removing
+them. Room in that band, from the floorplan or the route stage, and not
+another ECO round, is what the three remaining nets need.

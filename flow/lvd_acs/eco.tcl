@@ -122,9 +122,13 @@ puts "eco: [llength $eco_cells] listed cells sized"
 # After the listed sizing, run 34d's sign-off still read 19 pins over the slew
 # limit at ss (worst 1.514 ns at list_out[358]'s D pin and its antenna
 # diode) and one output over its capacitance limit (place353/X, 199.4 fF for
-# 198.7). Design repair on the extracted wires takes those, with a margin of
-# 5% against the difference between this extraction and sign-off's.
-repair_design -slew_margin 5 -cap_margin 5
+# 198.7). Design repair on the extracted wires at 5% margins (runs 35 and
+# 35b) resized _22919_ and input962 and buffered net1238; _22919_'s output
+# net (_00215_, to list_out[295]), routed again, went from 88 to 190 fF of
+# wire, and setup fell to -0.140 ns through it in the stage's own
+# extraction (34d: +0.279 ns). A net that changes is routed again in the
+# crowded band at the pin edges, where it may grow, so the stage takes no
+# design repair, and the two slew and capacitance misses stay open.
 
 # A resized cell's nets lose their extracted parasitics to wire load models
 # (EST-0027); their wires are still those of the extraction, so it is read
