@@ -210,14 +210,17 @@ Lesser
        (``u_acs1/list_out[392]`` to ``u_acs2/candidate[824]``) and
        +0.571 ns; run 24: +5.222 ns (``u_acs1/list_out[377]`` to
        ``u_acs2/candidate[809]``) and +0.498 ns, with flat timing passing
-       in both modes
+       in both modes; run 37, with the partition of run 35c: +5.525 ns
+       (``u_acs1/list_out[376]`` to ``u_acs2/candidate[808]``) and
+       +0.562 ns, passing in both modes
    * - L11
      - Gated port registers in a partition spread 270 to 330 ps from the
        mean against 300 ps.
      - Clock gates placed and the tree built to hold the limit.
      - sign-off clocks check of the partition (run 08) and ``make
        check-hierarchy`` (run 18: port registers within 224 ps of their
-       mean at ss, 99 ps at ff; runs 22 and 24: 217 ps and 101 ps)
+       mean at ss, 99 ps at ff; runs 22 and 24: 217 ps and 101 ps; run
+       37: 230 ps and 105 ps)
    * - L12
      - A front end at the north strip's east end puts ``bm_data`` 3.6 mm
        from P0.

@@ -129,8 +129,12 @@ Result
 (``flow/lvd_acs/eco_cells.tcl`` as committed in ``1bf661d``, ``eco.tcl`` without
 design repair or antenna rounds), with its outputs and stamps. A second
 whole, recorded sign-off run, with the six rows that matched nothing taken
-out of ``signoff/pending``, gave the verdict in the README. The partition
-is open on slew and capacitance at ss on three list input nets.
+out of ``signoff/pending``, gave::
+
+   SIGNOFF OPEN lvd_acs (not signed off): 26 passed; open: electrical
+
+The partition is open on slew and capacitance at ss on three list input
+nets.
 
 What the runs showed: an ECO that routes a net again in the band of list
 input buffers and antenna diodes along the pin edges can lengthen it or

@@ -46,4 +46,7 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 32   lvd_acs repairs at grt      grt, stopped    +0.142 (grt)   -            +0.091 (grt)   0            18,121 (it. 1)  -
 33   lvd clock repeaters, it 22  sign-off        +1.376         0.00         +0.040         1            0 (it. 22)      238,289
 34   lvd_acs ECO on the DEF      sign-off        +0.251         0.00         -0.071         -            2 (it. 20)      128,675
+35   lvd_acs ECO, guides         sign-off (35c)  +0.1027        0.00         +0.079         -            1 (it. 20)      128,665
+36   lvd ECO trial on the DEF    ECO, stopped    -              -            -              -            113 (it. 20)    -
+37   lvd on 35c's partition      sign-off        +1.376         0.00         +0.040         1            0 (it. 22)      238,289
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -8,21 +8,21 @@ lvd,exceptions,18
 lvd,hold_slack_ns,0.03996
 lvd,max_delays_ns,50
 lvd,period_ns,12.5
-lvd,power_mw,148.242
+lvd,power_mw,148.331
 lvd,setup_slack_ns,1.37577
 lvd,synth_cells,10663
 lvd,timed_endpoints,20509
 lvd,wire_length_um,4.40316e+06
 lvd_acs,bench_decoded_mbps,40
-lvd_acs,cell_area_um2,128675
+lvd_acs,cell_area_um2,128665
 lvd_acs,core_area_um2,213980
 lvd_acs,die_area_um2,224240
 lvd_acs,excepted_endpoints,0
 lvd_acs,exceptions,2
-lvd_acs,hold_slack_ns,-0.078677
+lvd_acs,hold_slack_ns,0.078642
 lvd_acs,period_ns,12.5
-lvd_acs,power_mw,9.06116
-lvd_acs,setup_slack_ns,0.250727
+lvd_acs,power_mw,9.1441
+lvd_acs,setup_slack_ns,0.102711
 lvd_acs,synth_cells,14986
 lvd_acs,timed_endpoints,9152
-lvd_acs,wire_length_um,737841
+lvd_acs,wire_length_um,751977

@@ -10,9 +10,9 @@ The hardened top `lvd` in sky130hd holds the front end, eight
 register ring node, and places four copies of one hardened partition
 `lvd_acs`, each holding 16 of the 64 states.
 
-![lvd_acs routed](runs/img/lvd_acs_eco_34.png)
+![lvd_acs routed](runs/img/lvd_acs_eco_35c.png)
 
-The partition `lvd_acs` after its ECO (run 34d): 474 um square, list-bus
+The partition `lvd_acs` after its ECO (run 35c): 474 um square, list-bus
 pins on its own east and south edges, met4 straps, two scan chains.
 
 ![lvd routed](runs/img/lvd_route_33.png)
@@ -25,20 +25,18 @@ bounding box; the router ended without a marker at its 22nd iteration.
 ## Targets and results
 
 Figures come from the runs named in each row. The partition's come from
-run 34d: the route stage of run 17, unchanged, and the ECO stage of commit
-`e91147a`, which reads the route's DEF, sizes ten listed cells, repairs
-hold and routes the changed nets again (the stage that ran differs from
-that commit's in one comment), with a whole, recorded sign-off run. The top's come from run 33: the flow of commit
-`8976e67` on run 20's partition views, routed to no marker and merged with
-run 20's partition GDS, with a whole, recorded sign-off run and the
-measurements across the levels on its sign-off data and run 20's partition
-sign-off data. Nothing is signed off. The partition's run 34d is open, every
-failure on the pending list: 48 open nets that its ECO left (routing, LVS,
-parasitics), supply pins that the ECO left unconnected in its database
-(grid, and IR, which cannot run), hold at one list input, and slew and one
-capacitance. The top's run 33 is open on antennas, a clock slew at tt,
-slew and one capacitance at ss and the partition's verdict, as
-`signoff/pending` lists.
+run 35c: the route stage of run 17, unchanged, and the ECO stage of commit
+`b7d9e95`, which reads the route's DEF, sizes ten listed cells, routes the
+changed nets with guides for every net it opens, and takes no design repair
+or antenna round, with a whole, recorded sign-off run. The top's come from
+run 37: run 33's route (the flow of commit `8976e67` on run 20's partition
+views), merged with run 35c's partition GDS and signed off with run 35c's
+partition views in a whole, recorded run, and the measurements across the
+levels on the two sign-off runs' data. Nothing is signed off. The
+partition's run 35c is open on slew and capacitance at ss on three list
+input nets, every other check passing. The top's run 37 is open on
+antennas, a clock slew at tt, slew and one capacitance at ss, and the
+partition's verdict, as `signoff/pending` lists.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -48,23 +46,23 @@ slew and one capacitance at ss and the partition's verdict, as
 | mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | 02 |
 | mutants caught, partition (all / control) | 85% / 70% | 29 of 30 / 14 of 20 with the partition's own bench (`tb/lvd_acs_tb.sv`); 27 of 30 / 13 of 20 with the top's bench alone | 30 |
 | partition cells at first synthesis | nearest 16,000 over depths 2 to 4 | 14,986 at depth 3 | 01 |
-| partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | +0.251 ns; run 20: -0.1012 ns on the clock-gate enables from `rst_n` | 34d, 20 |
-| partition hold at ff | at least 0 | -0.0711 ns at ff and -0.0787 ns at tt, list_hi[71] to candidate[503], whose input buffer the ECO sized for slew (open); run 20: +0.082 ns | 34d, 20 |
-| partition slew and capacitance | within the limits | 19 pins over 1.5 ns (worst 1.514 ns) and 1 over the capacitance limit at ss (open); run 20: 23 pins, worst 1.631 ns, and 1 | 34d, 20 |
-| partition DRC, LVS, antennas, routing | clean | 0 DRC, no antenna violation; 48 open nets in the routing and LVS checks (open); run 20: all clean | 34d, 20 |
-| partition static IR drop | 1.0% | the check cannot run on run 34d (supply pins of the ECO's cells on no net); run 20 passed (0.017% in run 15) | 34d, 15 |
+| partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | +0.1027 ns, step_metric[14] to list_out[295]; run 34d: +0.251 ns with 48 nets open; run 20: -0.1012 ns | 35c, 34d, 20 |
+| partition hold at ff | at least 0 | +0.0786 ns; run 34d: -0.0787 ns (tt) on a net that its ECO left without a wire | 35c, 34d |
+| partition slew and capacitance | within the limits | 24 pins over 1.5 ns at ss (worst 2.047 ns) and 3 over the capacitance limit (worst 266.1 fF against 198.7), on three list input nets; none at tt or ff (open) | 35c |
+| partition DRC, LVS, antennas, routing | clean | clean: no DRC marker, no open or short, no antenna violation, no routing item; run 34d: 48 open nets | 35c, 34d |
+| partition static IR drop | 1.0% | 0.016% (VDD) and 0.018% (VSS) | 35c |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
 | top global route | no overflow, none at the spine | one track in run 33 (none in run 31), with the partitions' repeaters and the late repair's cells spread; run 25: 218, run 19: 490 | 33 |
-| top detailed route | no violations | no marker at the router's iteration 22; sign-off routing, DRC and LVS pass; antenna 517 nets (open); run 31: 131 markers at iteration 12, 122 items, DRC 28, LVS 14 shorts, antenna 451 | 33 |
-| top setup at ss and hold at ff | at least 0 | +1.376 ns and +0.040 ns (sign-off on the routed top); run 31: +1.436 ns and +0.026 ns | 33 |
-| top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 669 ps before the partitions' registers at ss, 200 ps at ff (routed; open); the tree balances to the partition view's clock tree path (2.180 ns), 0.49 ns short of the port registers' mean insertion in the partition's sign-off data (2.666 ns); run 31: 652 ps before, run 24: 392 ps after | 33 |
+| top detailed route | no violations | no marker at the router's iteration 22 (run 33); sign-off routing, DRC and LVS pass (run 37); antenna 517 nets (open); run 31: 131 markers at iteration 12, 122 items, DRC 28, LVS 14 shorts, antenna 451 | 33, 37 |
+| top setup at ss and hold at ff | at least 0 | +1.376 ns and +0.040 ns (sign-off on the routed top with run 35c's partition views; run 33 with run 20's gave the same); run 31: +1.436 ns and +0.026 ns | 37, 33 |
+| top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 717 ps before the partitions' registers at ss, 217 ps at ff (routed; open); the tree balances to the partition view's clock tree path (2.180 ns at ss in run 20's views), short of the port registers' mean insertion in the partition's sign-off data (2.704 ns in run 35c); run 33: 669 ps before | 37 |
 | top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 52.0% (crossbar), 53.3% (front end), 55.3% (output ring), banks' regions 45.7 to 70.0% | 33 |
-| top static IR drop | 2.0% | sign-off `ir` passes; 0.37% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM | 33 |
-| partition clock pins' spread | within 100 ps | 30 ps at ss, 14 ps at ff (routed top, a leg per pin); run 31: 14 and 5 ps | 33 |
-| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,105 um; least address-flight slack +6.815 ns at `u_bank3` at ss (routed, extracted) | 33 |
-| flat timing across both levels | at least 0 | func +0.414 ns at ss and +0.040 ns at ff; worst crossing between partitions +5.435 ns setup at ss and +0.563 ns hold at ff; shift passes at ss and ff (run 20's partition) | 33 |
-| scan shift through every chain | every bit | partition final netlist 1,384 bits; top routed netlist 7,676 bits in 12 chains | 08, 33 |
+| top static IR drop | 2.0% | sign-off `ir` passes; 0.37% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM; with the partition's own 0.02%, 0.39% and 0.42% in all | 37 |
+| partition clock pins' spread | within 100 ps | 31 ps at ss, 14 ps at ff (routed top, a leg per pin) | 37 |
+| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,105 um; least address-flight slack +6.815 ns at `u_bank3` at ss (routed, extracted) | 37 |
+| flat timing across both levels | at least 0 | func +0.103 ns at ss (inside the partition, as alone) and +0.040 ns at ff; worst crossing between partitions +5.525 ns setup at ss and +0.562 ns hold at ff; shift passes at ss and ff | 37 |
+| scan shift through every chain | every bit | partition final netlist 1,384 bits in 2 chains; top routed netlist 7,676 bits in 12 chains | 35c, 37 |
 | four-state reset simulation | no control output unknown | pass | CI |
 
 ## What is closed and what is open
@@ -74,58 +72,55 @@ table, the bit-exact model and its self-checks, the full-size RTL of both
 levels at list depth 3 (frozen, see the specification's RTL freeze section),
 the self-checking bench (all runs pass, 40 Mb/s sustained, 100% of lines),
 the partition from synthesis to a routed, filled GDS with its views and a
-recorded sign-off run (run 34d, open as listed below), the partition's
-own bench at its ports, with which its mutants pass (runs 30 and 34d), the
-top to GDS on the taller outline, routed without a marker, with a whole,
-recorded sign-off run (run 33, open as listed below), with setup, hold,
-routing, DRC, LVS, output timing, the crossings, the port registers' skew,
-IR, the grid, the bench on both netlists, coverage and mutants passing, the
-four-state reset simulation, the scan flush on both levels' final
-netlists, flat timing across both levels in both modes, the traceback
-latency and the hierarchy figures on the routed top, and the project's own
-checks of the hierarchy (`make check-flat-timing`, `check-traceback`,
-`check-hierarchy`).
+recorded sign-off run (run 35c) in which every check but `electrical`
+passes: setup, hold, routing, DRC, LVS, antennas, parasitics, the grid, IR,
+the bench, gate-level simulation, equivalence, coverage, mutants and
+clocks; the partition's own bench at its ports, with which its mutants pass
+(runs 30 and 35c); the top to GDS on the taller outline, routed without a
+marker, with a whole, recorded sign-off run on the partition's final views
+(run 37, open as listed below), with setup, hold, routing, DRC, LVS,
+output timing, the crossings, the port registers' skew, IR, the grid, the
+bench on both netlists, coverage and mutants passing; the four-state reset
+simulation, the scan flush on both levels' final netlists, flat timing
+across both levels in both modes, the traceback latency and the hierarchy
+figures on the routed top, and the project's own checks of the hierarchy
+(`make check-flat-timing`, `check-traceback`, `check-hierarchy`).
 
 Open, with figures in `signoff/pending` and the runs:
 
-- the partition (run 34d, open). Its ECO stage now reads the route
-  stage's DEF, whose wires the router takes up where it refused them from
-  the saved database (DRT-1010), and routes only the changed nets: 40
-  minutes where the full reroute of runs 20 to 28 took five to six hours. Setup
-  passes (+0.251 ns; run 20: -0.1012 ns). It is open on 48 nets that
-  carry no wire at all (routing, LVS, parasitics): the ECO destroyed their
-  wires and the router, which counts no marker for an unrouted net, did not
-  route them again; on 69,948 supply pins left on no net in the database,
-  since the DEF carries no global connection rules (grid, and IR, which
-  cannot run); on hold, -0.0787 ns at one list input whose buffer it sized
-  for slew, which its hold repair on placement parasitics did not see; and
-  on slew (19 pins, worst 1.514 ns) and one capacitance (199.4 fF against
-  198.7). Next: guides from a global route for every net whose wires the
-  ECO destroys, the global connection rules, and the sizing and hold repair
-  on the DEF-read wires extracted in the ECO's own session;
-- the top (run 33), routed without a marker at the router's 22nd
-  iteration: antenna (517 nets, 282 of them at partition pins, the worst
-  on the tie nets to the partitions' `part_index` pins), clock slew at tt
-  (5 pins at 221.93 ps, under a repeater that the clock wire repair put on
-  a leaf net before u_bank4's SRAM joined it), slew at ss (111 pins, worst
-  1.293 ns, on the partitions' list nets), one SRAM output's capacitance
-  (30.11 fF against 27.56) and levels, which waits for the partition's
-  PASS. Run 33 read run 20's partition views and GDS;
-- the top's registers on partition paths reach their clock 669 ps before
-  the partitions' registers at ss (run 33; run 24: 392 ps after), since the
-  partition view's clock tree path (2.180 ns at ss) is 0.49 ns shorter than
-  the port registers' mean insertion in the partition's own sign-off data;
-  setup and hold pass in flat timing across both levels;
+- the partition (run 35c), on `electrical` alone: slew at ss, 24 pins over
+  1.5 ns (worst 2.047 ns), and capacitance at ss, three pins (worst 266.1
+  fF against 198.7), on the nets of three list input buffers in the band
+  of input buffers and antenna diodes along the pin edges. Sizing them in
+  the ECO (run 35d), or letting design repair or antenna rounds work there
+  (runs 35 and 35b), routed nets there again and made others grow, with
+  setup misses of up to -0.247 ns; room in that band is the next step;
+- the top (run 37, run 33's route), on antenna (517 nets, 282 of them at
+  partition pins, the worst on the tie nets to the partitions'
+  `part_index` pins), clock slew at tt (5 pins at 221.93 ps under one
+  repeater), slew at ss (112 pins, worst 1.292 ns, on the partitions' list
+  nets), one SRAM output's capacitance (30.11 fF against 27.56) and levels,
+  which waits for the partition's PASS. A trial ECO stage on the top's
+  routed DEF (`make lvd-eco`, run 36), with a tie cell per `part_index`
+  pin, a clock repeater and an SRAM output buffer, left 113 router markers
+  between its new nets and the wires kept from the DEF, and stays outside
+  the sign-off chain;
+- the top's registers on partition paths reach their clock 717 ps before
+  the partitions' registers at ss (run 37), since the partition view's
+  clock tree path is shorter than the port registers' mean insertion in the
+  partition's own sign-off data; setup and hold pass in flat timing across
+  both levels;
 - `make signoff` from a clean checkout has not been run end to end: the
   partition's route stage takes three and a half hours and the top to GDS
   about two and a half, so the levels were built stage by stage over
-  several runs (runs 17 to 34);
+  several runs (runs 17 to 37), and the top's stages before its GDS were
+  built on run 20's partition views;
 - the floorplan check (`make lvd-check`) fails its bounding box, notch and
   spine arm items against the plan's outline, since the arms and channel
   grew to route (runs 10 to 19);
 - the die outline for locking as `die_area_um2`: the flow builds a bounding
   box of 3,049.8 x 2,842.4 um (8.67 mm2), 6.35 mm2 inside the L (runs 19
-  to 33), routed without a marker in run 33.
+  to 37), routed without a marker in run 33.
 
 ## Using the repository
 
@@ -142,6 +137,7 @@ every result and is the project's sign-off. The PDK is sky130A in
 | `make handoff` | GDS, netlists, SPEF, SDC, and the partition's LEF and Liberty in `build/handoff` |
 | `make lvd_acs-final` | the partition to GDS and views |
 | `make lvd-grt`, `make lvd-final` | the top through its global route, and to GDS |
+| `make lvd-eco` | the top's trial ECO on its routed DEF, outside the sign-off chain (run 36) |
 | `make check-reset` | the four-state reset simulation in Icarus |
 | `make check-scan-lvd_acs`, `check-scan-lvd` | the scan flush through every chain of a final netlist |
 | `make check-flat-timing`, `check-traceback`, `check-hierarchy` | flat timing across both levels, the traceback read at every bank, utilization, clock pins and IR split |
