@@ -252,6 +252,81 @@ foreach check $checks {
     puts "  partition alone [expr {$alone eq "" ? "has no sign-off figure yet" : "[ns $alone] ns in its sign-off report"}]"
 }
 
+# Clock arrivals across the boundary
+# The top's clock tree balances its registers on partition paths against the
+# partitions' registers. Here both are read in the one flat analysis, each
+# pin at the midpoint of its early and late rising arrival, so that the
+# partition's clock pin is driven by the top's own leg buffer and not by a
+# stand-in driver. A partner is a top register that starts a path into a
+# copy's inputs or ends a path from its outputs.
+proc latency {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq "" || abs($early) > 1e6 || abs($late) > 1e6} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+proc in_copy {name} {
+    foreach copy $::copies {
+        if {[string match $copy/* $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+set partners [dict create]
+foreach copy $copies {
+    foreach pin [get_fanin -to [get_pins $copy/* -filter "direction == input"] -startpoints_only -flat -trace_arcs enabled] {
+        set name [get_full_name $pin]
+        if {![in_copy $name] && ![$pin is_top_level_port] && [get_property $pin is_register_clock]} {
+            dict set partners [get_full_name [$pin instance]] 1
+        }
+    }
+    foreach pin [get_fanout -from [get_pins $copy/* -filter "direction == output"] -endpoints_only -flat -trace_arcs enabled] {
+        set name [get_full_name $pin]
+        if {![in_copy $name] && ![$pin is_top_level_port] && [get_property $pin lib_pin_name] eq "D"} {
+            dict set partners [get_full_name [$pin instance]] 1
+        }
+    }
+}
+set partner_times {}
+foreach cell [dict keys $partners] {
+    foreach pin [get_pins -quiet $cell/CLK] {
+        set value [latency $pin]
+        if {$value ne ""} {
+            lappend partner_times $value
+        }
+    }
+}
+set partition_times {}
+puts "\nclock arrivals at register clock pins"
+foreach copy $copies {
+    set times {}
+    foreach cell [dict get $registers $copy] {
+        foreach pin [get_pins -quiet [get_full_name $cell]/CLK] {
+            set value [latency $pin]
+            if {$value ne ""} {
+                lappend times $value
+            }
+        }
+    }
+    if {![llength $times]} {
+        fail "no register of $copy has a clock arrival"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "  %s: %d registers, mean arrival %s ns (%s to %s)" $copy [llength $times] [ns $mean] \
+        [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]]]
+    lappend partition_times {*}$times
+}
+if {![llength $partner_times]} {
+    fail "no top register on a partition path has a clock arrival"
+}
+set partner_mean [expr {[tcl::mathop::+ {*}$partner_times] / [llength $partner_times]}]
+set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
+puts [format "  top registers on partition paths: %d, mean arrival %s ns against the partitions' %s ns (%+.0f ps)" \
+    [llength $partner_times] [ns $partner_mean] [ns $partition_mean] [expr {1000 * ($partner_mean - $partition_mean)}]]
+
 puts ""
 if {[llength $failures]} {
     puts "FAIL: [join $failures {, }] below the limit of $min_slack ns (mode $mode, $corner[expr {$estimate ? ", estimate" : ""}])"

@@ -237,18 +237,11 @@ foreach pin [registers_of [concat $ends $starts]] {
     emit port_register [get_full_name $pin] [latency $pin]
 }
 
-# Clock pins of hardened partitions, and the top's registers that talk to them
+# Clock pins of hardened partitions
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "lvd_acs"} {
         continue
     }
     set name [$inst getName]
     emit partition_clock $name [latency [get_pins $name/clk]]
-    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set ends [data_ends [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled]]
-    set starts [get_fanin -to $inputs -startpoints_only -flat -trace_arcs enabled]
-    foreach pin [registers_of [concat $ends $starts]] {
-        emit partition_register $name [get_full_name $pin] [latency $pin]
-    }
 }

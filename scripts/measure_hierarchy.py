@@ -189,22 +189,22 @@ def main():
                            f"{len(ports)} port registers, {len(pins)} partition clock pins")
             continue
         internal = statistics.mean(registers)
-        print(f"  partition's own insertion: mean {internal:.3f} ns over {len(registers)} registers "
+        print(f"  partition's own insertion, alone with a buf_4 at its clock port: mean {internal:.3f} ns over {len(registers)} registers "
               f"({min(registers):.3f} to {max(registers):.3f})")
         for name, arrival in sorted(pins.items()):
-            print(f"  {name}: clock pin {arrival:.3f} ns + {internal:.3f} ns = {arrival + internal:.3f} ns to its registers")
+            print(f"  {name}: clock pin {arrival:.3f} ns")
         spread = 1000 * (max(pins.values()) - min(pins.values()))
         judge(spread <= options.pin_spread_ps, f"partition clock pins spread {spread:.0f} ps, limit {options.pin_spread_ps:g}")
         centre = statistics.mean(ports)
         skew = 1000 * max(abs(value - centre) for value in ports)
         judge(skew <= options.port_skew_ps, f"{len(ports)} partition port registers within {skew:.0f} ps of their mean, "
               f"limit {options.port_skew_ps:g}")
-        partners = [float(line[3]) for line in outer if line[0] == "partition_register"]
-        if partners:
-            insertion = statistics.mean(pins.values()) + internal
-            print(f"  top registers on partition paths: {len(set(line[2] for line in outer if line[0] == 'partition_register'))}, "
-                  f"mean {statistics.mean(partners):.3f} ns against the partitions' {insertion:.3f} ns "
-                  f"({1000 * (statistics.mean(partners) - insertion):+.0f} ps)")
+        # The top's registers on partition paths are set against the
+        # partitions' registers in flat timing (scripts/flat_timing.tcl),
+        # where the partition's clock pin has the top's own driver. The sum
+        # of pin and insertion would take the partition alone, whose SDC drives its clock port
+        # from a buf_4: on run 37's data that put the partitions' registers
+        # about 0.4 ns later than the flat analysis does.
 
     # IR drop
     print("\nstatic IR drop")
