@@ -74,8 +74,11 @@ set_propagated_clock [all_clocks]
 # puts repeaters on the register tree's wires longer than clock_wire_length;
 # the banks and the partition branch join afterwards and are balanced below.
 # Left to itself it takes the resizer's limit for the clock buffer, 7,631 um,
-# and repairs nothing.
-set clock_wire_length 600
+# and repairs nothing. At 600 um (runs 33 and 37) the repeater wire14019
+# still drove a net that ran 440 um south to two leaf buffers: 0.197 pF,
+# 0.171 pF of it wire, and 221.93 ps at their inputs at tt, so the limit is
+# 300 um.
+set clock_wire_length 300
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_length
 

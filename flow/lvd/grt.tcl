@@ -97,6 +97,18 @@ set spread_density 0.5
 spread_free_cells $added
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+
+# Hold on the global routes
+# The repairs above estimate wires from placement. In run 39b's global
+# route, read with the global route's parasitics, ten endpoints of the
+# crossbar and the candidate buffer stood under zero at ff (worst -0.06 ns,
+# u_traceback/crossbar[56]'s D), so hold is repaired once more on those
+# parasitics, and only the nets that it changes are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
+repair_timing -hold -hold_margin $hold_margin
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 check_placement
 global_connect
 

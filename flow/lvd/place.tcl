@@ -99,10 +99,159 @@ proc buffer_at_mouth {} {
     puts "spine mouth: $crossing nets cross, $buffered buffered"
 }
 
+# Tie cells at the partition pins
+# Synthesis ties each constant to one cell, so the four partitions'
+# part_index pins shared two tie nets that ran between partitions: on run
+# 33's route the one to u_acs2's part_index[0] stood at an antenna ratio of
+# 7,235 on met3, against 2,774. Each part_index pin gets a tie cell of its
+# own at the pin, which legalization puts beside it; the shared tie cells go.
+proc tie_partition_pins {} {
+    global block
+    set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+    set ties 0
+    set shared {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "lvd_acs"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match {part_index*} [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+                error "place: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a tie cell"
+            }
+            dict set shared [[$driver getInst] getName] $net
+            set port [[$driver getMTerm] getName]
+            set name "tie_[$inst getName]_[regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]"
+            set tie [odb::dbInst_create $block $tie_master $name]
+            set tie_net [odb::dbNet_create $block "${name}_net"]
+            [$tie findITerm $port] connect $tie_net
+            $iterm disconnect
+            $iterm connect $tie_net
+            lassign [$iterm getAvgXY] - x y
+            $tie setLocation $x $y
+            $tie setPlacementStatus PLACED
+            incr ties
+        }
+    }
+    dict for {name net} $shared {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+                odb::dbInst_destroy $inst
+            } else {
+                error "place: shared tie net [$net getName] still reaches [$inst getName]"
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+    puts "place: $ties tie cells at the partition pins, [dict size $shared] shared tie cells removed"
+}
+tie_partition_pins
+global_connect
+
+# SRAM outputs with far loads
+# The SRAM's view limits each output to 27.56 fF. Run 33's u_bank6 dout1[1]
+# drove one load 146 um away, which repair had left alone on placement
+# estimates, and its route carried 27.8 fF of wire: 30.11 fF at ss. An SRAM
+# output with a load farther than sram_buffer_distance from the pin gets a
+# buffer at the pin, which drives the net instead.
+set sram_buffer_distance 60.0
+set sram_buffer_cell sky130_fd_sc_hd__buf_4
+proc buffer_sram_outputs {} {
+    global block sram_buffer_distance sram_buffer_cell
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] - x0 y0
+            set far 0.0
+            set loads {}
+            foreach other [[$iterm getNet] getITerms] {
+                if {$other eq $iterm} {
+                    continue
+                }
+                lassign [$other getAvgXY] - x y
+                set far [expr {max($far, [um [expr {abs($x - $x0) + abs($y - $y0)}]])}]
+                lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+            }
+            if {$far <= $sram_buffer_distance || [llength [[$iterm getNet] getBTerms]] > 0} {
+                continue
+            }
+            insert_buffer -buffer_cell $sram_buffer_cell -load_pins $loads -location [list [um $x0] [um $y0]] \
+                -buffer_name sram_out_buffer -net_name sram_out
+            incr buffered
+        }
+    }
+    puts "place: $buffered SRAM outputs buffered at the pin"
+}
+buffer_sram_outputs
+
 # Repeaters and sizing
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 buffer_at_mouth
+legalize
+
+# Partition outputs
+# Run 37's sign-off read 112 pins over the 1.0 ns slew limit at ss, on nets
+# that a partition's list output drives: u_acs0's list_out[256] ran to its
+# own list_lo[256] pin and to a repeater 390 um south, and its route came to
+# 1,207 um and 0.270 pF, 1.23 ns at the output and 1.29 ns at the far pins.
+# Repair after the antenna rounds had left it at 0.496 ns on placement
+# estimates, under its 50% margin, as it had 690 other partition outputs
+# between 0.4 and 0.5 ns; routed wires on these nets came out about twice
+# their estimates, and the partition's output cannot be sized. Every
+# partition output whose estimated slew here is over partition_output_slew
+# gets a buffer at the pin, which drives the net instead.
+set partition_output_slew 0.3
+set partition_output_buffer sky130_fd_sc_hd__buf_6
+proc buffer_partition_outputs {} {
+    global block partition_output_slew partition_output_buffer
+    estimate_parasitics -placement
+    set selected {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "lvd_acs"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getBTerms]] > 0} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $partition_output_slew} {
+                lappend selected $iterm
+            }
+        }
+    }
+    foreach iterm $selected {
+        set loads {}
+        foreach other [[$iterm getNet] getITerms] {
+            if {$other ne $iterm} {
+                lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+            }
+        }
+        lassign [$iterm getAvgXY] - x y
+        insert_buffer -buffer_cell $partition_output_buffer -load_pins $loads -location [list [um $x] [um $y]] \
+            -buffer_name partition_out_buffer -net_name partition_out
+    }
+    puts "place: [llength $selected] partition outputs over $partition_output_slew ns buffered at the pin"
+}
+buffer_partition_outputs
 legalize
 
 # Timing repair

@@ -56,6 +56,11 @@ set strap5_macro_pitch 108.8
 
 # Placement
 set place_density 0.60
+# Repeaters at most max_wire_length um apart on the placement's estimates.
+# At 300 um (run 39a) the placement's repair put 8,887 repeaters on 5,602
+# nets, against 420 at 1,500 um, and the global route overflowed by 4,862
+# tracks in the spine's west arm; the list nets' slew is repaired at the
+# partition outputs instead (flow/lvd/place.tcl).
 set max_wire_length 1500
 set spine_buffer sky130_fd_sc_hd__buf_4
 set spine_margin 12.0
