@@ -1,18 +1,18 @@
 name,figure,value
 lvd,bench_decoded_mbps,40
-lvd,cell_area_um2,238289
+lvd,cell_area_um2,236553
 lvd,core_area_um2,8.60431e+06
 lvd,die_area_um2,8.66875e+06
-lvd,excepted_endpoints,6569
+lvd,excepted_endpoints,6523
 lvd,exceptions,18
-lvd,hold_slack_ns,0.03996
+lvd,hold_slack_ns,-0.001642
 lvd,max_delays_ns,50
 lvd,period_ns,12.5
-lvd,power_mw,148.331
-lvd,setup_slack_ns,1.37577
+lvd,power_mw,114.005
+lvd,setup_slack_ns,1.42498
 lvd,synth_cells,10663
-lvd,timed_endpoints,20509
-lvd,wire_length_um,4.40316e+06
+lvd,timed_endpoints,20490
+lvd,wire_length_um,4.39428e+06
 lvd_acs,bench_decoded_mbps,40
 lvd_acs,cell_area_um2,128665
 lvd_acs,core_area_um2,213980

@@ -74,11 +74,12 @@ set_propagated_clock [all_clocks]
 # puts repeaters on the register tree's wires longer than clock_wire_length;
 # the banks and the partition branch join afterwards and are balanced below.
 # Left to itself it takes the resizer's limit for the clock buffer, 7,631 um,
-# and repairs nothing. At 600 um (runs 33 and 37) the repeater wire14019
-# still drove a net that ran 440 um south to two leaf buffers: 0.197 pF,
-# 0.171 pF of it wire, and 221.93 ps at their inputs at tt, so the limit is
-# 300 um.
-set clock_wire_length 300
+# and repairs nothing. At 300 um in place of 600 (run 39) it put 53
+# repeaters on 17 nets in place of 19 on 10, the output logic's leaf in the
+# south arm came out 0.53 ns after the mean of the top's port registers at
+# ss, against 0.5 ns, and the clock slew miss of runs 33 and 37 stayed, since
+# it was a register left on an upper level (see below).
+set clock_wire_length 600
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length $clock_wire_length
 
@@ -121,8 +122,28 @@ foreach iterm $bank_clocks {
 # names clk's leaf nets clknet_leaf_N_clk and its upper levels clknet_..._clk.
 # The ring's shallow tree has no level of its own for the leaves (its nets
 # are clknet_..._ring_clk) and is left alone.
+#
+# The repeaters of repair_clock_nets split upper-level nets and give the
+# pieces names of their own: in runs 33 to 39 a register stayed on such a
+# piece, net14015 in run 33 and net15989 in run 39, which also fed leaf
+# buffers and ran 440 um south to a repeater, and its clock pin read 221.93
+# and 280.93 ps at tt, the only clock slew misses of those runs. A net
+# that feeds one of clk's tree buffers is therefore an upper level too,
+# whatever its name.
 proc clk_tree_net {net} {
-    return [expr {[string match clknet_*_clk [$net getName]] && ![string match *_ring_clk [$net getName]]}]
+    if {[string match *_ring_clk [$net getName]]} {
+        return 0
+    }
+    if {[string match clknet_*_clk [$net getName]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[$iterm isInputSignal] && [string match clkbuf_*_clk $name] && ![string match *_ring_clk $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 set leaves {}

@@ -98,15 +98,25 @@ spread_free_cells $added
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 
-# Hold on the global routes
-# The repairs above estimate wires from placement. In run 39b's global
-# route, read with the global route's parasitics, ten endpoints of the
-# crossbar and the candidate buffer stood under zero at ff (worst -0.06 ns,
-# u_traceback/crossbar[56]'s D), so hold is repaired once more on those
-# parasitics, and only the nets that it changes are routed again.
+# Slew and hold on the global routes
+# The repairs above estimate wires from placement. Run 39c's sign-off read
+# 77 pins over the 1.0 ns slew limit at ss, on nets that the last repair had
+# left at 0.34 to 0.49 ns on those estimates: routed, they came out 2.1 to
+# 3.1 times that, and 1.1 to 1.6 times their slew on the global route's
+# parasitics (place13048's net to u_acs2's list_lo[266]: 0.487, 1.129 and
+# 1.265 ns). Its hold at ff came out at -0.0016 ns (u_bank0's rd_data[6]
+# to u_traceback/crossbar[6]), where this stage had left every endpoint at
+# 0.05 ns or more on the global routes. Slew and capacitance are therefore repaired once more
+# on the global route's parasitics, with a slew margin of 40% for the
+# further 1.6 times, and hold with a margin of 0.1 ns; only the nets that
+# change are routed again.
+set grt_slew_margin 40
+set grt_cap_margin 20
+set grt_hold_margin 0.1
 estimate_parasitics -global_routing
 global_route -start_incremental -allow_congestion
-repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+repair_timing -hold -hold_margin $grt_hold_margin
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 check_placement
