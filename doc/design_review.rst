@@ -94,7 +94,10 @@ Serious
        iteration; run 31, with the late repair's cells spread as well: no
        overflow and 131 markers, 20 of them in the west arm; run 33, the
        same global route carried to the router's 22nd iteration: no
-       marker, and the sign-off routing, DRC and LVS checks pass; closed)
+       marker, and the sign-off routing, DRC and LVS checks pass; run 40,
+       with a buffer at each partition output: no overflow, no marker after
+       the router's 14th iteration, and routing, DRC and LVS passing at
+       sign-off, its congestion map in its record; closed)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -114,7 +117,11 @@ Serious
        iterations (run 27), and 131 with the late repair's cells spread
        too (run 31, 111 of them among the traceback's cells in the south
        arm); carried on to the router's 22nd iteration, no marker (run 33),
-       with routing, DRC and LVS passing at sign-off; closed
+       with routing, DRC and LVS passing at sign-off; repeaters every 300 um
+       (run 39a) overflowed the west arm by 4,745 tracks, and a buffer at
+       each of 1,912 partition outputs in their place routed without a
+       marker in 14 iterations, passing routing, DRC and LVS (run 40);
+       closed
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137
@@ -194,7 +201,11 @@ Lesser
        top has no SRAM pin over the SDC's 1.0 ns at any corner (worst
        0.68 ns at ss, ``u_bank5`` ``addr1[3]``, from the sign-off run's
        report) and none over its capacitance limit; its 785 pins over at
-       ss are on the partitions' list nets; open until a clean route
+       ss are on the partitions' list nets. Run 40, with a buffer at each
+       SRAM output that has a load over 60 um away (140 outputs): no SRAM
+       pin over its capacitance limit or over the SDC's 1.0 ns at any
+       corner, the address and mask pins held to the SDC's limit under
+       ``[[timing.macro_pin]]`` in place of the view's 0.04 ns; closed
    * - L9
      - Read address pins sit on each bank's side and far edge.
      - Gaps of about 60 um between banks carry them.
@@ -212,15 +223,18 @@ Lesser
        ``u_acs2/candidate[809]``) and +0.498 ns, with flat timing passing
        in both modes; run 37, with the partition of run 35c: +5.525 ns
        (``u_acs1/list_out[376]`` to ``u_acs2/candidate[808]``) and
-       +0.562 ns, passing in both modes
+       +0.562 ns, passing in both modes; run 40: +5.405 ns
+       (``u_acs1/list_out[375]`` to ``u_acs2/candidate[807]``) and
+       +0.579 ns, passing in both modes
    * - L11
      - Gated port registers in a partition spread 270 to 330 ps from the
        mean against 300 ps.
      - Clock gates placed and the tree built to hold the limit.
      - sign-off clocks check of the partition (run 08) and ``make
        check-hierarchy`` (run 18: port registers within 224 ps of their
-       mean at ss, 99 ps at ff; runs 22 and 24: 217 ps and 101 ps; run
-       37: 230 ps and 105 ps)
+       mean at ss, 99 ps at ff; runs 22 and 24: 217 ps and 101 ps; runs
+       37 and 40: 230 ps and 105 ps); the partition's sign-off clocks
+       check passes (run 35c, signed off again before run 40)
    * - L12
      - A front end at the north strip's east end puts ``bm_data`` 3.6 mm
        from P0.

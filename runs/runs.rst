@@ -49,4 +49,7 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 35   lvd_acs ECO, guides         sign-off (35c)  +0.1027        0.00         +0.079         -            1 (it. 20)      128,665
 36   lvd ECO trial on the DEF    ECO, stopped    -              -            -              -            113 (it. 20)    -
 37   lvd on 35c's partition      sign-off        +1.376         0.00         +0.040         1            0 (it. 22)      238,289
+38   lvd_acs ECO repeaters       ECO, discarded  -0.006 (eco)   -0.01 (eco)  +0.076 (eco)   -            3 (it. 20)      -
+39   lvd edits before route      sign-off (39c)  +1.425         0.00         -0.0016        0            0 (it. 13)      236,553
+40   lvd repairs on grt RC       sign-off        +0.905         0.00         +0.0598        0            0 (it. 14)      238,399
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -15,12 +15,12 @@ register ring node, and places four copies of one hardened partition
 The partition `lvd_acs` after its ECO (run 35c): 474 um square, list-bus
 pins on its own east and south edges, met4 straps, two scan chains.
 
-![lvd routed](runs/img/lvd_route_33.png)
+![lvd routed](runs/img/lvd_route_40.png)
 
-The routed top `lvd` (run 33): the four partition copies around the spine,
+The routed top `lvd` (run 40): the four partition copies around the spine,
 the eight banks in two rows with the crossbar fence between them, and the
 front end and output logic in the strips beside the banks. 3.05 x 2.84 mm
-bounding box; the router ended without a marker at its 22nd iteration.
+bounding box; the router ended without a marker at its 14th iteration.
 
 ## Targets and results
 
@@ -28,15 +28,16 @@ Figures come from the runs named in each row. The partition's come from
 run 35c: the route stage of run 17, unchanged, and the ECO stage of commit
 `b7d9e95`, which reads the route's DEF, sizes ten listed cells, routes the
 changed nets with guides for every net it opens, and takes no design repair
-or antenna round, with a whole, recorded sign-off run. The top's come from
-run 37: run 33's route (the flow of commit `8976e67` on run 20's partition
-views), merged with run 35c's partition GDS and signed off with run 35c's
-partition views in a whole, recorded run, and the measurements across the
-levels on the two sign-off runs' data. Nothing is signed off. The
-partition's run 35c is open on slew and capacitance at ss on three list
-input nets, every other check passing. The top's run 37 is open on
-antennas, a clock slew at tt, slew and one capacitance at ss, and the
-partition's verdict, as `signoff/pending` lists.
+or antenna round. Its GDS was streamed again before run 40 (the same
+layout, a new date in the file's header) and signed off again in a whole,
+recorded run, with the same verdict. The top's come from run 40: the flow
+of commit `734fc64` from synthesis, on run 35c's partition views, signed
+off in a whole, recorded run, and the measurements across the levels on the
+two sign-off runs' data. Nothing is signed off. The partition is open on
+slew and capacitance at ss on three list input nets, every other check
+passing. The top's run 40 is open on antennas, on slew at ss on two nets,
+and on the partition's verdict, as `signoff/pending` lists; every other
+check passes.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -53,16 +54,17 @@ partition's verdict, as `signoff/pending` lists.
 | partition static IR drop | 1.0% | 0.016% (VDD) and 0.018% (VSS) | 35c |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
-| top global route | no overflow, none at the spine | one track in run 33 (none in run 31), with the partitions' repeaters and the late repair's cells spread; run 25: 218, run 19: 490 | 33 |
-| top detailed route | no violations | no marker at the router's iteration 22 (run 33); sign-off routing, DRC and LVS pass (run 37); antenna 517 nets (open); run 31: 131 markers at iteration 12, 122 items, DRC 28, LVS 14 shorts, antenna 451 | 33, 37 |
-| top setup at ss and hold at ff | at least 0 | +1.376 ns and +0.040 ns (sign-off on the routed top with run 35c's partition views; run 33 with run 20's gave the same); run 31: +1.436 ns and +0.026 ns | 37, 33 |
-| top registers against the partitions' own insertion delay | balanced | the top's registers on partition paths 717 ps before the partitions' registers at ss, 217 ps at ff (routed; open); the tree balances to the partition view's clock tree path (2.180 ns at ss in run 20's views), short of the port registers' mean insertion in the partition's sign-off data (2.704 ns in run 35c); run 33: 669 ps before | 37 |
-| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 52.0% (crossbar), 53.3% (front end), 55.3% (output ring), banks' regions 45.7 to 70.0% | 33 |
-| top static IR drop | 2.0% | sign-off `ir` passes; 0.37% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM; with the partition's own 0.02%, 0.39% and 0.42% in all | 37 |
-| partition clock pins' spread | within 100 ps | 31 ps at ss, 14 ps at ff (routed top, a leg per pin) | 37 |
-| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,105 um; least address-flight slack +6.815 ns at `u_bank3` at ss (routed, extracted) | 37 |
-| flat timing across both levels | at least 0 | func +0.103 ns at ss (inside the partition, as alone) and +0.040 ns at ff; worst crossing between partitions +5.525 ns setup at ss and +0.562 ns hold at ff; shift passes at ss and ff | 37 |
-| scan shift through every chain | every bit | partition final netlist 1,384 bits in 2 chains; top routed netlist 7,676 bits in 12 chains | 35c, 37 |
+| top global route | no overflow, none at the spine | none, with a buffer at each of 1,912 partition outputs and 140 SRAM outputs (run 40, congestion map in its record); repeaters every 300 um in their place overflowed the spine's west arm by 4,862 tracks (run 39a); run 33: one track | 40, 39 |
+| top detailed route | no violations | no marker at the router's 14th iteration, 36 minutes at eight threads; sign-off routing, DRC and LVS pass; antenna 466 nets (open); run 33: 22 iterations and 1 h 47 min, antenna 517 | 40, 33 |
+| top setup at ss and hold at ff | at least 0 | +0.905 ns and +0.0598 ns (sign-off with run 35c's partition views); run 39c: +1.425 ns and -0.0016 ns; run 37: +1.376 ns and +0.040 ns | 40, 39, 37 |
+| top slew, capacitance and clock slew | within the limits | 22 pins over 1.0 ns at ss on two nets from partition output buffers to spine mouth buffers (worst 1.164 ns, open); no pin over its capacitance limit; clock slew 129.91 ps at tt against 150 ps; port registers within 0.263 ns of their mean at ss against 0.5 ns; run 37: 112 pins, an SRAM output at 30.11 fF and 221.93 ps | 40, 37 |
+| top registers against the partitions' own insertion delay | balanced | in flat timing, the top's 219 registers on partition paths reach their clock 290 ps before the partitions' registers at ss (4.005 against 4.295 ns) and 73 ps before at ff (open); the tree balances to the partition view's clock tree path (2.183 ns at ss), which leaves out the slew at the partition's clock pin. Run 37 read 717 ps by adding the partition's insertion measured alone, with a buf_4 at its clock port; flat, run 37 reads 233 ps | 40, 37 |
+| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 51.7% (crossbar), 53.6% (front end), 55.0% (output ring), banks' regions 44.9 to 65.9% | 40 |
+| top static IR drop | 2.0% | sign-off `ir` passes; 0.38% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM; with the partition's own 0.02%, 0.39% and 0.42% in all | 40 |
+| partition clock pins' spread | within 100 ps | 11 ps at ss, 7 ps at ff (routed top, a leg per pin) | 40 |
+| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,122 um; least address-flight slack +7.095 ns at `u_bank7` at ss (routed, extracted) | 40 |
+| flat timing across both levels | at least 0 | func +0.103 ns at ss (inside the partition, as alone) and +0.060 ns at ff; worst crossing between partitions +5.405 ns setup at ss and +0.579 ns hold at ff; shift passes at ss and ff | 40 |
+| scan shift through every chain | every bit | partition final netlist 1,384 bits in 2 chains; top routed netlist 7,676 bits in 12 chains | 35c, 40 |
 | four-state reset simulation | no control output unknown | pass | CI |
 
 ## What is closed and what is open
@@ -76,15 +78,16 @@ recorded sign-off run (run 35c) in which every check but `electrical`
 passes: setup, hold, routing, DRC, LVS, antennas, parasitics, the grid, IR,
 the bench, gate-level simulation, equivalence, coverage, mutants and
 clocks; the partition's own bench at its ports, with which its mutants pass
-(runs 30 and 35c); the top to GDS on the taller outline, routed without a
-marker, with a whole, recorded sign-off run on the partition's final views
-(run 37, open as listed below), with setup, hold, routing, DRC, LVS,
-output timing, the crossings, the port registers' skew, IR, the grid, the
-bench on both netlists, coverage and mutants passing; the four-state reset
-simulation, the scan flush on both levels' final netlists, flat timing
-across both levels in both modes, the traceback latency and the hierarchy
-figures on the routed top, and the project's own checks of the hierarchy
-(`make check-flat-timing`, `check-traceback`, `check-hierarchy`).
+(runs 30 and 35c); the top from synthesis to GDS on the partition's final
+views, routed without a marker, with a whole, recorded sign-off run (run
+40, open as listed below) in which setup, hold, routing, DRC, LVS, the
+clocks (tree, slew, port registers' skew), output timing, the crossings,
+IR, the grid, power, the bench on both netlists, gate-level simulation,
+equivalence, coverage and mutants pass; the four-state reset simulation,
+the scan flush on both levels' final netlists, flat timing across both
+levels in both modes, the traceback latency and the hierarchy figures on
+the routed top (`make check-flat-timing`, `check-traceback`,
+`check-hierarchy`).
 
 Open, with figures in `signoff/pending` and the runs:
 
@@ -92,35 +95,30 @@ Open, with figures in `signoff/pending` and the runs:
   1.5 ns (worst 2.047 ns), and capacitance at ss, three pins (worst 266.1
   fF against 198.7), on the nets of three list input buffers in the band
   of input buffers and antenna diodes along the pin edges. Sizing them in
-  the ECO (run 35d), or letting design repair or antenna rounds work there
-  (runs 35 and 35b), routed nets there again and made others grow, with
-  setup misses of up to -0.247 ns; room in that band is the next step;
-- the top (run 37, run 33's route), on antenna (517 nets, 282 of them at
-  partition pins, the worst on the tie nets to the partitions'
-  `part_index` pins), clock slew at tt (5 pins at 221.93 ps under one
-  repeater), slew at ss (112 pins, worst 1.292 ns, on the partitions' list
-  nets), one SRAM output's capacitance (30.11 fF against 27.56) and levels,
-  which waits for the partition's PASS. A trial ECO stage on the top's
-  routed DEF (`make lvd-eco`, run 36), with a tie cell per `part_index`
-  pin, a clock repeater and an SRAM output buffer, left 113 router markers
-  between its new nets and the wires kept from the DEF, and stays outside
-  the sign-off chain;
-- the top's registers on partition paths reach their clock 717 ps before
-  the partitions' registers at ss (run 37), since the partition view's
-  clock tree path is shorter than the port registers' mean insertion in the
-  partition's own sign-off data; setup and hold pass in flat timing across
-  both levels;
-- `make signoff` from a clean checkout has not been run end to end: the
-  partition's route stage takes three and a half hours and the top to GDS
-  about two and a half, so the levels were built stage by stage over
-  several runs (runs 17 to 37), and the top's stages before its GDS were
-  built on run 20's partition views;
+  the ECO (run 35d), a repeater halfway along each (run 38), or design
+  repair and antenna rounds there (runs 35 and 35b) routed nets in that
+  band again and made them or others grow; room in the band, from the
+  floorplan or the route stage, is the next step;
+- the top (run 40), on antennas (466 nets, 287 on met3, 219 at partition
+  pins and 13 at SRAM pins; the route stage takes no antenna round, and
+  none has been tried on the routes of runs 39 and 40), on slew at ss (22
+  pins on two nets from partition output buffers to spine mouth buffers,
+  worst 1.164 ns) and on `levels`, which waits for the partition's PASS.
+  The trial ECO stage on the top's routed DEF (`make lvd-eco`, run 36)
+  stays outside the sign-off chain; its edits now stand in the placement
+  stage (run 39);
+- the top's registers on partition paths reach their clock 290 ps before
+  the partitions' registers at ss and 73 ps at ff in flat timing (run 40),
+  since the tree balances to the partition view's clock tree path, written
+  with no slew at the partition's clock pin; setup and hold pass in flat
+  timing across both levels;
+- `make signoff` from a clean checkout: see the clean run below;
 - the floorplan check (`make lvd-check`) fails its bounding box, notch and
   spine arm items against the plan's outline, since the arms and channel
   grew to route (runs 10 to 19);
 - the die outline for locking as `die_area_um2`: the flow builds a bounding
   box of 3,049.8 x 2,842.4 um (8.67 mm2), 6.35 mm2 inside the L (runs 19
-  to 37), routed without a marker in run 33.
+  to 40), routed without a marker in runs 33, 39c and 40.
 
 ## Using the repository
 
