@@ -49,7 +49,7 @@ check passes.
 | partition cells at first synthesis | nearest 16,000 over depths 2 to 4 | 14,986 at depth 3 | 01 |
 | partition setup at ss, 5% OCV, 0.4 ns uncertainty | at least 0 | +0.1027 ns, step_metric[14] to list_out[295]; run 34d: +0.251 ns with 48 nets open; run 20: -0.1012 ns | 35c, 34d, 20 |
 | partition hold at ff | at least 0 | +0.0786 ns; run 34d: -0.0787 ns (tt) on a net that its ECO left without a wire | 35c, 34d |
-| partition slew and capacitance | within the limits | 24 pins over 1.5 ns at ss (worst 2.047 ns) and 3 over the capacitance limit (worst 266.1 fF against 198.7), on three list input nets; none at tt or ff (open) | 35c |
+| partition slew and capacitance | within the limits | 24 pins over 1.5 ns at ss (worst 2.047 ns) and 3 over the capacitance limit (worst 266.1 fF against 198.7), on three list input nets; none at tt or ff (open); repeaters on the three nets in the ECO moved the misses to two other list input nets (run 38, discarded) | 35c, 38 |
 | partition DRC, LVS, antennas, routing | clean | clean: no DRC marker, no open or short, no antenna violation, no routing item; run 34d: 48 open nets | 35c, 34d |
 | partition static IR drop | 1.0% | 0.016% (VDD) and 0.018% (VSS) | 35c |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
