@@ -52,4 +52,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 38   lvd_acs ECO repeaters       ECO, discarded  -0.006 (eco)   -0.01 (eco)  +0.076 (eco)   -            3 (it. 20)      -
 39   lvd edits before route      sign-off (39c)  +1.425         0.00         -0.0016        0            0 (it. 13)      236,553
 40   lvd repairs on grt RC       sign-off        +0.905         0.00         +0.0598        0            0 (it. 14)      238,399
+41   both, make signoff, clean   sign-off        +0.905         0.00         +0.0598        0            0 (it. 14)      238,399
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

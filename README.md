@@ -33,7 +33,9 @@ layout, a new date in the file's header) and signed off again in a whole,
 recorded run, with the same verdict. The top's come from run 40: the flow
 of commit `734fc64` from synthesis, on run 35c's partition views, signed
 off in a whole, recorded run, and the measurements across the levels on the
-two sign-off runs' data. Nothing is signed off. The partition is open on
+two sign-off runs' data. `make signoff` in a clean clone (run 41)
+rebuilt both levels and gave the same databases, verdicts and figures.
+Nothing is signed off. The partition is open on
 slew and capacitance at ss on three list input nets, every other check
 passing. The top's run 40 is open on antennas, on slew at ss on two nets,
 and on the partition's verdict, as `signoff/pending` lists; every other
@@ -87,7 +89,11 @@ equivalence, coverage and mutants pass; the four-state reset simulation,
 the scan flush on both levels' final netlists, flat timing across both
 levels in both modes, the traceback latency and the hierarchy figures on
 the routed top (`make check-flat-timing`, `check-traceback`,
-`check-hierarchy`).
+`check-hierarchy`); and `make signoff` in a clean clone (run 41), which
+rebuilt both levels to GDS in 4 h 32 min, wrote the route and ECO outputs
+of runs 17 and 35c and the databases and route of run 40 byte for byte,
+and ended with both sign-off verdicts OPEN, as above, and every own check
+passing.
 
 Open, with figures in `signoff/pending` and the runs:
 
@@ -112,7 +118,6 @@ Open, with figures in `signoff/pending` and the runs:
   since the tree balances to the partition view's clock tree path, written
   with no slew at the partition's clock pin; setup and hold pass in flat
   timing across both levels;
-- `make signoff` from a clean checkout: see the clean run below;
 - the floorplan check (`make lvd-check`) fails its bounding box, notch and
   spine arm items against the plan's outline, since the arms and channel
   grew to route (runs 10 to 19);
