@@ -53,5 +53,6 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 39   lvd edits before route      sign-off (39c)  +1.425         0.00         -0.0016        0            0 (it. 13)      236,553
 40   lvd repairs on grt RC       sign-off        +0.905         0.00         +0.0598        0            0 (it. 14)      238,399
 41   both, make signoff, clean   sign-off        +0.905         0.00         +0.0598        0            0 (it. 14)      238,399
+42   lvd 2nd slew pass, antenna  sign-off        +0.931         0.00         +0.0578        0            0 (it. 14)      241,475
 43   lvd_acs long list buffers   grt, stopped    -              -            -              4            -               -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -46,7 +46,11 @@ legalize
 file delete -force $report.congestion.rpt
 global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
     -congestion_report_file $report.congestion.rpt
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+
+# The second antenna repair was still converging at its fifth iteration in
+# run 40 (2,841, 1,469, 776, 468 and 359 diodes), and the route stage's
+# antenna check then found 466 nets over a ratio, so it takes up to ten.
+repair_antennas $diode_cell -iterations 10 -ratio_margin 30 -allow_congestion
 
 # Slew after the last antenna round
 # The diodes of that round come after repair_design. In run 24's global-route
@@ -110,15 +114,25 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report.
 # on the global route's parasitics, with a slew margin of 40% for the
 # further 1.6 times, and hold with a margin of 0.1 ns; only the nets that
 # change are routed again.
+#
+# The repair's own reroute and legalization change the global routes of the
+# nets around what it changed. On run 40's global-routed database, a repair
+# at the same margins found 41 nets over its slew target, among them
+# partition_out15047 (0.81 ns at spine_mouth_buffer13922, sign-off 1.16 ns)
+# and partition_out15523 (0.72 ns, sign-off 1.02 ns), the two nets over the
+# limit at sign-off. The repair therefore runs a second pass on the global
+# routes that the first one leaves.
 set grt_slew_margin 40
 set grt_cap_margin 20
 set grt_hold_margin 0.1
-estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-repair_timing -hold -hold_margin $grt_hold_margin
-legalize
-global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+foreach pass {1 2} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental -allow_congestion
+    repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+    repair_timing -hold -hold_margin $grt_hold_margin
+    legalize
+    global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
+}
 check_placement
 global_connect
 

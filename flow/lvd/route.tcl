@@ -57,8 +57,20 @@ route_clean $report.drc.rpt $route_iterations
 # Run 27's round on a route of 165 markers put in 2,772 diodes and 100
 # jumpers, and the router then started again from 61,349 markers and stood at
 # 13,658 after four iterations and 55 minutes, where the first route had
-# reached 3,295. The route stage therefore takes no antenna round, and the
-# sign-off antenna check gives what is left.
+# reached 3,295. Runs 39 and 40 took no round; their routes converged to no
+# marker in 13 and 14 iterations, and the sign-off antenna check then found
+# 443 and 466 nets over a ratio. Run 42 tried one round on its route, which
+# had converged to no marker with 451 nets over a ratio. With five
+# iterations of repair (the tool warns that only one serves on detailed
+# routes, GRT-0121) it put in 2,669 diodes and 99 jumpers, and the router
+# started again from 60,704 markers and stood at 7,535 after seven
+# iterations and an hour. With one iteration at a margin of 10% (1,451
+# diodes, a legalization of 923 cells) it started from 43,204 and stood
+# at 3,958 after seven iterations and 40 minutes, where the route before it
+# had reached 232. Both were stopped. A round reroutes the whole top at more
+# than the cost of the first route, so the stage takes none, and the
+# sign-off antenna check gives what is left. When a round is set, the
+# database before it is kept, so that the round can be judged against it.
 set route_marker_limit 1000
 set markers 0
 if {[file exists $report.drc.rpt]} {
@@ -74,7 +86,10 @@ set antenna_rounds [expr {$markers > $route_marker_limit ? 0 : $route_antenna_ro
 puts "route: $markers markers left, $antenna_rounds antenna rounds"
 set round 1
 while {[check_antennas -report_file $report.antenna.rpt] > 0 && $round <= $antenna_rounds} {
-    repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+    if {$round == 1} {
+        write_db $build/route_before_antennas.odb
+    }
+    repair_antennas $diode_cell -iterations 1 -ratio_margin 10 -allow_congestion
     route_clean $report.drc.rpt $route_iterations
     incr round
 }
