@@ -97,7 +97,9 @@ Serious
        marker, and the sign-off routing, DRC and LVS checks pass; run 40,
        with a buffer at each partition output: no overflow, no marker after
        the router's 14th iteration, and routing, DRC and LVS passing at
-       sign-off, its congestion map in its record; closed)
+       sign-off, its congestion map in its record; run 42, with a second
+       slew pass at the global route: the same, its map in its record;
+       closed)
    * - R9
      - Spine arms of 310 and 280 um carry about 820 and 740 crossing wires.
      - Arms sized from the cut counts, about 510 and 400 um, cluster about
@@ -120,8 +122,8 @@ Serious
        with routing, DRC and LVS passing at sign-off; repeaters every 300 um
        (run 39a) overflowed the west arm by 4,745 tracks, and a buffer at
        each of 1,912 partition outputs in their place routed without a
-       marker in 14 iterations, passing routing, DRC and LVS (run 40);
-       closed
+       marker in 14 iterations, passing routing, DRC and LVS (run 40, and
+       run 42 with a second slew pass at the global route); closed
    * - S1
      - After both resets each side waits for the other's configuration, or
        the two exchange unreset registers (a legal random value such as 137
@@ -205,7 +207,8 @@ Lesser
        SRAM output that has a load over 60 um away (140 outputs): no SRAM
        pin over its capacitance limit or over the SDC's 1.0 ns at any
        corner, the address and mask pins held to the SDC's limit under
-       ``[[timing.macro_pin]]`` in place of the view's 0.04 ns; closed
+       ``[[timing.macro_pin]]`` in place of the view's 0.04 ns; run 42:
+       the same, and no pin of the top over the SDC's 1.0 ns; closed
    * - L9
      - Read address pins sit on each bank's side and far edge.
      - Gaps of about 60 um between banks carry them.
@@ -225,7 +228,9 @@ Lesser
        (``u_acs1/list_out[376]`` to ``u_acs2/candidate[808]``) and
        +0.562 ns, passing in both modes; run 40: +5.405 ns
        (``u_acs1/list_out[375]`` to ``u_acs2/candidate[807]``) and
-       +0.579 ns, passing in both modes
+       +0.579 ns, passing in both modes; run 42: +5.459 ns (the same
+       pair) and +0.580 ns (``u_acs3/list_out[415]`` to
+       ``u_acs1/candidate[847]``), passing in both modes
    * - L11
      - Gated port registers in a partition spread 270 to 330 ps from the
        mean against 300 ps.
@@ -233,7 +238,7 @@ Lesser
      - sign-off clocks check of the partition (run 08) and ``make
        check-hierarchy`` (run 18: port registers within 224 ps of their
        mean at ss, 99 ps at ff; runs 22 and 24: 217 ps and 101 ps; runs
-       37 and 40: 230 ps and 105 ps); the partition's sign-off clocks
+       37, 40 and 42: 230 ps and 105 ps); the partition's sign-off clocks
        check passes (run 35c, signed off again before run 40)
    * - L12
      - A front end at the north strip's east end puts ``bm_data`` 3.6 mm

@@ -15,9 +15,9 @@ register ring node, and places four copies of one hardened partition
 The partition `lvd_acs` after its ECO (run 35c): 474 um square, list-bus
 pins on its own east and south edges, met4 straps, two scan chains.
 
-![lvd routed](runs/img/lvd_route_40.png)
+![lvd routed](runs/img/lvd_route_42.png)
 
-The routed top `lvd` (run 40): the four partition copies around the spine,
+The routed top `lvd` (run 42): the four partition copies around the spine,
 the eight banks in two rows with the crossbar fence between them, and the
 front end and output logic in the strips beside the banks. 3.05 x 2.84 mm
 bounding box; the router ended without a marker at its 14th iteration.
@@ -30,16 +30,17 @@ run 35c: the route stage of run 17, unchanged, and the ECO stage of commit
 changed nets with guides for every net it opens, and takes no design repair
 or antenna round. Its GDS was streamed again before run 40 (the same
 layout, a new date in the file's header) and signed off again in a whole,
-recorded run, with the same verdict. The top's come from run 40: the flow
-of commit `734fc64` from synthesis, on run 35c's partition views, signed
-off in a whole, recorded run, and the measurements across the levels on the
-two sign-off runs' data. `make signoff` in a clean clone (run 41)
-rebuilt both levels and gave the same databases, verdicts and figures.
-Nothing is signed off. The partition is open on
-slew and capacitance at ss on three list input nets, every other check
-passing. The top's run 40 is open on antennas, on slew at ss on two nets,
-and on the partition's verdict, as `signoff/pending` lists; every other
-check passes.
+recorded run, with the same verdict. The top's come from run 42: the flow
+of commit `1ea459b` (run 40's databases up to the clock tree, its global
+route and route stages again), on run 35c's partition views, signed off in
+a whole, recorded run, and the measurements across the levels on the two
+sign-off runs' data. `make signoff` in a clean clone (run 41, commit
+`60b1519`) rebuilt both levels and gave run 40's databases, verdicts and
+figures; it has not been run again since run 42's change to the top's
+global route stage. Nothing is signed off. The partition is open on slew
+and capacitance at ss on three list input nets, every other check
+passing. The top's run 42 is open on antennas and on the partition's
+verdict, as `signoff/pending` lists; every other check passes.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -56,17 +57,17 @@ check passes.
 | partition static IR drop | 1.0% | 0.016% (VDD) and 0.018% (VSS) | 35c |
 | partition utilization | 50% at the start | 49.4% at the floorplan, 61% routed | 06, 15 |
 | partition port registers against their mean clock arrival | within 300 ps | 224 ps at ss | 08 |
-| top global route | no overflow, none at the spine | none, with a buffer at each of 1,912 partition outputs and 140 SRAM outputs (run 40, congestion map in its record); repeaters every 300 um in their place overflowed the spine's west arm by 4,862 tracks (run 39a); run 33: one track | 40, 39 |
-| top detailed route | no violations | no marker at the router's 14th iteration, 36 minutes at eight threads; sign-off routing, DRC and LVS pass; antenna 466 nets (open); run 33: 22 iterations and 1 h 47 min, antenna 517 | 40, 33 |
-| top setup at ss and hold at ff | at least 0 | +0.905 ns and +0.0598 ns (sign-off with run 35c's partition views); run 39c: +1.425 ns and -0.0016 ns; run 37: +1.376 ns and +0.040 ns | 40, 39, 37 |
-| top slew, capacitance and clock slew | within the limits | 22 pins over 1.0 ns at ss on two nets from partition output buffers to spine mouth buffers (worst 1.164 ns, open); no pin over its capacitance limit; clock slew 129.91 ps at tt against 150 ps; port registers within 0.263 ns of their mean at ss against 0.5 ns; run 37: 112 pins, an SRAM output at 30.11 fF and 221.93 ps | 40, 37 |
-| top registers against the partitions' own insertion delay | balanced | in flat timing, the top's 219 registers on partition paths reach their clock 290 ps before the partitions' registers at ss (4.005 against 4.295 ns) and 73 ps before at ff (open); the tree balances to the partition view's clock tree path (2.183 ns at ss), which leaves out the slew at the partition's clock pin. Run 37 read 717 ps by adding the partition's insertion measured alone, with a buf_4 at its clock port; flat, run 37 reads 233 ps | 40, 37 |
-| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 51.7% (crossbar), 53.6% (front end), 55.0% (output ring), banks' regions 44.9 to 65.9% | 40 |
-| top static IR drop | 2.0% | sign-off `ir` passes; 0.38% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM; with the partition's own 0.02%, 0.39% and 0.42% in all | 40 |
-| partition clock pins' spread | within 100 ps | 11 ps at ss, 7 ps at ff (routed top, a leg per pin) | 40 |
-| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,122 um; least address-flight slack +7.095 ns at `u_bank7` at ss (routed, extracted) | 40 |
-| flat timing across both levels | at least 0 | func +0.103 ns at ss (inside the partition, as alone) and +0.060 ns at ff; worst crossing between partitions +5.405 ns setup at ss and +0.579 ns hold at ff; shift passes at ss and ff | 40 |
-| scan shift through every chain | every bit | partition final netlist 1,384 bits in 2 chains; top routed netlist 7,676 bits in 12 chains | 35c, 40 |
+| top global route | no overflow, none at the spine | none, with a buffer at each of 1,912 partition outputs and 140 SRAM outputs (runs 40 and 42, congestion maps in their records); repeaters every 300 um in their place overflowed the spine's west arm by 4,862 tracks (run 39a); run 33: one track | 42, 40, 39 |
+| top detailed route | no violations | no marker at the router's 14th iteration (runs 40 and 42); sign-off routing, DRC and LVS pass; antenna 451 nets (open); an antenna round on the routed top restarted the router over the whole top (43,204 markers, 3,958 after seven iterations) and was stopped (run 42); run 40: antenna 466 | 42, 40 |
+| top setup at ss and hold at ff | at least 0 | +0.931 ns and +0.0578 ns (sign-off with run 35c's partition views); run 40: +0.905 ns and +0.0598 ns; run 39c: +1.425 ns and -0.0016 ns | 42, 40, 39 |
+| top slew, capacitance and clock slew | within the limits | no pin over its slew or capacitance limit (sign-off electrical passes); clock slew 128.89 ps at tt against 150 ps; port registers within 0.279 ns of their mean at ss against 0.5 ns; run 40: 22 pins over 1.0 ns at ss on two nets (worst 1.164 ns), 129.91 ps and 0.263 ns | 42, 40 |
+| top registers against the partitions' own insertion delay | balanced | in flat timing, the top's 219 registers on partition paths reach their clock 245 ps before the partitions' registers at ss (4.010 against 4.255 ns) and 54 ps before at ff (open; run 40: 290 and 73 ps); the tree balances to the partition view's clock tree path (2.183 ns at ss), which leaves out the slew at the partition's clock pin. Run 37 read 717 ps by adding the partition's insertion measured alone, with a buf_4 at its clock port; flat, run 37 reads 233 ps | 42, 40, 37 |
+| top logic regions' utilization | 46% at the start | 45.9 to 46.0% at the floorplan; routed 51.7% (crossbar), 53.6% (front end), 55.0% (output ring), banks' regions 44.9 to 65.9% (the same to a tenth in runs 40 and 42) | 42, 40 |
+| top static IR drop | 2.0% | sign-off `ir` passes; 0.38% (VDD) and 0.40% (VSS) at the partition pins, 0.49% worst at `u_bank0`'s SRAM; with the partition's own 0.02%, 0.39% and 0.42% in all | 42 |
+| partition clock pins' spread | within 100 ps | 8 ps at ss, 4 ps at ff (routed top, a leg per pin); run 40: 11 and 7 ps | 42, 40 |
+| traceback read latency at the farthest bank | four cycles | four cycles at every bank; farthest `u_bank7`, 2,122 um; least address-flight slack +7.039 ns at `u_bank7` at ss (routed, extracted) | 42 |
+| flat timing across both levels | at least 0 | func +0.103 ns at ss (inside the partition, as alone) and +0.058 ns at ff; worst crossing between partitions +5.459 ns setup at ss and +0.580 ns hold at ff; shift passes at ss and ff | 42 |
+| scan shift through every chain | every bit | partition final netlist 1,384 bits in 2 chains; top routed netlist 7,676 bits in 12 chains | 35c, 42 |
 | four-state reset simulation | no control output unknown | pass | CI |
 
 ## What is closed and what is open
@@ -82,10 +83,10 @@ the bench, gate-level simulation, equivalence, coverage, mutants and
 clocks; the partition's own bench at its ports, with which its mutants pass
 (runs 30 and 35c); the top from synthesis to GDS on the partition's final
 views, routed without a marker, with a whole, recorded sign-off run (run
-40, open as listed below) in which setup, hold, routing, DRC, LVS, the
-clocks (tree, slew, port registers' skew), output timing, the crossings,
-IR, the grid, power, the bench on both netlists, gate-level simulation,
-equivalence, coverage and mutants pass; the four-state reset simulation,
+42, open as listed below) in which setup, hold, slew and capacitance,
+routing, DRC, LVS, the clocks (tree, slew, port registers' skew), output
+timing, the crossings, IR, the grid, power, the bench on both netlists,
+gate-level simulation, equivalence, coverage and mutants pass; the four-state reset simulation,
 the scan flush on both levels' final netlists, flat timing across both
 levels in both modes, the traceback latency and the hierarchy figures on
 the routed top (`make check-flat-timing`, `check-traceback`,
@@ -103,18 +104,25 @@ Open, with figures in `signoff/pending` and the runs:
   of input buffers and antenna diodes along the pin edges. Sizing them in
   the ECO (run 35d), a repeater halfway along each (run 38), or design
   repair and antenna rounds there (runs 35 and 35b) routed nets in that
-  band again and made them or others grow; room in the band, from the
-  floorplan or the route stage, is the next step;
-- the top (run 40), on antennas (466 nets, 287 on met3, 219 at partition
-  pins and 13 at SRAM pins; the route stage takes no antenna round, and
-  none has been tried on the routes of runs 39 and 40), on slew at ss (22
-  pins on two nets from partition output buffers to spine mouth buffers,
-  worst 1.164 ns) and on `levels`, which waits for the partition's PASS.
+  band again and made them or others grow. The three nets are 2.5 to 3.4
+  times as long after the ECO as after the route stage, lengthened by the
+  ECO's own detailed route, and a buf_4 at each list input far from its
+  load overflowed the band at the global route (run 43); room in the band,
+  from the floorplan, is the next step;
+- the top (run 42), on antennas (451 nets, 283 on met3, 209 at partition
+  pins and 12 at SRAM pins) and on `levels`, which waits for the
+  partition's PASS. More iterations of the global route stage's antenna
+  repair changed little (run 40: 466 nets), since the nets over the limit
+  are those whose detailed wires differ from their global routes, and an
+  antenna round on the routed top made the router start again over the
+  whole top and was stopped twice (run 42); a round with its own
+  iteration budget, or diodes placed without moving routed cells, is the
+  next step.
   The trial ECO stage on the top's routed DEF (`make lvd-eco`, run 36)
   stays outside the sign-off chain; its edits now stand in the placement
   stage (run 39);
-- the top's registers on partition paths reach their clock 290 ps before
-  the partitions' registers at ss and 73 ps at ff in flat timing (run 40),
+- the top's registers on partition paths reach their clock 245 ps before
+  the partitions' registers at ss and 54 ps at ff in flat timing (run 42),
   since the tree balances to the partition view's clock tree path, written
   with no slew at the partition's clock pin; setup and hold pass in flat
   timing across both levels;
@@ -123,7 +131,7 @@ Open, with figures in `signoff/pending` and the runs:
   grew to route (runs 10 to 19);
 - the die outline for locking as `die_area_um2`: the flow builds a bounding
   box of 3,049.8 x 2,842.4 um (8.67 mm2), 6.35 mm2 inside the L (runs 19
-  to 40), routed without a marker in runs 33, 39c and 40.
+  to 42), routed without a marker in runs 33, 39c, 40 and 42.
 
 ## Using the repository
 
