@@ -55,4 +55,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 41   both, make signoff, clean   sign-off        +0.905         0.00         +0.0598        0            0 (it. 14)      238,399
 42   lvd 2nd slew pass, antenna  sign-off        +0.931         0.00         +0.0578        0            0 (it. 14)      241,475
 43   lvd_acs long list buffers   grt, stopped    -              -            -              4            -               -
+44   lvd antenna round from DEF  trial, stopped  -              -            -              -            7,488 (it. 20)  -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -115,9 +115,12 @@ Open, with figures in `signoff/pending` and the runs:
   repair changed little (run 40: 466 nets), since the nets over the limit
   are those whose detailed wires differ from their global routes, and an
   antenna round on the routed top made the router start again over the
-  whole top and was stopped twice (run 42); a round with its own
-  iteration budget, or diodes placed without moving routed cells, is the
-  next step.
+  whole top, since every net keeps its guides there, and was stopped twice
+  (run 42). Routing only the repaired nets on the route's DEF, with a
+  diode at each of the 498 pins and every other wire held, stood at 7,488
+  markers, mostly shorts against held wires (run 44). The nets must be
+  protected before the detailed route, or the round must let the router
+  move the wires around them.
   The trial ECO stage on the top's routed DEF (`make lvd-eco`, run 36)
   stays outside the sign-off chain; its edits now stand in the placement
   stage (run 39);
