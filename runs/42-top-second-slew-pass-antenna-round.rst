@@ -84,9 +84,13 @@ The result kept is the route before the round: the route stage writes its
 database before a round, and the stage's closing steps (antenna report,
 fill, supply connection, placement check, database, DEF and netlist) were
 run on it, as the stage with no round runs them. ``make`` with the
-committed flow runs the route stage with no round, whose route repeats
-the one above at eight threads (the two tries repeated each other's
-markers exactly up to the round).
+committed flow runs the route stage with no round. To check that, the top
+was built again in a clean clone of commit ``cd29584`` (``make lvd-final``
+at the default threads, with the partition's build of run 35c copied in):
+its synthesis netlist, every stage database, and the route's database,
+DEF and netlist came out byte for byte as this run's, and its GDS the
+same apart from the date fields of its library and structure headers. The
+route took 33 minutes there, beside the trials of run 44 and a CI run.
 
 Sign-off
 --------

@@ -36,8 +36,10 @@ route and route stages again), on run 35c's partition views, signed off in
 a whole, recorded run, and the measurements across the levels on the two
 sign-off runs' data. `make signoff` in a clean clone (run 41, commit
 `60b1519`) rebuilt both levels and gave run 40's databases, verdicts and
-figures; it has not been run again since run 42's change to the top's
-global route stage. Nothing is signed off. The partition is open on slew
+figures; since run 42's change to the top's global route stage, the top
+alone was built again in a clean clone (commit `cd29584`, the partition's
+build copied in) and came out byte for byte as run 42, its GDS apart from
+the header dates, but `make signoff` has not been run again whole. Nothing is signed off. The partition is open on slew
 and capacitance at ss on three list input nets, every other check
 passing. The top's run 42 is open on antennas and on the partition's
 verdict, as `signoff/pending` lists; every other check passes.
