@@ -14,7 +14,7 @@ LVD_RTL ?= $(sort $(wildcard rtl/*.sv))
 # gate and diffusion areas behind each pin, summed from the partition's final
 # netlist, so that antenna repair and the antenna check see the nets into it.
 LVD_ACS_ABSTRACT ?= build/lvd_acs/lvd_acs.lef
-LVD_ACS_NETLIST ?= build/lvd_acs/7_eco.v
+LVD_ACS_NETLIST ?= build/lvd_acs/6_final.v
 LVD_ACS_LEF := $(LVD_BUILD)/views/lvd_acs.lef
 LVD_ACS_LIB_SLOW ?= build/lvd_acs/lvd_acs_ss.lib
 LVD_ACS_LIB_FAST ?= build/lvd_acs/lvd_acs_ff.lib
@@ -130,7 +130,7 @@ $(LVD_BUILD)/stamps/route: flow/common/route_clean.tcl
 # rounds on the marked nets left as they were), so lvd-final and the
 # sign-off read the route stage's database.
 LVD_ECO_ACS_ABSTRACT ?= build/lvd_acs/lvd_acs.lef
-LVD_ECO_ACS_NETLIST ?= build/lvd_acs/7_eco.v
+LVD_ECO_ACS_NETLIST ?= build/lvd_acs/6_final.v
 LVD_ECO_ACS_LIB_SLOW ?= build/lvd_acs/lvd_acs_ss.lib
 LVD_ECO_ACS_LIB_FAST ?= build/lvd_acs/lvd_acs_ff.lib
 LVD_ECO_ACS_LEF := $(LVD_BUILD)/views/eco/lvd_acs.lef

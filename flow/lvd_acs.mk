@@ -21,7 +21,7 @@ LVD_ACS_EARLY_DB := $(ACS_BUILD)/global_place.odb
 LVD_ACS_FLOORPLAN_CHECK := openroad -python -no_splash -exit scripts/check_floorplan_acs.py $(ACS_BUILD)
 
 .PHONY: lvd_acs-synth lvd_acs-scan lvd_acs-floorplan lvd_acs-pdn lvd_acs-global-place lvd_acs-place \
-	lvd_acs-cts lvd_acs-grt lvd_acs-route lvd_acs-eco lvd_acs-gds lvd_acs-views lvd_acs-final lvd_acs-ci lvd_acs-check lvd_acs-depths lvd_acs-clean lvd_acs-force
+	lvd_acs-cts lvd_acs-grt lvd_acs-route lvd_acs-gds lvd_acs-views lvd_acs-final lvd_acs-ci lvd_acs-check lvd_acs-depths lvd_acs-clean lvd_acs-force
 .DELETE_ON_ERROR:
 
 lvd_acs-synth: $(ACS_BUILD)/1_synth.v
@@ -33,7 +33,6 @@ lvd_acs-place: $(ACS_BUILD)/place.odb
 lvd_acs-cts: $(ACS_BUILD)/cts.odb
 lvd_acs-grt: $(ACS_BUILD)/grt.odb
 lvd_acs-route: $(ACS_BUILD)/6_final.odb
-lvd_acs-eco: $(ACS_BUILD)/7_eco.odb
 lvd_acs-gds: $(ACS_BUILD)/lvd_acs.gds
 lvd_acs-views: $(ACS_BUILD)/lvd_acs.lef $(ACS_BUILD)/lvd_acs_ss.lib $(ACS_BUILD)/lvd_acs_tt.lib $(ACS_BUILD)/lvd_acs_ff.lib
 lvd_acs-final: lvd_acs-gds lvd_acs-views
@@ -138,38 +137,18 @@ $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final.def $(ACS_BUILD)/6_final.v $(ACS_B
 		$(ACS_PICTURE) > $(ACS_BUILD)/logs/route_picture.log 2>&1
 	test -s $(ACS_BUILD)/route.png -a -s $(ACS_BUILD)/route_corner.png
 
-# Sizing ECO on the routed layout
-# It reads the route stage's DEF, sizes the cells that flow/lvd_acs/eco_cells.tcl
-# lists (made by flow/lvd_acs/eco_list.tcl from the route stage's extracted
-# database), routes their nets again with antenna rounds, and gives the
-# sign-off database.
-$(ACS_BUILD)/stamps/eco: $(ACS_BUILD)/6_final.def \
-	flow/lvd_acs/eco.tcl flow/lvd_acs/eco_cells.tcl flow/common/eco_route.tcl flow/common/rename_cells.tcl \
-	flow/common/route_clean.tcl flow/common/eco_detail_route.tcl flow/common/eco_extract.tcl \
-	flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
-ACS_SETTINGS_eco = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
-
-$(ACS_BUILD)/7_eco.odb $(ACS_BUILD)/7_eco.def $(ACS_BUILD)/7_eco.v &: $(ACS_BUILD)/stamps/eco | $(ACS_BUILD)/logs
-	set -o pipefail; ECO_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib" \
-		ECO_LEFS="$(ACS_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ACS_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef" \
-		ECO_DEF=$(ACS_BUILD)/6_final.def ECO_SPEF_SS=$(ACS_BUILD)/eco_in_ss.spef ECO_SPEF_FF=$(ACS_BUILD)/eco_in_ff.spef \
-		$(ACS_OPENROAD) flow/common/eco_extract.tcl $(ACS_LOG)/eco_extract.log
-	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/eco.tcl $(ACS_LOG)/eco.log
-	PICTURE_DB=$(ACS_BUILD)/7_eco.odb PICTURE_PNG=$(ACS_BUILD)/eco.png $(ACS_PICTURE) > $(ACS_BUILD)/logs/eco_picture.log 2>&1
-	test -s $(ACS_BUILD)/eco.png
-
 # GDS
 # KLayout reads the LEFs that its technology file names relative to the DEF,
 # so a run-time copy of the platform's file names them from the build folder.
 ACS_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 
-$(ACS_BUILD)/stamps/gds: $(ACS_BUILD)/7_eco.def flow/common/gds_picture.py
+$(ACS_BUILD)/stamps/gds: $(ACS_BUILD)/6_final.def flow/common/gds_picture.py
 
 $(ACS_BUILD)/lvd_acs.gds: $(ACS_BUILD)/stamps/gds | $(ACS_BUILD)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ACS_PLATFORM)/sky130hd.lyt \
 		--output $(ACS_BUILD)/klayout.lyt --reference-dir $(ACS_BUILD) \
 		--lef-files $(ACS_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(ACS_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
-	set -o pipefail; klayout -zz -rd design_name=lvd_acs -rd in_def=$(ACS_BUILD)/7_eco.def \
+	set -o pipefail; klayout -zz -rd design_name=lvd_acs -rd in_def=$(ACS_BUILD)/6_final.def \
 		-rd in_files=$(ACS_PLATFORM)/gds/sky130_fd_sc_hd.gds -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(ACS_BUILD)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py $(ACS_LOG)/gds.log
 	klayout -zz -rd gds=$@ -rd png=$(ACS_BUILD)/gds.png -rd lyp=$(ACS_PLATFORM)/sky130hd.lyp \
@@ -178,7 +157,7 @@ $(ACS_BUILD)/lvd_acs.gds: $(ACS_BUILD)/stamps/gds | $(ACS_BUILD)/logs
 
 # Views for the top from the routed layout, each corner in a session of its
 # own; the ss session writes the abstract too
-$(ACS_BUILD)/stamps/views: $(ACS_BUILD)/7_eco.odb flow/lvd_acs/views.tcl flow/common/open.tcl $(ACS_FUNC_SDC)
+$(ACS_BUILD)/stamps/views: $(ACS_BUILD)/6_final.odb flow/lvd_acs/views.tcl flow/common/open.tcl $(ACS_FUNC_SDC)
 
 $(ACS_BUILD)/lvd_acs.lef $(ACS_BUILD)/lvd_acs_ss.lib $(ACS_BUILD)/lvd_acs_tt.lib $(ACS_BUILD)/lvd_acs_ff.lib &: \
 		$(ACS_BUILD)/stamps/views | $(ACS_BUILD)/logs

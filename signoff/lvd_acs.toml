@@ -4,7 +4,7 @@ design = "designs/lvd_acs.json"
 
 [files]
 synth = "build/lvd_acs/1_synth.v"
-odb = "build/lvd_acs/7_eco.odb"
+odb = "build/lvd_acs/6_final.odb"
 gds = "build/lvd_acs/lvd_acs.gds"
 
 # Port budgets of the recursion crossing, the same in all four placements

@@ -46,7 +46,11 @@ report_to $build/cts_before_repair.rpt {
 # Repair
 # The hold margin covers the change from placement estimates to extracted
 # wires, which sign-off reads one corner at a time.
-repair_design
+# The clock gates moved to their registers' centre, so their enables are long
+# nets, and a buffer can go ahead of a gate only while the gate is free.
+unset_dont_touch $clock_gates
+repair_design -max_wire_length $max_wire_length
+set_dont_touch $clock_gates
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.1
 detailed_placement
 optimize_mirroring

@@ -9,6 +9,15 @@ open_design -db $build/cts.odb -sdc constraints/lvd_acs.func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Design repair with the long-net limit
+# A buffer can go ahead of a clock gate's enable only while the gate is free.
+set clock_gates [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]
+proc repair_long_nets {args} {
+    unset_dont_touch $::clock_gates
+    repair_design -max_wire_length $::max_wire_length {*}$args
+    set_dont_touch $::clock_gates
+}
+
 # Global route
 # Vertical tracks bind here: the pins' wires leave the south edge on met2 and
 # met4, while met3 stays under half used. The platform's 0.2 on every layer
@@ -28,7 +37,7 @@ close $congestion
 
 # Repair on global routes
 estimate_parasitics -global_routing
-repair_design
+repair_long_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -53,7 +62,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 # over (run 17a), so this repair keeps a margin of 30% for the diodes that
 # later rounds add, and a last repair follows the last round.
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 30
+repair_long_nets -slew_margin 30 -cap_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -61,7 +70,7 @@ if {[check_antennas]} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
 }
 estimate_parasitics -global_routing
-repair_design
+repair_long_nets
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

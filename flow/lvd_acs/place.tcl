@@ -65,8 +65,11 @@ foreach port {rst_n scan_en} {
 }
 
 # Repair
+# Long nets get repeaters here, before the router sees them. The list input
+# nets run up to 500 um from their pins, and routed unbuffered they took the
+# route's antenna diodes and detours and missed the slew limit (run 35c).
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup
 
 # Supplies of the new buffers

@@ -1,6 +1,7 @@
 # lvd_acs detailed routing: detailed route, antennas and fill
 
 source flow/common/open.tcl
+source flow/common/rename_cells.tcl
 source flow/lvd_acs/settings.tcl
 set build $::env(BUILD_DIR)
 
@@ -23,6 +24,9 @@ check_antennas -report_file $build/route_antennas.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement
 global_connect
+
+# Cells that share a net's name
+puts "route: [rename_clashing_cells] cells renamed"
 
 # Final database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.

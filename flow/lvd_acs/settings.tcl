@@ -30,3 +30,4 @@ set place_density 0.60
 set signal_layers met1-met4
 set clock_layers met3-met4
 set list_input_buffer sky130_fd_sc_hd__buf_1
+set max_wire_length 200

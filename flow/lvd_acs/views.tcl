@@ -6,7 +6,7 @@ set corner $::env(VIEW_CORNER)
 
 # One corner a session
 # With several corners loaded, every view would get the slow clock-to-output.
-open_design -db $build/7_eco.odb -corners [list $corner]
+open_design -db $build/6_final.odb -corners [list $corner]
 
 # Extracted wires
 array set rc {ss max tt nom ff min}
