@@ -59,13 +59,17 @@ COMMA := ,
 # build/signoff/PART.pass or .fail and its log, so a failing part does not hide
 # the others, and the summary fails when any part failed. The parts run one
 # after another in the order listed.
-SIGNOFF_PARTS := signoff-lvd_acs signoff-lvd check-reset check-scan-lvd_acs check-scan-lvd \
+# `signoff run` exits 0 on an OPEN verdict too, so the summary reads each
+# level's verdict from its report.json and passes the level only on PASS.
+SIGNOFF_LEVELS := lvd_acs lvd
+SIGNOFF_PARTS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-reset check-scan-lvd_acs check-scan-lvd \
 	check-flat-timing check-traceback check-hierarchy
+SIGNOFF_VERDICTS := $(foreach level,$(SIGNOFF_LEVELS),--level signoff-$(level)=build/signoff/$(level)/report.json)
 
 signoff:
 	@mkdir -p build/signoff && rm -f build/signoff/*.pass build/signoff/*.fail
 	-@$(MAKE) --no-print-directory -k $(addprefix record-,$(SIGNOFF_PARTS))
-	@python3 scripts/ci_summary.py build/signoff $(SIGNOFF_PARTS)
+	@python3 scripts/ci_summary.py $(SIGNOFF_VERDICTS) build/signoff $(SIGNOFF_PARTS)
 
 record-%:
 	@mkdir -p build/signoff
