@@ -390,28 +390,75 @@ Die
 ~~~
 
 The outline is an L, with a notch in the north-east where the demodulator
-sits. The west arm holds the four partitions and the south arm the survivor
-memory. The south arm's width is set by the two rows of four banks (4 x 683.1
-um plus three 68 um gaps and the margins, about 3,000 um), and its height by
-the two bank rows, the crossbar channel and the two register strips, about
-1,320 um. The west arm is as wide as the partition cluster and rises above
-the south arm by the cluster's height. The flow derives the exact outline from
-these sizes, and the runs record it.
+sits. The south arm holds the survivor memory and the top's own logic, and
+the west arm rises above it with the four partitions around the spine. Each
+size follows from the area of what an arm holds and from the routing tracks
+that the wires across it need, as the runs measured them.
 
-With the 473.8 x 473.3 um partition and spine arms of 520 um and 420 um, the
-flow's outline has a bounding box of 3,049.8 x 2,692.8 um (8.21 mm2) and a
-notch of 1,570.4 x 1,373.6 um, which leaves 6.06 mm2 inside the L (run 13).
-The partitions sit flush with the west and north edges and with the notch
-wall, so the cluster is 1,468.3 x 1,368.2 um and the spine arms come out at
-520.7 um wide and 421.6 um high after snapping to the routing tracks and
-rows. The north strip is about 160 um high, since every wire between the
-cluster and the banks fans out there from the foot of the spine's vertical
-arm, and the front end sits in it. The crossbar channel is about 211 um high
-and the south strip about 103 um: at 156 um and 62 um the crossbar core's and
-the output logic's wires overflowed there in global routing (run 09), and at
-177 um and 96 um the crossbar fence's west edge and the output and ring fence
-still overflowed by about 300 and 120 (run 12). For the same reason the banks
-stand 68 um apart, which leaves about 51 um beside the outer banks.
+The two bank rows set the width. Four banks of 683.1 um, three gaps of 68 um
+and about 51 um beside each outer bank, inside core margins of 5.5 um, give
+3,049.8 um. From south to north the south arm holds the south strip, a bank
+row 416.5 um high, the crossbar channel, the second bank row and the north
+strip. The west arm is the partition cluster, whose 473.8 x 473.3 um
+partitions sit flush with the die's west and north edges and with the notch
+wall, at the core margins.
+
+The top's logic is placed in fences at its starting utilization (see
+Utilization), so a fence's area is its cells' area over 0.46, with flip-flops
+counted at the size of their scan twins:
+
+=================  ======  ========  =========  =============
+fence              cells   cell um2  fence um2  size (um)
+=================  ======  ========  =========  =============
+``crossbar_core``  6,603   58,150    126,541    541.0 x 233.9
+``front_end``      1,827   16,689    36,285     266.8 x 136.0
+``output_ring``    1,076   12,028    26,185     300.8 x 87.0
+``bankN_write``    39      1,082     2,357      288.9 x 8.2
+``bankN_read``     104     1,160     2,526      309.6 x 8.2
+=================  ======  ========  =========  =============
+
+By area alone the strips and the channel could be much lower. Their heights
+come from the wires that cross them, as do the spine's arms (see Cluster and
+spine). The south strip overflowed in global routing at 62 um (about 360,
+run 09) and at 96 um (about 120, run 12), and left 6 at 103 um from the core
+edge (run 13). The north strip overflowed by about 90 at 142 um, where
+the front end meets the wires that fan out from the foot of the spine's
+vertical arm (run 12).
+
+The outline at list depth 3 is:
+
+=================================================  =======
+dimension                                          um
+=================================================  =======
+bounding box, width                                3,049.8
+bounding box, height                               2,842.4
+south arm, height (die edge to the notch)          1,368.2
+notch, width                                       1,570.4
+notch, height                                      1,474.2
+spine, width of the vertical arm                   520.7
+spine, height of the horizontal arm                522.2
+south strip (die edge to the southern bank row)    108.7
+crossbar channel (between the bank rows)           266.6
+north strip (northern bank row to the notch)       159.9
+gap between neighbouring banks                     68.0
+=================================================  =======
+
+The south arm is 108.7 + 2 x 416.5 + 266.6 + 159.9 = 1,368.2 um high. The
+cluster measures 2 x 473.8 + 520.7 = 1,468.3 um across and 2 x 473.3 + 522.2
+= 1,468.8 um up, so with the margins the west arm is 1,479.4 um wide, the
+notch 3,049.8 - 1,479.4 = 1,570.4 um wide and 1,474.2 um high. The bounding
+box of 3,049.8 x 2,842.4 um (8.67 mm2) is the locked die area goal, at most
+8.67e6 um2. The L holds 6.35 mm2, of which the partitions take 0.90 mm2, the
+banks 2.28 mm2 and the logic fences 0.23 mm2. The remaining 2.95 mm2 is
+routing space, 1.26 mm2 of it in the spine.
+
+The floorplan check measures every figure of the table on the database that
+placement starts from. Each must lie within 1% of the table, which covers the
+snapping to rows, tracks and the SRAM's edge pitch. The bounding box may be
+up to 1% smaller but never larger, because its area is the die area goal.
+The spine's figures hold for list depth 3 only, and the check fails at any
+other depth. The plain channels between the cluster and the die's west and
+north edges and the notch wall stay under 40 um.
 
 Partition
 ~~~~~~~~~
@@ -433,33 +480,70 @@ The partitions sit as a 2 x 2 cluster: P0 north-west (R0), P1 north-east
 (MY), P2 south-west (MX) and P3 south-east (R180), so each copy's own east and
 south edges face a cross-shaped spine. P0 and P3 exchange nothing, and P1 and
 P2 exchange both ways through the spine centre, the longest crossings at
-about 1.5 mm. At list depth 3 about 615 wires cross the vertical arm and 555
-the horizontal arm (three quarters of the depth-4 counts of 820 and 740),
-which at roughly 60% of the met2 to met5 tracks needs an arm about 380 um wide
-and 300 um high. At that size global routing overflowed at the spine centre,
-where both arms' crossings meet the decision wires of P0 and P1 on their way
-south. Counted at the partitions' pin plan, list 0 also turns from P0's south
-edge to its own and P2's east edges, so about 960 wires cross the horizontal
-arm beside the centre and about 1,000 the vertical arm's south cut. Arms of
-430 x 340 um overflowed by 2,967 (run 10) and of 500 x 400 um by 1,638
-(run 12), so the arms are 520 um wide and 420 um high, near the 510 x 400 um
-first estimated at depth 4. The cluster is then about 1,470 x 1,370 um.
-Plain channels between partitions stay under 40 um.
+about 1.5 mm. Counted at the partitions' pin plan, about 960 wires cross the
+horizontal arm beside the centre and about 1,000 the vertical arm's south
+cut, because list 0 also turns from P0's south edge to its own and P2's east
+edges.
+
+The arms and the crossbar channel are sized so that the wires across them
+take about two thirds of the tracks of the layers that run along them. Only
+three quarters of the met1 tracks lie between the rails. Met5 carries almost
+nothing there, since a wire would need a via stack from the partition pins on
+met2 to met4. Run 18's routed layout, counted at a cut across the horizontal
+arm's east end (x = 470 um) and one across the channel at the crossbar
+fence's west end (x = 1,400 um), gives the demand. Both cuts held most of
+that route's markers:
+
+============================  =========  ============================  ========
+cut                           size (um)  wires of tracks               use
+============================  =========  ============================  ========
+horizontal arm, run 18        421.6      752 of 930 on met1,           81%, 80%
+                                         498 of 620 on met3
+horizontal arm, now           522.2      752 of 1,152 on met1,         65%, 65%
+                                         498 of 768 on met3
+crossbar channel, run 18      211.4      281 of 466 on met1,           60%, 84%
+                                         261 of 311 on met3
+crossbar channel, now         266.6      281 of 588 on met1,           48%, 67%
+                                         261 of 392 on met3
+vertical arm, south cut, now  520.7      about 1,000 of 1,698 on       59%
+                                         met2 (1,132) and met4 (566)
+============================  =========  ============================  ========
+
+The channel's met1 is held lower because the crossbar fence's own cells wire
+on it. The runs grew the arms (the vertical arm's width by the horizontal
+arm's height) and the channel step by step, each time where the route
+overflowed:
+
+===  ==========  =======  ===================================================
+run  arms (um)   channel  result
+===  ==========  =======  ===================================================
+10   430 x 340   177      global route overflow 2,967, about 1,500 of it
+                          along the spine
+12   500 x 400   177      overflow 1,638, about 200 at the spine and 300 at
+                          the crossbar fence's west edge
+13   520 x 420   211      overflow 1,129
+18   520 x 420   211      detailed route stopped at 6,063 markers, 2,969 at
+                          the horizontal arm's east end and 2,018 at the
+                          crossbar fence's west end
+19   520 x 520   266.6    overflow 843, then 490 after repair, and routed
+                          without a marker in runs 33, 39c, 40 and 42
+===  ==========  =======  ===================================================
 
 Survivor memory
 ~~~~~~~~~~~~~~~
 
 The south arm holds, from south to north, a strip with the southern banks'
 write registers and the output and ring logic, the southern row of four banks
-with read data up, a crossbar channel about 211 um high, the northern row of
-four banks mirrored with read data down, and a north strip with the northern
-banks' write registers. The channel holds the bank read registers and, at its
+with read data up, the crossbar channel, the northern row of four banks
+mirrored with read data down, and a north strip with the northern banks'
+write registers. The channel holds the bank read registers and, at its
 centre, the crossbar core with the crossbar register, tracers, CRC, candidate
-buffer and output selection. Banks stand about 60 um apart so that read
-addresses reach each bank's side and far edge. Each partition's two banks are
-the ones nearest its decision pins. The front end sits at the inner corner of
-the L, under the symbol pins on the notch's south edge. Decoded data and the
-ring leave on the die's south edge below the crossbar core.
+buffer and output selection. The gaps between the banks carry the read
+addresses to each bank's side and far edge and the 363 nets that cross the
+southern row, which overflowed them at 60 um (run 09). Each partition's two
+banks are the ones nearest its decision pins. The front end sits at the inner
+corner of the L, under the symbol pins on the notch's south edge. Decoded
+data and the ring leave on the die's south edge below the crossbar core.
 
 Routing and supply
 ~~~~~~~~~~~~~~~~~~

@@ -18,8 +18,29 @@ proc check {name ok detail} {
     }
 }
 
-proc near {value target tolerance} {
-    return [expr {abs($value - $target) <= $tolerance * $target}]
+# Outline in um at list depth 3
+# Every figure may be 1% off, for the snapping to rows, tracks and the SRAM's
+# edge pitch. The bounding box may shrink by 1% but never grow, since its
+# area is the locked die area goal.
+set outline {
+    width 3049.8 height 2842.4 south_arm 1368.2 notch_width 1570.4 notch_height 1474.2
+    vertical_arm 520.7 horizontal_arm 522.2
+    south_strip 108.7 channel 266.6 north_strip 159.9 bank_gap 68.0
+}
+set tolerance 0.01
+
+proc near {value figure} {
+    set target [dict get $::outline $figure]
+    return [expr {abs($value - $target) <= $::tolerance * $target}]
+}
+
+proc at_most {value figure} {
+    set target [dict get $::outline $figure]
+    return [expr {round($value * 10) <= round($target * 10) && $value >= (1 - $::tolerance) * $target}]
+}
+
+proc wanted {args} {
+    return [join [lmap figure $args {format %.1f [dict get $::outline $figure]}] " x "]
 }
 
 proc overlaps {box x0 y0 x1 y1} {
@@ -31,9 +52,7 @@ proc centre {box} {
 }
 
 # Die outline
-# An L: six corners, the south arm about 3,050 x 1,240 um and the west arm
-# the partition cluster of about 1,380 x 1,290 um, which leaves a notch of
-# about 1,660 x 1,290 um in the north-east.
+# An L of six corners, with the notch in the north-east.
 set points [[$block getDieAreaPolygon] getPoints]
 set corners {}
 for {set index 0} {$index < [$points size]} {incr index} {
@@ -66,10 +85,12 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 set notch_width [um [expr {$die_x1 - $notch_x}]]
 set notch_height [um [expr {$die_y1 - $notch_y}]]
-check bounding_box [expr {[near $width 3050 0.05] && [near $height 2500 0.05]}] \
-    [format "%.1f x %.1f um" $width $height]
-check notch [expr {[near $notch_width 1660 0.05] && [near $notch_height 1290 0.05]}] \
-    [format "%.1f x %.1f um" $notch_width $notch_height]
+set south_arm [um [expr {$notch_y - [$die yMin]}]]
+check bounding_box [expr {[at_most $width width] && [at_most $height height]}] \
+    [format "%.1f x %.1f um, wanted %s (-1%%, +0)" $width $height [wanted width height]]
+check notch [expr {[near $notch_width notch_width] && [near $notch_height notch_height]}] \
+    [format "%.1f x %.1f um, wanted %s" $notch_width $notch_height [wanted notch_width notch_height]]
+check south_arm [near $south_arm south_arm] [format "%.1f um high, wanted %s" $south_arm [wanted south_arm]]
 
 # Empty notch
 # No cell, row, pin, strap or wire may reach into the notch.
@@ -136,20 +157,18 @@ if {[dict size $partitions] == 4} {
     check quadrants $quadrants "P0 north-west, P1 north-east, P2 south-west, P3 south-east, west arm"
 
     # Spine and plain channels
-    # At a list depth of 3 the crossings need an arm about 430 um wide and one
-    # about 340 um high. Both scale with the depth, which the partition's list
-    # pins give. An arm may be no narrower than 90% of that and, so that the
-    # outline holds no idle spine, no wider than 115%.
+    # The arms carry the list buses, whose width the partition's list pins
+    # give, so the arms' figures hold only at list depth 3.
     set list_pins [llength [lsearch -all [lmap iterm [[$block findInst u_acs0] getITerms] {[$iterm getMTerm] getName}] list_out*]]
     set depth [expr {$list_pins / 144.0}]
     set vertical [um [expr {min([$p1 xMin] - [$p0 xMax], [$p3 xMin] - [$p2 xMax])}]]
+    set vertical_wide [um [expr {max([$p1 xMin] - [$p0 xMax], [$p3 xMin] - [$p2 xMax])}]]
     set horizontal [um [expr {min([$p0 yMin] - [$p2 yMax], [$p1 yMin] - [$p3 yMax])}]]
-    set vertical_need [expr {430 * $depth / 3}]
-    set horizontal_need [expr {340 * $depth / 3}]
-    check spine_arms [expr {$vertical >= 0.9 * $vertical_need && $vertical <= 1.15 * $vertical_need &&
-            $horizontal >= 0.9 * $horizontal_need && $horizontal <= 1.15 * $horizontal_need}] \
-        [format "vertical %.1f um (need %.0f), horizontal %.1f um (need %.0f), list depth %.0f" \
-            $vertical $vertical_need $horizontal $horizontal_need $depth]
+    set horizontal_wide [um [expr {max([$p0 yMin] - [$p2 yMax], [$p1 yMin] - [$p3 yMax])}]]
+    check spine_arms [expr {$depth == 3 && [near $vertical vertical_arm] && [near $vertical_wide vertical_arm] &&
+            [near $horizontal horizontal_arm] && [near $horizontal_wide horizontal_arm]}] \
+        [format "vertical arm %.1f um wide, horizontal arm %.1f um high, wanted %s, list depth %g" \
+            $vertical $horizontal [wanted vertical_arm horizontal_arm] $depth]
     set west [um [expr {min([$p0 xMin], [$p2 xMin])}]]
     set north [um [expr {$die_y1 - max([$p0 yMax], [$p1 yMax])}]]
     set wall [um [expr {$notch_x - max([$p1 xMax], [$p3 xMax])}]]
@@ -234,7 +253,7 @@ check pin_edges [expr {[dict size $partitions] == 4 && [llength $uncovered] == 0
 
 # Survivor banks
 # Two rows of four in the south arm, the southern row R0 and the northern row
-# MX, 50 to 70 um apart, each top edge 0.8 um above a multiple of 6.9 um.
+# MX, each top edge 0.8 um above a multiple of 6.9 um.
 set banks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
@@ -275,9 +294,26 @@ if {$layout_ok} {
     }
 }
 check bank_rows $layout_ok "[llength $banks] banks in [llength $row_ys] rows, southern R0, northern MX"
-check bank_gaps [expr {[llength $gaps] == 6 && [tcl::mathfunc::min {*}$gaps] >= 50 && [tcl::mathfunc::max {*}$gaps] <= 70}] \
-    "gaps [join [lmap gap $gaps {format %.1f $gap}] {, }] um"
+set gaps_ok [expr {[llength $gaps] == 6}]
+foreach gap $gaps {
+    set gaps_ok [expr {$gaps_ok && [near $gap bank_gap]}]
+}
+check bank_gaps $gaps_ok "gaps [join [lmap gap $gaps {format %.1f $gap}] {, }] um, wanted [wanted bank_gap]"
 check bank_grid $grid_ok "top edges 0.8 um above a multiple of 6.9 um"
+
+# Strips and channel
+set strips_ok 0
+set strips "-"
+if {$layout_ok} {
+    set south_row [[lindex [dict get $rows [lindex $row_ys 0]] 0] getBBox]
+    set north_row [[lindex [dict get $rows [lindex $row_ys 1]] 0] getBBox]
+    set south_strip [um [expr {[$south_row yMin] - [$die yMin]}]]
+    set channel [um [expr {[$north_row yMin] - [$south_row yMax]}]]
+    set north_strip [um [expr {$notch_y - [$north_row yMax]}]]
+    set strips_ok [expr {[near $south_strip south_strip] && [near $channel channel] && [near $north_strip north_strip]}]
+    set strips [format "south strip %.1f, channel %.1f, north strip %.1f um" $south_strip $channel $north_strip]
+}
+check strips $strips_ok "$strips, wanted [wanted south_strip], [wanted channel], [wanted north_strip]"
 
 # Top pins
 # Symbols at the notch's south edge near the inner corner; decoded data and
