@@ -10,10 +10,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The survivor SRAM has a typical view only, so its arcs take 10% each way.
-set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early 0.90 -cell_delay $sram
-set_timing_derate -late 1.10 -cell_delay $sram
+# The survivor SRAM's slow and fast views are its typical view scaled by the
+# kit's own cells, so the macro takes no derate of its own here.
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

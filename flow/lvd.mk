@@ -22,14 +22,20 @@ LVD_ACS_LIB_FAST ?= build/lvd_acs/lvd_acs_ff.lib
 # Survivor SRAM views
 # Run-time copies: the Liberty loses the 0.04 ns input transition limit, which
 # no driver meets at the slow corner, and the LEF gains a gate area on every
-# input so that antenna repair sees the nets into the macro.
+# input so that antenna repair sees the nets into the macro. The kit has a
+# typical Liberty only, so the slow and fast views are that copy scaled by
+# the derates in scripts/sram_derate.txt. Synthesis reads the typical one.
 LVD_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 LVD_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 LVD_SRAM_LEF := $(LVD_BUILD)/views/$(LVD_SRAM).lef
 LVD_SRAM_LIB := $(LVD_BUILD)/views/$(LVD_SRAM)_TT_1p8V_25C.lib
+LVD_SRAM_LIB_SLOW := $(LVD_BUILD)/views/$(LVD_SRAM)_ss_100C_1v60.lib
+LVD_SRAM_LIB_FAST := $(LVD_BUILD)/views/$(LVD_SRAM)_ff_n40C_1v95.lib
+LVD_SRAM_DERATES := scripts/sram_derate.txt
 
 LVD_SDC := constraints/lvd.func.sdc constraints/lvd.shift.sdc constraints/lvd.ports.sdc
-LVD_VIEWS := $(LVD_ACS_LEF) $(LVD_ACS_LIB_SLOW) $(LVD_ACS_LIB_FAST) $(LVD_SRAM_LEF) $(LVD_SRAM_LIB)
+LVD_VIEWS := $(LVD_ACS_LEF) $(LVD_ACS_LIB_SLOW) $(LVD_ACS_LIB_FAST) $(LVD_SRAM_LEF) $(LVD_SRAM_LIB) \
+	$(LVD_SRAM_LIB_SLOW) $(LVD_SRAM_LIB_FAST)
 LVD_SETUP := flow/lvd/setup.tcl flow/lvd/settings.tcl
 
 LVD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -39,6 +45,7 @@ LVD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LVD_ACS_LEF=$(abspath $(LVD_ACS_LEF))
 LVD_OPENROAD = env LVD_BUILD=$(LVD_BUILD) NUM_CORES=$(call lvd_threads,$(1)) QT_QPA_PLATFORM=offscreen \
 	LVD_SRAM_LEF=$(LVD_SRAM_LEF) LVD_SRAM_LIB=$(LVD_SRAM_LIB) LVD_ACS_LEF=$(LVD_ACS_LEF) \
+	LVD_SRAM_LIB_SLOW=$(LVD_SRAM_LIB_SLOW) LVD_SRAM_LIB_FAST=$(LVD_SRAM_LIB_FAST) \
 	LVD_ACS_LIB_SLOW=$(LVD_ACS_LIB_SLOW) LVD_ACS_LIB_FAST=$(LVD_ACS_LIB_FAST) \
 	openroad -no_init -no_splash -threads $(call lvd_threads,$(1)) -exit
 LVD_PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/lvd/picture.tcl
@@ -78,6 +85,15 @@ $(LVD_BUILD)/views/$(LVD_SRAM).lef: $(LVD_SRAM_DIR)/lef/$(LVD_SRAM).lef
 $(LVD_BUILD)/views/$(LVD_SRAM)_TT_1p8V_25C.lib: $(LVD_SRAM_DIR)/lib/$(LVD_SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+.PHONY: lvd-sram-views
+lvd-sram-views: $(LVD_SRAM_LIB) $(LVD_SRAM_LIB_SLOW) $(LVD_SRAM_LIB_FAST)
+
+# The derates are checked against the kit's cells before each view is written.
+$(LVD_SRAM_LIB_SLOW) $(LVD_SRAM_LIB_FAST): $(LVD_BUILD)/views/$(LVD_SRAM)_%.lib: $(LVD_SRAM_LIB) \
+	scripts/sram_derate.py $(LVD_SRAM_DERATES)
+	python3 scripts/sram_derate.py report --check $(LVD_SRAM_DERATES)
+	python3 scripts/sram_derate.py view --corner $* --derates $(LVD_SRAM_DERATES) $< $@
 
 $(LVD_ACS_LEF): $(LVD_ACS_ABSTRACT) $(LVD_ACS_NETLIST) scripts/antenna_view.py
 	@mkdir -p $(dir $@)

@@ -19,6 +19,8 @@ MEASURE_ACS_IR ?= $(MEASURE_ACS)/ir
 
 # Views and the databases that the start figures come from
 MEASURE_SRAM_LIB ?= build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+MEASURE_SRAM_LIB_SLOW ?= build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib
+MEASURE_SRAM_LIB_FAST ?= build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib
 MEASURE_ACS_LIB_SLOW ?= build/lvd_acs/lvd_acs_ss.lib
 MEASURE_ACS_LIB_FAST ?= build/lvd_acs/lvd_acs_ff.lib
 MEASURE_ACS_START ?= build/lvd_acs/floorplan.odb
@@ -47,10 +49,11 @@ MEASURE_FLAT_TIMING = mkdir -p $(MEASURE_BUILD)/flat; \
 	for mode in $(MEASURE_MODES); do \
 		for corner in $(MEASURE_CORNERS); do \
 			log=$(MEASURE_BUILD)/flat/$$mode.$$corner.log; \
+			case $$corner in ss_*) sram_lib=$(MEASURE_SRAM_LIB_SLOW) ;; ff_*) sram_lib=$(MEASURE_SRAM_LIB_FAST) ;; *) sram_lib= ;; esac; \
 			env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(MEASURE_TOP) FLAT_ACS=$(MEASURE_ACS) \
 				FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) FLAT_ACS_NETLIST=$(MEASURE_ACS_NETLIST) \
 				FLAT_TOP_SPEF=$(MEASURE_TOP_PARASITICS)/$$corner.spef FLAT_ACS_SPEF=$(MEASURE_ACS_PARASITICS)/$$corner.spef \
-				FLAT_SRAM_LIB=$(MEASURE_SRAM_LIB) FLAT_MIN_SLACK=$(FLAT_MIN_SLACK) \
+				FLAT_SRAM_LIB=$$sram_lib FLAT_MIN_SLACK=$(FLAT_MIN_SLACK) \
 				sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || flat_status=1; \
 			awk '/^flat timing/ {on = 1} (on || /^FAIL/) && !/^Warning/' $$log; \
 			grep -q "^PASS" $$log || flat_status=1; \
@@ -62,7 +65,7 @@ MEASURE_FLAT_TIMING = mkdir -p $(MEASURE_BUILD)/flat; \
 MEASURE_TRACEBACK = mkdir -p $(MEASURE_BUILD); \
 	env TRACE_DB=$(MEASURE_TOP_DB) \
 		TRACE_SPEF_SLOW=$(MEASURE_TOP_PARASITICS)/ss_100C_1v60.spef TRACE_SPEF_FAST=$(MEASURE_TOP_PARASITICS)/ff_n40C_1v95.spef \
-		TRACE_SRAM_LIB=$(MEASURE_SRAM_LIB) TRACE_ACS_LIB_SLOW=$(MEASURE_ACS_LIB_SLOW) TRACE_ACS_LIB_FAST=$(MEASURE_ACS_LIB_FAST) \
+		TRACE_SRAM_LIB_SLOW=$(MEASURE_SRAM_LIB_SLOW) TRACE_SRAM_LIB_FAST=$(MEASURE_SRAM_LIB_FAST) TRACE_ACS_LIB_SLOW=$(MEASURE_ACS_LIB_SLOW) TRACE_ACS_LIB_FAST=$(MEASURE_ACS_LIB_FAST) \
 		TRACE_MAX_CYCLES=$(TRACE_MAX_CYCLES) TRACE_MIN_SLACK=$(TRACE_MIN_SLACK) \
 		$(MEASURE_OPENROAD) scripts/traceback_latency.tcl > $(MEASURE_BUILD)/traceback.log 2>&1; \
 	trace_status=$$?; \
@@ -103,6 +106,6 @@ measure-estimate:
 		$(MEASURE_OPENROAD) scripts/estimate_parasitics.tcl > $(MEASURE_BUILD)/estimate_lvd_acs.log 2>&1 || \
 		{ tail -20 $(MEASURE_BUILD)/estimate_lvd_acs.log; exit 1; }
 	env ESTIMATE_DB=$(MEASURE_ESTIMATE_TOP_DB) ESTIMATE_OUT=$(MEASURE_BUILD)/lvd ESTIMATE_LAYERS="met3 met4" \
-		ESTIMATE_LIBS="$(MEASURE_SRAM_LIB) $(MEASURE_ACS_LIB_SLOW)" \
+		ESTIMATE_LIBS="$(MEASURE_SRAM_LIB_SLOW) $(MEASURE_ACS_LIB_SLOW)" \
 		$(MEASURE_OPENROAD) scripts/estimate_parasitics.tcl > $(MEASURE_BUILD)/estimate_lvd.log 2>&1 || \
 		{ tail -20 $(MEASURE_BUILD)/estimate_lvd.log; exit 1; }

@@ -23,7 +23,8 @@ set top_dir [setting TRACE_TOP build/signoff/lvd]
 set db_file [setting TRACE_DB $top_dir/layout/final.odb]
 set spef(ss) [setting TRACE_SPEF_SLOW $top_dir/parasitics/ss_100C_1v60.spef]
 set spef(ff) [setting TRACE_SPEF_FAST $top_dir/parasitics/ff_n40C_1v95.spef]
-set sram_lib [setting TRACE_SRAM_LIB build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
+set sram_lib(ss) [setting TRACE_SRAM_LIB_SLOW build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib]
+set sram_lib(ff) [setting TRACE_SRAM_LIB_FAST build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib]
 set acs_lib(ss) [setting TRACE_ACS_LIB_SLOW build/lvd_acs/lvd_acs_ss.lib]
 set acs_lib(ff) [setting TRACE_ACS_LIB_FAST build/lvd_acs/lvd_acs_ff.lib]
 set sdc [setting TRACE_SDC constraints/lvd.func.sdc]
@@ -34,7 +35,7 @@ set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set cell_lib(ss) $cell_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set cell_lib(ff) $cell_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
-foreach file [list $db_file $sram_lib $acs_lib(ss) $acs_lib(ff) $spef(ss) $spef(ff) $sdc] {
+foreach file [list $db_file $sram_lib(ss) $sram_lib(ff) $acs_lib(ss) $acs_lib(ff) $spef(ss) $spef(ff) $sdc] {
     if {![file readable $file]} {
         fail "missing input $file"
     }
@@ -44,7 +45,7 @@ foreach file [list $db_file $sram_lib $acs_lib(ss) $acs_lib(ff) $spef(ss) $spef(
 define_corners ss ff
 foreach corner {ss ff} {
     read_liberty -corner $corner $cell_lib($corner)
-    read_liberty -corner $corner $sram_lib
+    read_liberty -corner $corner $sram_lib($corner)
     read_liberty -corner $corner $acs_lib($corner)
 }
 read_db $db_file

@@ -77,10 +77,12 @@ sdc = ["constraints/lvd.shift.sdc"]
 
 # Both macros are read from the top's run-time copies of their LEFs, which
 # state the gate and diffusion areas behind each input pin for the antenna
-# check.
+# check. The SRAM's slow and fast Liberty views are the flow's copies of its
+# typical view, scaled by scripts/sram_derate.py.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 
 [[macro]]
 name = "lvd_acs"

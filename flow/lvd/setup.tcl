@@ -6,7 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 # Open the netlist or a stage database
-# The SRAM's typical view serves both corners. The flow leaves the test
+# The SRAM takes its scaled slow and fast views. The flow leaves the test
 # controls free, so that repair sees the shift paths too and the port buffers
 # reach these two inputs.
 proc open_top {args} {
@@ -18,8 +18,8 @@ proc open_top {args} {
     define_corners ss ff
     read_liberty -corner ss $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
     read_liberty -corner ff $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
-    read_liberty -corner ss $::env(LVD_SRAM_LIB)
-    read_liberty -corner ff $::env(LVD_SRAM_LIB)
+    read_liberty -corner ss $::env(LVD_SRAM_LIB_SLOW)
+    read_liberty -corner ff $::env(LVD_SRAM_LIB_FAST)
     read_liberty -corner ss $::env(LVD_ACS_LIB_SLOW)
     read_liberty -corner ff $::env(LVD_ACS_LIB_FAST)
 
