@@ -608,9 +608,45 @@ Traceback read
 ~~~~~~~~~~~~~~
 
 Address flight takes one cycle to the farthest bank, about 1.4 mm from the
-crossbar core. The SRAM's data, from its typical view only with a 10% derate,
-reaches the bank read register after the falling edge. The bank-to-crossbar
-flight takes one cycle, and select and tracer one more.
+crossbar core. The SRAM's data, timed by its scaled views below, reaches the
+bank read register after the falling edge. The bank-to-crossbar flight takes
+one cycle, and select and tracer one more.
+
+SRAM timing views
+~~~~~~~~~~~~~~~~~
+
+The kit ships the survivor SRAM with a typical Liberty view only (tt, 1.8 V,
+25 C). Its slow and fast views are that view scaled by how far the kit's own
+cells move between tt and the sign-off corners. For each table below we take
+the middle entry of the tt table and read the ss and ff tables at the same
+indices, because the kit indexes each corner's tables differently.
+
+==============================  ============  ============
+kit cell and table              ss/tt         ff/tt
+                                rise, fall    rise, fall
+==============================  ============  ============
+dfxtp_1 clock to Q delay        1.935, 1.863  0.647, 0.655
+dfxtp_1 Q transition            1.621, 1.863  0.746, 0.703
+dfxtp_1 setup of D              1.974, 1.655  0.592, 0.945
+dfxtp_1 hold of D               1.708, 1.170  0.615, 1.078
+buf_4 delay                     1.647, 1.598  0.679, 0.741
+buf_4 transition                1.655, 1.715  0.756, 0.740
+==============================  ============  ============
+
+The late derate at ss is the largest ratio, rounded up to 1.975, and the
+early derate at ff the smallest, rounded down to 0.592. Every delay and
+output transition of the SRAM is multiplied by the corner's derate. A setup,
+hold, pulse width or period check takes the harder of its typical and its
+scaled value, so no corner eases a check. At ss the clock-to-data delay at
+the middle load grows from 0.412 to 0.814 ns and the setup time from 0.103 to
+0.203 ns. At ff the delay falls to 0.244 ns and the hold time rises from
+-0.056 to -0.033 ns. The 5% OCV derates then apply to the SRAM as to every
+other cell, and it takes no derate of its own in the constraints.
+
+The flow writes both views at run time from the derates that
+``scripts/sram_derate.py`` derives from the kit. Every SRAM timing figure is
+an estimate, since it rests on a typical-only view scaled by standard cells
+rather than on a characterization of the macro.
 
 Supply
 ~~~~~~
