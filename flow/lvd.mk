@@ -89,6 +89,9 @@ $(LVD_BUILD)/views/$(LVD_SRAM)_TT_1p8V_25C.lib: $(LVD_SRAM_DIR)/lib/$(LVD_SRAM)_
 .PHONY: lvd-sram-views
 lvd-sram-views: $(LVD_SRAM_LIB) $(LVD_SRAM_LIB_SLOW) $(LVD_SRAM_LIB_FAST)
 
+# Sign-off's early run on the synthesized netlist reads the scaled views too.
+$(LVD_BUILD)/synth.v: | $(LVD_SRAM_LIB_SLOW) $(LVD_SRAM_LIB_FAST)
+
 # The derates are checked against the kit's cells before each view is written.
 $(LVD_SRAM_LIB_SLOW) $(LVD_SRAM_LIB_FAST): $(LVD_BUILD)/views/$(LVD_SRAM)_%.lib: $(LVD_SRAM_LIB) \
 	scripts/sram_derate.py $(LVD_SRAM_DERATES)
