@@ -293,12 +293,14 @@ def scale_view(source, target, corner, factor):
                     else:
                         raise Broken(f"{source}: table {table.kind} under timing type {timing_type} has no rule")
                     arguments, first, end = table.complex["values"][0]
-                    numbers(arguments)
+                    entries = sum(len(row) for row in numbers(arguments))
                     if kind == "delay":
                         change = lambda value: value * factor
                     else:
                         change = lambda value: max(value, value * factor)
-                    scaled = NUMBER.sub(lambda match: f"{change(float(match.group(0))):.6g}", text[first:end])
+                    scaled, count = NUMBER.subn(lambda match: f"{change(float(match.group(0))):.6g}", text[first:end])
+                    if count != entries:
+                        raise Broken(f"{source}: a {table.kind} table of {entries} entries shows {count} numbers")
                     edits.append((first, end, scaled))
                     counts[kind] += 1
             else:
