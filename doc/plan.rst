@@ -602,7 +602,9 @@ Clock tree
 The partitions' clock pins lie within 100 ps of each other. Port registers lie
 within 300 ps of their mean arrival in a partition and 500 ps at the top. The
 top's registers on partition paths are balanced to the partitions' own
-insertion delay.
+insertion delay: in flat timing across both levels, with the partition's
+clock pin driven by the top's own tree, their mean arrival lies within 100 ps
+of the mean arrival at the partitions' registers, at ss and at ff.
 
 Traceback read
 ~~~~~~~~~~~~~~

@@ -18,7 +18,6 @@ MEASURE_TOP_IR ?= $(MEASURE_TOP)/ir
 MEASURE_ACS_IR ?= $(MEASURE_ACS)/ir
 
 # Views and the databases that the start figures come from
-MEASURE_SRAM_LIB ?= build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 MEASURE_SRAM_LIB_SLOW ?= build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib
 MEASURE_SRAM_LIB_FAST ?= build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib
 MEASURE_ACS_LIB_SLOW ?= build/lvd_acs/lvd_acs_ss.lib
@@ -78,8 +77,8 @@ MEASURE_HIERARCHY = mkdir -p $(MEASURE_BUILD); \
 		--acs-parasitics $(MEASURE_ACS_PARASITICS) --top-parasitics $(MEASURE_TOP_PARASITICS) \
 		--acs-ir $(MEASURE_ACS_IR) --top-ir $(MEASURE_TOP_IR) \
 		--acs-start $(MEASURE_ACS_START) --top-start $(MEASURE_TOP_START) --acs-synth-stat $(MEASURE_ACS_SYNTH_STAT) \
-		--sram-lib $(MEASURE_SRAM_LIB) --acs-lib-slow $(MEASURE_ACS_LIB_SLOW) --acs-lib-fast $(MEASURE_ACS_LIB_FAST) \
-		$(HIERARCHY_OPTIONS) > $(MEASURE_BUILD)/hierarchy.log 2>&1; \
+		--sram-lib-slow $(MEASURE_SRAM_LIB_SLOW) --sram-lib-fast $(MEASURE_SRAM_LIB_FAST) --acs-lib-slow $(MEASURE_ACS_LIB_SLOW) --acs-lib-fast $(MEASURE_ACS_LIB_FAST) \
+		--flat-logs $(MEASURE_BUILD)/flat $(HIERARCHY_OPTIONS) > $(MEASURE_BUILD)/hierarchy.log 2>&1; \
 	hierarchy_status=$$?; \
 	cat $(MEASURE_BUILD)/hierarchy.log; \
 	test $$hierarchy_status = 0

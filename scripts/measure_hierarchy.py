@@ -31,7 +31,8 @@ def arguments():
     parser.add_argument("--acs-start", default="build/lvd_acs/floorplan.odb")
     parser.add_argument("--top-start", default="build/lvd/scan.odb")
     parser.add_argument("--acs-synth-stat", default="build/lvd_acs/synth_stat.txt")
-    parser.add_argument("--sram-lib", default="build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib")
+    parser.add_argument("--sram-lib-slow", default="build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib")
+    parser.add_argument("--sram-lib-fast", default="build/lvd/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib")
     parser.add_argument("--acs-lib-slow", default="build/lvd_acs/lvd_acs_ss.lib")
     parser.add_argument("--acs-lib-fast", default="build/lvd_acs/lvd_acs_ff.lib")
     parser.add_argument("--corners", nargs="+", default=["ss_100C_1v60", "ff_n40C_1v95"])
@@ -40,6 +41,9 @@ def arguments():
     parser.add_argument("--start-tolerance", type=float, default=2.0, help="points either side of the start figure")
     parser.add_argument("--pin-spread-ps", type=float, default=100.0)
     parser.add_argument("--port-skew-ps", type=float, default=300.0)
+    parser.add_argument("--balance-ps", type=float, default=100.0,
+                        help="top registers on partition paths against the partitions' registers, either way")
+    parser.add_argument("--flat-logs", default="build/measure/flat", help="folder of the flat timing logs, MODE.CORNER.log")
     parser.add_argument("--ir-partition-pct", type=float, default=1.0)
     parser.add_argument("--ir-top-pct", type=float, default=2.0)
     parser.add_argument("--ir-total-pct", type=float, default=3.0)
@@ -125,7 +129,9 @@ def main():
 
     def libs(corner):
         fast = corner.startswith("ff")
-        return f"{options.sram_lib} {options.acs_lib_fast if fast else options.acs_lib_slow}"
+        if fast:
+            return f"{options.sram_lib_fast} {options.acs_lib_fast}"
+        return f"{options.sram_lib_slow} {options.acs_lib_slow}"
 
     print("hierarchy figures of lvd and lvd_acs")
 
@@ -205,6 +211,18 @@ def main():
         # of pin and insertion would take the partition alone, whose SDC drives its clock port
         # from a buf_4: on run 37's data that put the partitions' registers
         # about 0.4 ns later than the flat analysis does.
+        flat = Path(options.flat_logs) / f"func.{corner}.log"
+        found = None
+        if flat.is_file():
+            found = re.search(r"top registers on partition paths: (\d+), mean arrival ([-\d.]+) ns "
+                              r"against the partitions' ([-\d.]+) ns", flat.read_text())
+        if not found:
+            missing.append(f"no clock balance line in {flat}")
+            continue
+        count, partners, partitions = int(found.group(1)), float(found.group(2)), float(found.group(3))
+        gap = 1000 * (partners - partitions)
+        judge(abs(gap) <= options.balance_ps, f"{count} top registers on partition paths {gap:+.0f} ps from the partitions' "
+              f"registers (flat timing), limit {options.balance_ps:g} either way")
 
     # IR drop
     print("\nstatic IR drop")
