@@ -86,22 +86,7 @@ signoff-lvd: lvd-final
 	signoff run signoff/lvd.toml -j $(SIGNOFF_JOBS) --out build/signoff/lvd
 
 # Hand-off views
-# GDS, netlists, SPEF and SDC of both levels, and the partition's LEF and
-# Liberty, as the sign-off runs read them. The SDC files source each other
-# and the sign-off command's port budget procedures by their project paths.
-HANDOFF := build/handoff
-
-handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp build/lvd/6_final.gds $(HANDOFF)/lvd.gds
-	cp build/lvd_acs/lvd_acs.gds $(HANDOFF)/lvd_acs.gds
-	cp build/lvd_acs/lvd_acs.lef build/lvd_acs/lvd_acs_ss.lib build/lvd_acs/lvd_acs_tt.lib build/lvd_acs/lvd_acs_ff.lib $(HANDOFF)/
-	for level in lvd lvd_acs; do \
-		cp build/signoff/$$level/layout/final.v $(HANDOFF)/$$level.v || exit 1; \
-		for spef in build/signoff/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF)/$$level.$$(basename $$spef) || exit 1; done; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.ports.sdc $(HANDOFF)/ || exit 1; \
-	done
-	ls -l $(HANDOFF)
+include flow/handoff.mk
 
 clean:
 	rm -rf build/*
