@@ -12,7 +12,7 @@ HANDOFF_RUN_lvd_acs ?= build/signoff/lvd_acs
 HANDOFF_RUN_lvd ?= build/signoff/lvd
 
 # The partition's timing models that the top's sign-off read, by corner
-HANDOFF_ACS_VIEWS ?= build/lvd_acs/lvd_acs_CORNER.lib
+HANDOFF_ACS_LIBS ?= build/lvd_acs/lvd_acs_CORNER.lib
 
 HANDOFF_LEVELS := lvd_acs lvd
 HANDOFF_CORNERS := ss tt ff
@@ -30,7 +30,7 @@ HANDOFF_SRAM_LEF := $(LVD_SRAM_DIR)/lef/$(LVD_SRAM).lef
 
 # Views below each level, to write its own and to read them back
 HANDOFF_MACRO_LIBS_lvd_acs :=
-HANDOFF_MACRO_LIBS_lvd := $(HANDOFF_SRAM_LIB) $(HANDOFF_ACS_VIEWS)
+HANDOFF_MACRO_LIBS_lvd := $(HANDOFF_SRAM_LIB) $(HANDOFF_ACS_LIBS)
 HANDOFF_READ_LIBS_lvd_acs := $(HANDOFF_CELL_LIB)
 HANDOFF_READ_LIBS_lvd = $(HANDOFF_CELL_LIB) $(HANDOFF_SRAM_LIB) $(HANDOFF)/lvd_acs_ss.lib
 HANDOFF_READ_LEFS_lvd_acs :=
@@ -65,7 +65,7 @@ $(HANDOFF_WORK)/sources.json:
 	python3 flow/handoff/sources.py \
 		--level lvd_acs signoff/lvd_acs.toml $(HANDOFF_RUN_lvd_acs) $(HANDOFF_FINAL_lvd_acs) $(HANDOFF_GDS_lvd_acs) \
 		--level lvd signoff/lvd.toml $(HANDOFF_RUN_lvd) $(HANDOFF_FINAL_lvd) $(HANDOFF_GDS_lvd) \
-		--partition-libs $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_ACS_VIEWS))) \
+		--partition-libs $(foreach corner,$(HANDOFF_CORNERS),$(subst CORNER,$(corner),$(HANDOFF_ACS_LIBS))) \
 		--out $@
 
 # GDS of both levels, and the check that the top places the partition's own

@@ -40,9 +40,8 @@ def main():
         report(problems)
 
     # One partition structure, placed only by the top
-    # A merge that met two structures of one name would have renamed one
-    # (lvd_acs$1), so every structure whose name starts with the
-    # partition's counts.
+    # Every structure whose name starts with the partition's counts, so that
+    # a renamed second copy (lvd_acs$1) is caught as well.
     alike = [cell.name for cell in top.each_cell() if cell.name.startswith(options.partition)]
     if alike != [options.partition]:
         problems.append(f"{options.top_gds}: partition structures {alike}, expected exactly one")
@@ -96,9 +95,11 @@ def main():
         if placed_labels != drawn_labels:
             problems.append(f"layer {key[0]}/{key[1]}: {len(placed_labels ^ drawn_labels)} labels of the placed "
                             f"{options.partition} differ from its own GDS")
-    # Structures below the partition that the top's file holds with more
-    # shapes than the partition's, such as cells merged twice by the stream
-    doubled = []
+
+    # Structures that the top's file holds with another number of shapes than
+    # the partition's, such as cells that the stream merged twice. The XOR
+    # above judges their geometry, so they are only listed.
+    differing = []
     for cell in part.each_cell():
         other = top.cell(cell.name)
         if other is None:
@@ -107,10 +108,10 @@ def main():
         own_count = sum(cell.shapes(index).size() for index in part.layer_indexes())
         top_count = sum(other.shapes(index).size() for index in top.layer_indexes())
         if top_count != own_count:
-            doubled.append(f"{cell.name} ({top_count} against {own_count})")
-    if doubled:
-        print(f"note: {len(doubled)} of {part.cells()} structures hold another number of shapes in the top's file, "
-              f"with the same geometry and labels: {', '.join(doubled[:5])}" + (", ..." if len(doubled) > 5 else ""))
+            differing.append(f"{cell.name} ({top_count} against {own_count})")
+    if differing:
+        print(f"note: {len(differing)} of {part.cells()} structures hold another number of shapes in the top's file: "
+              f"{', '.join(differing[:5])}" + (", ..." if len(differing) > 5 else ""))
 
     if not compared:
         problems.append(f"{options.partition}: no layer holds a shape")

@@ -39,8 +39,8 @@ def main():
             box = db.Box(*[round(float(value) * units) for value in words[1:5]])
             for piece in (db.Region(box) & outline).each_merged():
                 if piece.is_box():
-                    b = piece.bbox()
-                    points = [b.left, b.bottom, b.right, b.top]
+                    bounds = piece.bbox()
+                    points = [bounds.left, bounds.bottom, bounds.right, bounds.top]
                     lines.append(f"{indent}RECT  {' '.join(microns(value, units) for value in points)} ;\n")
                 else:
                     points = [coordinate for point in piece.each_point_hull() for coordinate in (point.x, point.y)]

@@ -8,6 +8,14 @@ read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_LEVEL)
 read_spef $::env(HANDOFF_SPEF)
 
+# The file must stand alone, with no script of the project or of the
+# sign-off command behind it.
+set stream [open $::env(HANDOFF_SDC)]
+set text [read $stream]
+close $stream
+if {[regexp -line {^[ \t]*(source|proc|set|if|foreach)[ \t].*$} $text command]} {
+    error "$::env(HANDOFF_SDC) does not stand alone: $command"
+}
 read_sdc $::env(HANDOFF_SDC)
 
 set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
