@@ -31,6 +31,38 @@ $(CHECKS_BUILD)/netlists/%.v: checks-force
 	printf 'read_db %s\nwrite_verilog %s\n' build/$*.odb $@ > $@.tcl
 	openroad -no_init -no_splash -threads 1 -exit $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
+# Port budgets
+# Each mode and corner takes two sta sessions: the partition alone writes its
+# constraints as read on its own layout, which names its reference register,
+# and the flat session reads the shares in every copy. A table left by an
+# earlier run is removed first, so a failed session leaves no figures behind.
+# One budget can be replaced for a trial, such as
+#   make check-budgets BUDGET_OVERRIDE=list_hi:setup=4.0
+BUDGET_BUILD ?= $(CHECKS_BUILD)/budgets
+BUDGET_OVERRIDE ?=
+
+.PHONY: check-budgets
+
+check-budgets:
+	@mkdir -p $(BUDGET_BUILD); \
+	budget_status=0; tables=; \
+	for mode in $(MEASURE_MODES); do \
+		for corner in $(MEASURE_CORNERS); do \
+			name=$(BUDGET_BUILD)/$$mode.$$corner; \
+			rm -f $$name.sdc $$name.tsv; \
+			export FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(MEASURE_TOP) FLAT_ACS=$(MEASURE_ACS) \
+				FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) FLAT_ACS_NETLIST=$(MEASURE_ACS_NETLIST) \
+				FLAT_TOP_SPEF=$(MEASURE_TOP_PARASITICS)/$$corner.spef FLAT_ACS_SPEF=$(MEASURE_ACS_PARASITICS)/$$corner.spef \
+				FLAT_SRAM_LIB=$(MEASURE_SRAM_LIB) BUDGET_PARTITION_SDC=$$name.sdc BUDGET_OUT=$$name.tsv; \
+			sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/partition_constraints.tcl > $$name.partition.log 2>&1 && \
+			sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/port_budgets.tcl > $$name.log 2>&1 || \
+				{ budget_status=1; cat $$name.partition.log $$name.log 2>/dev/null | grep "^FAIL" || echo "FAIL: session $$mode $$corner stopped, see $$name.log"; }; \
+			tables="$$tables $$name.tsv"; \
+		done; \
+	done; \
+	python3 scripts/port_budgets.py --report $(BUDGET_BUILD)/report.txt $(addprefix --budget ,$(BUDGET_OVERRIDE)) $$tables || budget_status=1; \
+	test $$budget_status = 0
+
 # Landing checks
 ci-reset:
 	@$(call CI_RECORD,python3 scripts/reset_xsim.py --work build/ci/reset > build/ci/reset.log 2>&1,reset)
