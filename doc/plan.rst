@@ -588,6 +588,61 @@ arrival (2.0 + 4.0), and every output 10.1 ns of output delay (12.5 - 2.0 -
 judged with 0 ns minimum delays. In ``shift`` the period is 50 ns and the same
 delays apply.
 
+Budgets in every placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since one set of delays serves all four copies, the top's part of every
+crossing must fit it wherever the copy sits. ``make check-budgets`` measures
+that part, the share, in flat timing across both levels on both levels' final
+netlists and extracted parasitics, at ss for setup and at ff for hold, in
+``func`` and ``shift``. It fails when a share is over its budget or when a pin
+cannot be measured.
+
+A share is counted the way the partition's own constraints count their delays.
+At each corner the partition alone takes the register nearest its mean clock
+arrival as its reference, and its port delays start at that register's clock
+arrival, the late one for setup and the early one for hold. We read the same
+register's arrival in each copy. An input's share is its arrival at the copy's
+first cell behind the pin less that clock arrival, so the launching register's
+clock, at the top or in another copy, is part of it. An output's share is the
+output delay that would give the partition alone the flat required time at its
+driving cell. That required time comes from the loads outside the copy only,
+so the capturing register's clock and its setup or hold time are part of the
+share. A setup share must not exceed its budget and a hold share must not fall
+below 0 ns. Both are read at the cells beside the pin, so the short wire
+between pin and cell is counted on both sides, which errs on the safe side.
+For example, the latest ``list_hi`` bit of P2 arrives 4.212 ns after the
+reference register's clock at ss, which leaves 1.788 ns of its 6.0 ns.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes and
+``part_index`` is tied at the top, so they carry no timing. In ``shift`` the
+top gives ``rst_n`` no hold relation, because the tester moves it only between
+shift bursts. For that measurement the check lifts the exception and says so
+in its report.
+
+The worst shares of run 42 in ``func``, in ns, are below (setup at ss / hold
+at ff).
+
+=======================  ===============  ===============  ===============  ===============
+port group               P0 (``u_acs0``)  P1 (``u_acs1``)  P2 (``u_acs2``)  P3 (``u_acs3``)
+=======================  ===============  ===============  ===============  ===============
+list_out                 4.378 / 0.318    5.407 / 0.454    5.012 / 0.323    4.118 / 0.302
+list_lo                  2.222 / 0.408    3.875 / 0.657    3.506 / 0.606    3.062 / 0.450
+list_hi                  3.517 / 0.623    3.393 / 0.438    4.212 / 0.739    2.579 / 0.411
+bm_data                  3.847 / 0.719    3.003 / 0.549    3.088 / 0.548    2.264 / 0.373
+step_start, step_last    3.434 / 0.846    2.233 / 0.569    2.630 / 0.650    2.153 / 0.556
+dec_data, dec_valid      3.810 / 0.537    4.951 / 0.623    3.619 / 0.352    4.509 / 0.592
+rst_n                    3.010 / 0.814    3.056 / 0.820    2.995 / 0.809    2.989 / 0.795
+scan_in                  2.855 / 0.230    3.750 / 0.438    2.740 / 0.220    3.507 / 0.397
+scan_out                 2.639 / 0.161    4.191 / 0.569    2.616 / 0.158    4.074 / 0.549
+least slack              2.153 / 0.161    2.125 / 0.438    1.788 / 0.158    2.493 / 0.302
+=======================  ===============  ===============  ===============  ===============
+
+In ``shift`` every share is the same except ``rst_n``, at 2.687 to 2.753 ns
+for setup and 0.680 to 0.704 ns for hold. Every share is within its budget.
+P2 is the worst placement, with the least setup slack (1.788 ns, ``list_hi``)
+and the least hold slack (0.158 ns, ``scan_out``).
+
 Top ports
 ~~~~~~~~~
 
