@@ -50,10 +50,11 @@ check-budgets:
 		for corner in $(MEASURE_CORNERS); do \
 			name=$(BUDGET_BUILD)/$$mode.$$corner; \
 			rm -f $$name.sdc $$name.tsv; \
+			case $$corner in ss_*) sram_lib=$(MEASURE_SRAM_LIB_SLOW) ;; ff_*) sram_lib=$(MEASURE_SRAM_LIB_FAST) ;; *) sram_lib= ;; esac; \
 			export FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=$(MEASURE_TOP) FLAT_ACS=$(MEASURE_ACS) \
 				FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) FLAT_ACS_NETLIST=$(MEASURE_ACS_NETLIST) \
 				FLAT_TOP_SPEF=$(MEASURE_TOP_PARASITICS)/$$corner.spef FLAT_ACS_SPEF=$(MEASURE_ACS_PARASITICS)/$$corner.spef \
-				FLAT_SRAM_LIB=$(MEASURE_SRAM_LIB) BUDGET_PARTITION_SDC=$$name.sdc BUDGET_OUT=$$name.tsv; \
+				FLAT_SRAM_LIB=$$sram_lib BUDGET_PARTITION_SDC=$$name.sdc BUDGET_OUT=$$name.tsv; \
 			sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/partition_constraints.tcl > $$name.partition.log 2>&1 && \
 			sta -no_init -no_splash -threads $(MEASURE_THREADS) -exit scripts/port_budgets.tcl > $$name.log 2>&1 || \
 				{ budget_status=1; cat $$name.partition.log $$name.log 2>/dev/null | grep "^FAIL" || echo "FAIL: session $$mode $$corner stopped, see $$name.log"; }; \
