@@ -4,7 +4,7 @@ HANDOFF ?= build/handoff
 HANDOFF_WORK = $(HANDOFF)/work
 
 # Final database, DEF and netlist of each level, named without their suffix
-HANDOFF_FINAL_lvd_acs ?= build/lvd_acs/7_eco
+HANDOFF_FINAL_lvd_acs ?= build/lvd_acs/6_final
 HANDOFF_FINAL_lvd ?= build/lvd/6_final
 HANDOFF_GDS_lvd_acs ?= build/lvd_acs/lvd_acs.gds
 HANDOFF_GDS_lvd ?= build/lvd/6_final.gds
