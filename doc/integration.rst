@@ -1,0 +1,362 @@
+Pontoon-LVD integration notes
+=============================
+
+The decoder ``lvd`` is a hardened sky130hd block that decodes the CCSDS
+K=7 code, plain or punctured up to 7/8, at 40 Mb/s from an 80 MHz clock.
+It keeps three paths into each state and returns the best one whose CRC-16
+passes. Its west arm holds four placed copies of the hardened partition
+``lvd_acs``, and its south arm holds eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` survivor banks with the top's own
+logic (front end, traceback, output and register ring node) around them.
+The outline is an L whose north-east notch is left free for the
+demodulator.
+The figures below come from the top's run 42 and the partition's run 35c.
+Neither level is signed off yet (see Open items).
+
+Outline
+-------
+
+The die is 3,049.80 x 2,842.40 um, and the notch is 1,570.44 x 1,474.24 um.
+The L covers 6,353,546 um2 (6.35 mm2), and its bounding box is
+8,668,751.52 um2 (8.67 mm2). The core sits 5.52 um inside the west and east
+edges and 5.44 um inside the south and north edges.
+
+==============================  ======================
+corner of the outline           x, y (um)
+==============================  ======================
+south-west                      0.00, 0.00
+south-east                      3,049.80, 0.00
+notch, east end of south wall   3,049.80, 1,368.16
+notch, inner corner             1,479.36, 1,368.16
+notch, north end of west wall   1,479.36, 2,842.40
+north-west                      0.00, 2,842.40
+==============================  ======================
+
+The block routes on met1 to met5, the kit's top metal, so no chip wire can
+cross it.
+
+Pins
+----
+
+There are 71 signal pins in three groups, all on the outer boundary of the
+L. Pins are 1.0 um deep. The met2 pins are 0.14 um wide on a 5.06 um pitch,
+and the met3 pins are 0.30 um wide on a 4.76 um pitch. Within a group the
+pins run from west to east (or south to north) in the order listed.
+
+=========================  =====  =====  =============================  ==============================================
+edge                       layer  pins   pin centres (um)               ports, in order
+=========================  =====  =====  =============================  ==============================================
+notch south wall           met2   13     x 1,498.91 to 1,559.63,        ``clk``, ``rst_n``, ``sym_first``,
+(y = 1,368.16)                           y 1,367.66                     ``sym_valid``, ``sym_ready``, ``sym_data[0:7]``
+south die edge (y = 0)     met2   40     x 1,423.47 to 1,620.81,        ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+                                         y 0.50                         ``ring_in_data[0:7]``, ``ring_out_valid``,
+                                                                        ``ring_out_data[0:7]``, ``scan_in[8:11]``,
+                                                                        ``scan_out[8:11]``, ``m_axis_tready``,
+                                                                        ``m_axis_tvalid``, ``m_axis_tlast``,
+                                                                        ``m_axis_tuser``, ``m_axis_tdata[0:7]``
+west die edge (x = 0)      met3   18     x 0.50,                        ``scan_en``, ``test_mode``, ``scan_in[0:7]``,
+                                         y 2,056.66 to 2,137.58         ``scan_out[0:7]``
+=========================  =====  =====  =============================  ==============================================
+
+The symbol input faces the demodulator from the notch's south wall, with
+``clk`` at x = 1,498.91, about 20 um east of the inner corner, and
+``rst_n`` beside it. ``ring_clk`` and ``ring_rst_n`` open the south group
+at x = 1,423.47 and 1,428.53. The interface description (Top ports) gives
+each port's meaning.
+
+Supply
+------
+
+``VDD`` and ``VSS`` reach the block only through its own grid, whose straps
+end on the outer die edges. The SRAMs' ``vccd1`` and ``vssd1`` and the
+partitions' supply pins join the top's straps where they cross.
+
+=====  ===  ==========  =========  ==============================================
+layer  dir  width (um)  pitch      placement
+=====  ===  ==========  =========  ==============================================
+met1   H    0.48        2.72 rows  standard-cell rails
+met4   V    1.6         54.28      VSS 27.14 um west of VDD
+met5   H    3.2         27.2       VSS 13.6 um south of VDD, one pair in four
+                                   kept over banks and partitions (108.8 um)
+=====  ===  ==========  =========  ==============================================
+
+Every strap end on the outer edges is a feed point, 192 for ``VDD`` and 193
+for ``VSS``, and the notch walls carry none.
+
+=====  =====================  ========  ========  ============================
+layer  edge                   VDD       VSS       span (um)
+=====  =====================  ========  ========  ============================
+met4   south (y = 0)          55        56        x 32.66 to 3,018.06
+met4   north (y = 2,842.40)   10        9         x 494.04 to 982.56 (spine)
+met5   west (x = 0)           78        78        y 19.04 to 2,834.24
+met5   east (x = 3,049.80)    49        50        y 19.04 to 1,351.84
+=====  =====================  ========  ========  ============================
+
+The sign-off power figure is 150.41 mW at tt on the bench's workload run
+(run 42), about 84 mA at 1.8 V, with each partition at the 9.144 mW of its
+own run (run 35c). The SRAM's power is only what its view and the limits'
+5 mW per bank state, so power and IR drop are estimates, and glitch power
+is left out.
+
+The static drop was computed with ideal supplies at every feed point, so
+the chip's grid must hold each strap end at the supply. The specification
+(Supply) allows 3% per rail, of which 2.0% is the top's and 1.0% the
+partition's.
+
+=====  =================================  ======================  ================
+rail   top, worst (run 42)                at the partition pins   in all, with the
+                                                                  partition's own
+=====  =================================  ======================  ================
+VDD    0.49% (8.87 mV), ``u_bank0`` SRAM  0.38%                   0.39%
+VSS    0.40% (7.27 mV), ``u_bank6`` SRAM  0.40%                   0.42%
+=====  =================================  ======================  ================
+
+Clocks
+------
+
+``clk`` runs at 12.5 ns (80 MHz) in the functional mode ``func`` and at
+50 ns in the scan mode ``shift``. ``ring_clk`` runs at 50 ns (20 MHz) in
+both modes and is asynchronous to ``clk``. The constraints put 0.4 ns of
+setup and 0.05 ns of hold uncertainty on both clocks in both modes, with
+5% early and late derates on cells and nets, a ``buf_4`` driving every
+input (the clock ports included) and 10 fF on every output. With that
+driver the ``clk`` pin sees 31.3 fF and 0.153 ns of slew at ss.
+
+Each clock port feeds a ``clkbuf_16`` root buffer. The insertion delays
+from the clock pins are:
+
+================================================  ===========  ============  ===========
+clock arrival (ns)                                ss           tt            ff
+================================================  ===========  ============  ===========
+``clk``, mean of the top's 37 port registers      3.838        2.184         1.445
+``ring_clk``, mean of the 51 port registers       4.658        2.580         1.714
+``clk``, at the four partition clock pins         1.989 to     not measured  0.758 to
+                                                  1.998                      0.762
+``clk``, mean of the partitions' registers        4.255        not measured  1.566
+``clk``, mean of the top's 219 registers on       4.010        not measured  1.513
+partition paths
+================================================  ===========  ============  ===========
+
+The first two rows are the sign-off clocks check. The clk port registers
+spread 0.279 ns about their mean at ss, against 0.5 ns. The other rows are
+the hierarchy check and flat timing across both levels on the sign-off
+data, which cover ss and ff only.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's own port
+registers, not from the clock pin. The chip's registers on these paths
+must therefore be clocked level with that mean, so the chip's tree must
+reach each clock pin earlier than those registers by the port registers'
+insertion delay above (3.838 ns for ``clk`` at ss). Any other balance moves
+the difference into the budgets.
+
+The specification (Budgets, Top ports) gives 5.0 ns for inputs, 6.2 ns of
+output delay and half the ``ring_clk`` period on the ring ports. At 12.5 ns
+with 0.4 ns of uncertainty, an input has 5.0 ns outside and leaves 7.1 ns to
+the block, and an output has 6.2 ns outside and must be at its pin 5.9 ns
+after the clock. The scan ports and test controls get 2.0 ns in both
+modes, since the tester drives them and shift runs at 20 MHz. Minimum
+delays are 0 ns everywhere. The slacks below were read with OpenSTA in
+``func`` on run 42's sign-off netlist and parasitics.
+
+=============================================  ==========  =======  ==============  ============
+ports                                          clock       budget   setup, ss (ns)  hold, ff (ns)
+=============================================  ==========  =======  ==============  ============
+``sym_valid``, ``sym_first``, ``sym_data``     clk         in 5.0   +4.024          +0.104
+``m_axis_tready``                              clk         in 5.0   +3.001          +0.100
+``sym_ready``                                  clk         out 6.2  +4.442          +0.360
+``m_axis_tvalid``, ``tdata``, ``tlast``,       clk         out 6.2  +3.135          +0.420
+``tuser``
+``ring_in_valid``, ``ring_in_data``            ring_clk    in 25    +17.810         +0.393
+``ring_out_valid``, ``ring_out_data``          ring_clk    out 25   +22.945         +0.374
+``scan_in``, ``scan_en``, ``test_mode``        both        in 2.0   +6.543          +0.334
+``scan_out``                                   both        out 2.0  +6.250          +0.474
+=============================================  ==========  =======  ==============  ============
+
+``scan_in[11]`` and ``scan_out[11]`` belong to ``ring_clk``, the other
+chain pins to ``clk``, and ``scan_en`` and ``test_mode`` to both. The
+resets have no clocked budget. Each must reach its reset synchronizer
+within 10 ns in ``func`` (+5.323 ns for ``rst_n`` and +4.549 ns for
+``ring_rst_n`` at ss) and within 40 ns in ``shift``, where it reaches every
+register directly.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Each must stay low for at least
+16 ``clk`` and 4 ``ring_clk`` cycles (200 ns at the nominal clocks), with
+both clocks running. At power-up we hold both low together and release them
+in any order. The ring node then loads its defaults (length 256, rate 1/2),
+the core fetches them, and ``sym_ready`` rises. Software writes
+``FRAME_LEN`` and ``RATE`` over the ring, waits for ``STATUS`` bit 0, and
+then starts frames.
+
+==============  ================================================================
+reset alone     effect
+==============  ================================================================
+``rst_n``       Clears the FIFO, ACS, traceback, candidate buffer and counters
+                and drops every frame in flight. ``sym_ready`` and
+                ``m_axis_tvalid`` stay low, and a packet being sent ends
+                without ``m_axis_tlast``. After release the core fetches the
+                ring's configuration (within 20 ``ring_clk`` cycles while the
+                ring node runs) and drops beats until one has ``sym_first``.
+``ring_rst_n``  Holds ``ring_out_valid`` low while the core keeps decoding.
+                After release the node reloads its registers from the core and
+                forwards nothing until ``ring_in_valid`` has been low a cycle.
+==============  ================================================================
+
+Both resets together are covered in the specification (Resets), and resets
+during traffic in the interface description (Conflicts).
+
+Test
+----
+
+Every flip-flop is a mux-D scan flop, in 12 chains. The partitions' chains
+come out on bits 0 to 7 (chain c of ``u_acsp`` on bit 2p + c), the top's
+core chains on bits 8 to 10 and the ring node's chain on bit 11.
+
+======  =================  ==========  =====
+bits    chains             clock       flops
+======  =================  ==========  =====
+0-7     two per partition  clk         682 each
+8-10    top core           clk         656 each
+11      ring node          ring_clk    140
+======  =================  ==========  =====
+
+That is 7,564 scan flops, and no chain is longer than the 1,100 that the
+specification allows. To shift, the tester sets ``test_mode`` and
+``scan_en`` to 1 and runs both clocks at 20 MHz. ``test_mode`` passes each
+reset straight past its synchronizer and holds the banks' chip selects
+inactive, so the chains do not test the SRAMs, and the block contains no
+memory self-test. The only clock gates are the two ``sdlclkp_4`` in each
+partition, whose test enable is ``scan_en``, so they stay open while
+shifting. The tester changes ``rst_n`` and ``ring_rst_n`` only between
+shift bursts, at least one shift cycle before the next clock edge.
+
+The scan flush check shifted a pattern (each chain's length plus at least
+eight bits) through every chain of run 42's routed netlist and compared
+7,676 bits over 1,374 shift cycles without a mismatch. Sign-off times
+``shift`` at +5.159 ns of setup at ss and +0.058 ns of hold at ff. Capture,
+with ``test_mode`` high and ``scan_en`` low, is no mode of the constraints,
+but its register paths are those of ``func``, timed there at 12.5 ns.
+
+Survivor SRAM timing
+--------------------
+
+The kit ships the SRAM with a typical Liberty view only (tt, 1.8 V, 25 C).
+The flow now scales it by how far the kit's ``dfxtp_1`` and ``buf_4`` move,
+with a late derate of 1.975 at ss and an early derate of 0.592 at ff, as
+the specification describes (Budgets, SRAM timing views). Every SRAM figure
+is an estimate, since the macro has not been characterized at any corner.
+
+Run 42's sign-off and the checks on its data predate the scaled views.
+They timed the SRAM with the typical view and a 10% derate each way, and
+the sign-off report marks every SRAM path as an estimate. Run 42's routed
+layout timed again with the scaled views gives these estimates, outside
+any sign-off run:
+
+==========================================  ===================  ============
+SRAM path on run 42's layout                typical, 10% derate  scaled views
+==========================================  ===================  ============
+read data to ``u_bank1``'s read register,   +3.409 ns            +3.018 ns
+setup at ss
+address flight to ``u_bank7``, setup at ss  +7.039 ns            +6.939 ns
+write data into ``u_bank6``, hold at ff     +0.142 ns            +0.119 ns
+==========================================  ===================  ============
+
+The traceback read takes four cycles at every bank (run 42). The top's
+worst setup (+0.931 ns at ss) and hold (+0.058 ns at ff) are not on SRAM
+paths. The SRAM arcs of the top's hand-off Liberty are estimates as well.
+
+Antennas at the pins
+--------------------
+
+The placement stage puts a buffer at every signal port, and the sign-off
+electrical check finds no port that meets logic without one. Placement and repair
+moved many port buffers away from their pins (``scan_out[4]``'s is 711 um
+away), and hold repair put a ``dlygate4sd3_1`` first on 11 inputs.
+No diode is placed at a pin on purpose, but the global route stage's
+antenna repair left a ``diode_2`` on 9 input nets. The first cell behind
+each input is:
+
+====================================================  ===================  ========  ===========================
+inputs                                                first cell           gate um2  diode on
+====================================================  ===================  ========  ===========================
+``ring_in_valid``, ``ring_in_data``, ``scan_in[8]``,  ``dlygate4sd3_1``    0.126     ``ring_in_data[2,3,5]``
+``scan_in[11]``
+``sym_valid``, ``sym_first``, ``sym_data``,           ``buf_4``            0.2475    ``sym_data[1,2,3,6,7]``
+``m_axis_tready``, ``ring_rst_n``,
+``scan_in[2,3,7,10]``
+``scan_in[0,1,4,5,6]``                                ``buf_8``            0.7425
+``scan_in[9]``                                        ``clkbuf_8``         0.426
+``clk``, ``ring_clk``, ``scan_en``, ``test_mode``     ``clkbuf_16``        0.852     ``test_mode``
+``rst_n``                                             ``buf_12``           0.99
+====================================================  ===================  ========  ===========================
+
+Outputs are driven by ``buf_2`` to ``buf_6`` cells, whose drain diffusion
+protects the chip's wire.
+
+The top's own antenna check is open on run 42, with 451 nets over a ratio
+(see Open items). One of them is a port net. ``ring_in_data[4]`` stands at
+a met2 side-area ratio of 525.94 against 400 at ``hold16048/A``, on the
+block's wire alone. The chip must protect every input. Until the hand-off
+abstract has been checked for the gate area behind each pin, take 0.126 um2
+for every input and place a ``diode_2`` beside each input pin on the chip's
+side, or bring the chip's wire up a layer next to the pin.
+``ring_in_data[4]`` needs the diode in any case.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the hand-off set into ``build/handoff`` from the
+signed-off databases and the sign-off runs' own outputs, and never rebuilds
+a layout for it. Every view is made for both levels, and each is read back
+by the tools before the manifest is written. No hand-off set has been
+recorded in a run yet.
+
+=============  ==================================================================
+view           how it is made
+=============  ==================================================================
+GDS            the top streamed from its routed DEF with the cells, the SRAM and
+               the partition's own GDS, which it places four times
+LEF abstract   from the final database, with the top's obstructions cut to the L
+               and checked to leave the notch free
+Liberty        ss, tt and ff, each corner written by a tool run of its own, so no
+               arc takes another corner's delays
+netlist        with and without supply pins, the sign-off runs' netlists unchanged
+SPEF           ss 100 C, tt 25 C and ff -40 C, from the sign-off runs
+SDC            ``func`` and ``shift``, each written out whole with every value
+               resolved, so it sources nothing
+manifest       checksum of every file, the commit and the runs
+=============  ==================================================================
+
+Open items
+----------
+
+These are open or unchecked, from the sign-off pending list and the README:
+
+- The partition (run 35c) is open on its electrical check at ss, with 24
+  pins over 1.5 ns of slew (worst 2.047 ns) and 3 over their capacitance
+  limit (worst 266.1 fF against 198.7 fF) on three list input nets. The top
+  cannot pass its levels check until the partition does.
+- The top (run 42) is open on antennas, with 451 nets over a ratio (283 on
+  met3, 209 at partition pins and 12 at SRAM pins, worst ``u_bank3``'s
+  ``addr1[6]`` at 7,785 against 400). A post-route antenna round has not
+  converged (runs 42 and 44).
+- The top's registers on partition paths reach their clock 245 ps before
+  the partitions' registers at ss, against the 100 ps of the specification
+  (Budgets, Clock tree), and 54 ps before at ff. Setup and hold pass in
+  flat timing across both levels.
+- No top run has been signed off with the SRAM's scaled views.
+- The partition's flow has changed since run 35c and has not yet produced
+  a signed-off layout, so the partition in these notes is run 35c's.
+- ``make signoff`` has not run whole since run 42's change to the global
+  route stage, and the die area goal (at most 8.67e6 um2, run 42 has
+  8,668,751.52 um2) was locked after run 42's sign-off.
+- Metal density was not checked. The top's DRC treats the partition and the
+  SRAM as black boxes, and the partition passed its own.
+- Port slacks in ``shift`` were not read port by port, only as the
+  sign-off run's worst figures.
