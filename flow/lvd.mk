@@ -140,6 +140,7 @@ $(eval $(call lvd_stage,cts,$(LVD_BUILD)/place.odb))
 $(eval $(call lvd_stage,grt,$(LVD_BUILD)/cts.odb))
 $(eval $(call lvd_stage,route,$(LVD_BUILD)/grt.odb,6_final))
 $(LVD_BUILD)/stamps/route: flow/common/route_clean.tcl
+$(LVD_BUILD)/stamps/cts $(LVD_BUILD)/stamps/grt: flow/lvd/balance.tcl
 
 # Trial ECO on the routed layout (make lvd-eco), outside the sign-off chain
 # It reads the route stage's DEF with the partition's final views, which may

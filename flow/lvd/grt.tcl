@@ -1,6 +1,7 @@
 # Global route of the decoder top
 
 source flow/lvd/setup.tcl
+source flow/lvd/balance.tcl
 
 set ::clock_tree_built 1
 open_top -db $build/cts.odb
@@ -50,7 +51,64 @@ global_route -verbose -allow_congestion -congestion_iterations $congestion_itera
 # The second antenna repair was still converging at its fifth iteration in
 # run 40 (2,841, 1,469, 776, 468 and 359 diodes), and the route stage's
 # antenna check then found 466 nets over a ratio, so it takes up to ten.
-repair_antennas $diode_cell -iterations 10 -ratio_margin 30 -allow_congestion
+#
+# Its incremental reroute can stop on an edge whose usage has wrapped below
+# zero (run 46: GRT-0229, usage 65535 at u_acs2's pin edge, after 1,404
+# diodes). The global route is then done again from the start, which keeps
+# the diodes in, and the repair goes on from there.
+if {[catch {repair_antennas $diode_cell -iterations 10 -ratio_margin 30 -allow_congestion} message]} {
+    puts "grt: antenna repair stopped ($message), routing again"
+    file delete -force $report.congestion.rpt
+    global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
+        -congestion_report_file $report.congestion.rpt
+    repair_antennas $diode_cell -iterations 10 -ratio_margin 30 -allow_congestion
+}
+
+# Clock balance on the global routes
+# The clock tree stage balances the top's registers on partition paths
+# against the partitions' registers on placement estimates. Routed, both
+# sides came out faster, the register tree more so, and flat timing read the
+# top's registers 245 ps early at ss (run 42), so the gap is measured again
+# on the global routes and the early side gets delay cells.
+set balance_parasitics global_routing
+set partition_latency [view_latency $::env(LVD_ACS_LIB_SLOW)]
+set partition_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lvd_acs"} {
+        lappend partition_clocks [$inst findITerm clk]
+    }
+}
+set partners [partition_partners]
+proc tree_cell {pattern} {
+    set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
+    if {[llength $found] != 1} {
+        error "balance: [llength $found] cells named $pattern"
+    }
+    return [[ord::get_db_block] findInst [lindex $found 0]]
+}
+set centre_buffer [tree_cell clk_partitions_buffer*]
+set spine_buffer [tree_cell clk_spine_buffer*]
+set port_net [[[tree_cell clk_port_buffer*] findITerm X] getNet]
+global_route -start_incremental -allow_congestion
+set gap [partition_gap]
+puts [format "balance: on the global routes, partners %.3f ns, partition pins %.3f ns, view %.3f ns, gap %.3f ns" \
+    [partners_arrival ss] [partition_arrival ss] $partition_latency $gap]
+if {$gap > 0} {
+    lassign [add_delay [get_pins [$centre_buffer getName]/A] [lmap value [pin_point [$centre_buffer findITerm A]] {um $value}] \
+        partition_gap] delay_cells gap
+} else {
+    set roots [root_pins $port_net [$spine_buffer getName]]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $spine_buffer} {
+            set root_location [lmap value [pin_point $iterm] {um $value}]
+        }
+    }
+    lassign [add_delay $roots $root_location {expr -[partition_gap]}] delay_cells gap
+    set gap [expr {-$gap}]
+}
+puts [format "balance: %d delay cells on the global routes, gap %.3f ns" $delay_cells $gap]
+legalize
+global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 
 # Slew after the last antenna round
 # The diodes of that round come after repair_design. In run 24's global-route

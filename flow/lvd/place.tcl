@@ -200,6 +200,51 @@ proc buffer_sram_outputs {} {
 }
 buffer_sram_outputs
 
+# SRAM inputs with far drivers
+# An SRAM input states a gate area of 0.06 um2, so a met3 wire of about
+# 15 um into it breaks the antenna rule unless the driver's diffusion joins
+# it on that layer. Run 42's route left 12 SRAM inputs over a ratio, worst
+# u_bank3's addr1[6] at 7,785 against 400 on met3, from a repeater far from
+# the pin. An input whose driver lies farther than sram_buffer_distance from
+# the pin gets a buffer at the pin, which drives it over a short wire.
+proc buffer_sram_inputs {} {
+    global block sram_buffer_distance sram_buffer_cell
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+            if {[string match clk* [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set driver NULL
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] - x0 y0
+            lassign [$driver getAvgXY] - x y
+            if {[um [expr {abs($x - $x0) + abs($y - $y0)}]] <= $sram_buffer_distance} {
+                continue
+            }
+            insert_buffer -buffer_cell $sram_buffer_cell \
+                -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+                -location [list [um $x0] [um $y0]] -buffer_name sram_in_buffer -net_name sram_in
+            incr buffered
+        }
+    }
+    puts "place: $buffered SRAM inputs buffered at the pin"
+}
+buffer_sram_inputs
+
 # Repeaters and sizing
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length

@@ -21,6 +21,17 @@ set ::lvd_views 1
 set ::clock_tree_built 1
 read_constraints constraints/lvd_acs.func.sdc
 
+# Clock pin transition
+# The top's leg buffer drives each partition's clock pin over the pin's own
+# load: its global routes gave 0.37 ns of transition there at ss (run 46).
+# Written with an ideal edge, the clock tree path came out about 0.2 ns
+# shorter than the insertion that flat timing reads at the top, and the top
+# balanced its registers on partition paths 245 ps early (run 42). The tt
+# and ff figures scale the ss one by buf_4's transition ratios
+# (scripts/sram_derate.txt).
+array set clock_pin_transition {ss 0.37 tt 0.22 ff 0.17}
+set_input_transition $clock_pin_transition($corner) [get_ports clk]
+
 # Test controls
 # The top times both modes with one view, so scan_en and test_mode stay free.
 unset_case_analysis [get_ports scan_en]
