@@ -643,6 +643,16 @@ for setup and 0.680 to 0.704 ns for hold. Every share is within its budget.
 P2 is the worst placement, with the least setup slack (1.788 ns, ``list_hi``)
 and the least hold slack (0.158 ns, ``scan_out``).
 
+The split between sender and top was decided again from these figures. The
+top's output shares leave it at least 4.693 ns (``list_out`` of P1), so up
+to about 4 ns of the crossing could move to the sender in every placement.
+The split is kept at 2.0 ns for the sender. The partition's worst sender
+path (``step_metric[14]`` to ``list_out[295]``) met it by 0.103 ns in run
+35c, and run 45's met it on its global routes (+0.044 ns, ``dec_data[30]``),
+while a new split would need the partition built again. If a partition
+build misses its sender share, 1.0 ns moves to the sender (output delay
+9.1 ns), which still leaves the top at least 3.693 ns in every placement.
+
 Top ports
 ~~~~~~~~~
 
