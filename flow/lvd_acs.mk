@@ -116,7 +116,7 @@ $(ACS_BUILD)/cts.odb: $(ACS_BUILD)/stamps/cts | $(ACS_BUILD)/logs
 # Global routing, repair on global routes and antennas
 # The routing stages run at a thread count of their own, pinned like the
 # others, since detailed routing is most of the partition's run time.
-ACS_ROUTE_THREADS ?= 8
+ACS_ROUTE_THREADS ?= 12
 ACS_ROUTE_OPENROAD = env BUILD_DIR=$(ACS_BUILD) NUM_CORES=$(ACS_ROUTE_THREADS) \
 	openroad -no_init -no_splash -threads $(ACS_ROUTE_THREADS) -exit
 
