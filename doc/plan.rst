@@ -297,6 +297,19 @@ what it takes and ignores an illegal value. A handshake returns to idle when
 either side is reset. One more two-flop synchronizer carries the core's
 ``ready`` level (out of reset) to the ring node.
 
+The receiver's synchronized request can stay high for up to three of its
+clock edges after the request falls, and a reset drops the request at once.
+Each sender therefore loads its data register only in the cycle in which it
+raises the request, and never while its own reset is asserted or in the two
+cycles after the release, while its synchronizers still show their reset
+values. The core's snapshot register thus keeps its value through a core
+reset, whose minimum length covers the node's three ``ring_clk`` edges. While
+the core is in reset the node drops a configuration request in flight and
+sends its registers again once it sees the core's ``ready`` level. A request
+that the core finds already high when its synchronizer first shows the ring
+was raised before the core's release, so the core acknowledges it without
+taking it and waits for the next one.
+
 Configuration validity
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -306,15 +319,16 @@ Each side has a configuration-valid flag, cleared by its own reset.
   sends its active configuration and its flag with every counter snapshot,
   which it repeats continuously.
 * The ring node, after its reset, loads its registers from the first snapshot
-  that the core starts after the node's reset if that snapshot's flag is set,
-  and otherwise from the
+  that the core starts after the node's reset if that snapshot's flag is set
+  and its length and rate are in range, and otherwise from the
   defaults (length 256, rate 1/2). A snapshot already in flight when the node
   was reset can predate the core's configuration, so it is not used. If the
   core is not out of reset the node loads the defaults at once. It then sets
   its flag.
-* The ring node sends its configuration to the core after each register write
-  and whenever a snapshot shows the core without a valid configuration, but
-  only while its own flag is set.
+* The ring node sends its configuration to the core after each register
+  write, after each core reset, and whenever a snapshot shows the core without
+  a valid configuration or the node has refused a snapshot's values, but only
+  while its own flag is set.
 
 So at power-up, with both resets released, the ring loads the defaults, the
 core fetches them, and ``sym_ready`` rises. Neither side ever takes the other's

@@ -3,7 +3,8 @@
 // it only when it is in range, and acknowledge it either way. In parallel we
 // send snapshots of our configuration and frame counters without pause, each
 // a four-phase handshake that loads the held data register in the cycle in
-// which it raises the request.
+// which it raises the request. Neither handshake starts until the
+// synchronizers show the other side, two cycles after our reset's release.
 module lvd_core_config (
   input  logic        clk,
   input  logic        rst_n,
@@ -43,19 +44,36 @@ module lvd_core_config (
   );
 
   // Out of reset
+  logic settled;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
+      settled <= 1'b0;
     end else begin
       core_ready <= 1'b1;
+      settled <= core_ready;
     end
   end
 
   // Configuration receiver
+  // A request that is already high when we first see the ring was raised
+  // before our release and holds the registers of that time, so we acknowledge
+  // it without taking it. The node then sends again, since our snapshots show
+  // no valid configuration.
+  logic       cfg_armed;
   logic       cfg_capture;
   logic [8:0] new_length;
   logic [2:0] new_rate;
   logic       new_legal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_armed <= 1'b0;
+    end else if (settled && !cfg_req_sync) begin
+      cfg_armed <= 1'b1;
+    end
+  end
 
   assign cfg_capture = cfg_req_sync && !cfg_ack;
   assign new_length = cfg_data[8:0];
@@ -77,7 +95,7 @@ module lvd_core_config (
       cfg_valid <= 1'b0;
       cfg_length <= '0;
       cfg_rate <= '0;
-    end else if (cfg_capture && new_legal) begin
+    end else if (cfg_capture && cfg_armed && new_legal) begin
       cfg_valid <= 1'b1;
       cfg_length <= new_length;
       cfg_rate <= new_rate;
@@ -105,9 +123,12 @@ module lvd_core_config (
   end
 
   // Snapshot sender
+  // The ring can still capture the snapshot register for up to three ring_clk
+  // cycles after our reset drops the request, so the register keeps its value
+  // through the reset and loads again only at our first launch after it.
   logic snap_launch;
 
-  assign snap_launch = !snap_req && !snap_ack_sync;
+  assign snap_launch = settled && !snap_req && !snap_ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +140,7 @@ module lvd_core_config (
     end
   end
 
-  // The ring samples this register only while snap_req is high, so it has no reset.
+  // The ring samples this register only under its copy of snap_req, so it has no reset.
   always_ff @(posedge clk) begin
     if (snap_launch) begin
       snap_data <= {cfg_valid, cfg_rate, cfg_length, fail_count, pass_count};

@@ -1,16 +1,17 @@
 // Framing and depuncturing of the beats at the head of the symbol FIFO.
-// A sym_first beat opens a frame and latches its descriptor, and beats outside a frame
+// A sym_first beat opens a frame and latches its descriptor from the length and rate
+// that the beat carries from the pins, and beats outside a frame
 // are dropped. We pop a beat only when the next step lacks symbols, which keeps the
 // frame's beats and the next frame's apart. A sym_first beat that arrives while the open
 // frame still lacks symbols cuts it, and its remaining steps run with punctured symbols.
 module lvd_depuncture (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic [8:0] cfg_length,
-  input  logic [2:0] cfg_rate,
   input  logic       head_valid,
   input  logic [7:0] head_data,
   input  logic       head_first,
+  input  logic [8:0] head_length,
+  input  logic [2:0] head_rate,
   output logic       head_pop,
   output logic       step_ready,
   input  logic       step_take,
@@ -99,9 +100,9 @@ module lvd_depuncture (
       frame_cut <= 1'b0;
     end else if (open_frame) begin
       frame_open <= 1'b1;
-      frame_rate <= cfg_rate;
-      frame_length <= cfg_length;
-      final_index <= 8'(cfg_length - 9'd1);
+      frame_rate <= head_rate;
+      frame_length <= head_length;
+      final_index <= 8'(head_length - 9'd1);
       frame_half <= next_half;
       next_half <= !next_half;
       frame_cut <= 1'b0;

@@ -26,20 +26,26 @@ module lvd_front_end (
   logic       head_valid;
   logic [7:0] head_data;
   logic       head_first;
+  logic [8:0] head_length;
+  logic [2:0] head_rate;
   logic       head_pop;
 
   lvd_symbol_fifo u_symbol_fifo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .cfg_valid  (cfg_valid),
-    .sym_valid  (sym_valid),
-    .sym_ready  (sym_ready),
-    .sym_data   (sym_data),
-    .sym_first  (sym_first),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_first (head_first),
-    .head_pop   (head_pop)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_valid   (cfg_valid),
+    .cfg_length  (cfg_length),
+    .cfg_rate    (cfg_rate),
+    .sym_valid   (sym_valid),
+    .sym_ready   (sym_ready),
+    .sym_data    (sym_data),
+    .sym_first   (sym_first),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .head_first  (head_first),
+    .head_length (head_length),
+    .head_rate   (head_rate),
+    .head_pop    (head_pop)
   );
 
   // Framing and depuncturing
@@ -59,11 +65,11 @@ module lvd_front_end (
   lvd_depuncture u_depuncture (
     .clk           (clk),
     .rst_n         (rst_n),
-    .cfg_length    (cfg_length),
-    .cfg_rate      (cfg_rate),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_first    (head_first),
+    .head_length   (head_length),
+    .head_rate     (head_rate),
     .head_pop      (head_pop),
     .step_ready    (step_ready),
     .step_take     (step_take),

@@ -86,7 +86,11 @@ module lvd_ring_node (
   logic [15:0] snapshot_fail;
   logic [15:0] snapshot_pass;
 
+  logic        offered_legal;
+
   assign {offered_valid, offered_rate, offered_length, offered_fail, offered_pass} = snap_data;
+  assign offered_legal = offered_length >= MIN_LENGTH[8:0] && offered_length <= MAX_LENGTH[8:0] &&
+                         offered_rate <= MAX_RATE[2:0];
   assign snap_capture = snap_req_sync && !snap_ack;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -213,7 +217,7 @@ module lvd_ring_node (
 
   assign length_write = write_hit && address == ADDR_FRAME_LEN && write_value >= MIN_LENGTH && write_value <= MAX_LENGTH;
   assign rate_write = write_hit && address == ADDR_RATE && write_value <= MAX_RATE;
-  assign take_defaults = reload_default || (reload_snapshot && !offered_valid);
+  assign take_defaults = reload_default || (reload_snapshot && !(offered_valid && offered_legal));
   assign status = snapshot_valid && snapshot_length == frame_length && snapshot_rate == rate;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
@@ -254,18 +258,24 @@ module lvd_ring_node (
 
   // Configuration sender
   // A write while a transfer is in flight leaves the request pending, so the
-  // latest value follows as soon as the handshake is back at idle.
+  // latest value follows as soon as the handshake is back at idle. While the
+  // core is in reset we drop a request in flight and keep one pending, so the
+  // core takes the registers of after its release and never a value held
+  // through its reset.
   logic cfg_pending;
   logic cfg_launch;
   logic core_lacks_config;
+  logic core_down;
 
   assign core_lacks_config = snap_capture && !offered_valid && (config_valid || reload_snapshot);
-  assign cfg_launch = cfg_pending && !cfg_req && !cfg_ack_sync;
+  assign core_down = !core_ready_sync && state != SETTLE_FIRST && state != SETTLE_SECOND;
+  assign cfg_launch = cfg_pending && !cfg_req && !cfg_ack_sync && core_ready_sync;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       cfg_pending <= 1'b0;
-    end else if (length_write || rate_write || core_lacks_config) begin
+    end else if (length_write || rate_write || core_lacks_config || core_down ||
+                 (reload_snapshot && !offered_legal)) begin
       cfg_pending <= 1'b1;
     end else if (cfg_launch) begin
       cfg_pending <= 1'b0;
@@ -274,6 +284,8 @@ module lvd_ring_node (
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
+      cfg_req <= 1'b0;
+    end else if (core_down) begin
       cfg_req <= 1'b0;
     end else if (cfg_launch) begin
       cfg_req <= 1'b1;

@@ -59,7 +59,7 @@ reason = "handshake requests and acknowledges, and the core's ready level, each 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.cfg_data", "u_core_config.snap_data"]
-reason = "held data, stable while the sender's request is high and captured under the receiver's synchronized request"
+reason = "held data, loaded only as the sender raises its request and never in reset or while the sender's synchronizers settle, so stable while the receiver's synchronized request can be high, through a reset of either side of at least the specified length, and captured under that synchronized request"
 
 [[crossing]]
 scheme = "reset"
