@@ -54,7 +54,7 @@ LVD_PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui fl
 LVD_EARLY_DB := $(LVD_BUILD)/scan.odb
 LVD_FLOORPLAN_CHECK := env LVD_CHECK_DB=$(LVD_BUILD)/scan.odb openroad -no_init -no_splash -exit scripts/check_floorplan_lvd.tcl
 
-.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-cts lvd-grt lvd-route lvd-eco lvd-gds lvd-final lvd-early lvd-check lvd-clean lvd-force
+.PHONY: lvd-synth lvd-floorplan lvd-pdn lvd-scan lvd-place lvd-cts lvd-grt lvd-route lvd-gds lvd-final lvd-early lvd-check lvd-clean lvd-force
 .DELETE_ON_ERROR:
 
 lvd-synth: $(LVD_BUILD)/synth.v
@@ -65,7 +65,6 @@ lvd-place: $(LVD_BUILD)/place.odb
 lvd-cts: $(LVD_BUILD)/cts.odb
 lvd-grt: $(LVD_BUILD)/grt.odb
 lvd-route: $(LVD_BUILD)/6_final.odb
-lvd-eco: $(LVD_BUILD)/7_eco.odb
 lvd-gds: $(LVD_BUILD)/6_final.gds
 lvd-final: lvd-gds
 lvd-early: $(LVD_EARLY_DB)
@@ -141,49 +140,6 @@ $(eval $(call lvd_stage,grt,$(LVD_BUILD)/cts.odb))
 $(eval $(call lvd_stage,route,$(LVD_BUILD)/grt.odb,6_final))
 $(LVD_BUILD)/stamps/route: flow/common/route_clean.tcl
 $(LVD_BUILD)/stamps/cts $(LVD_BUILD)/stamps/grt: flow/lvd/balance.tcl
-
-# Trial ECO on the routed layout (make lvd-eco), outside the sign-off chain
-# It reads the route stage's DEF with the partition's final views, which may
-# differ from those the earlier stages were built on by the partition's own
-# ECO; the route stage's wires are extracted first in a session of their
-# own. Its route does not converge yet (run 36: 113 markers, which two
-# rounds on the marked nets left as they were), so lvd-final and the
-# sign-off read the route stage's database.
-LVD_ECO_ACS_ABSTRACT ?= build/lvd_acs/lvd_acs.lef
-LVD_ECO_ACS_NETLIST ?= build/lvd_acs/6_final.v
-LVD_ECO_ACS_LIB_SLOW ?= build/lvd_acs/lvd_acs_ss.lib
-LVD_ECO_ACS_LIB_FAST ?= build/lvd_acs/lvd_acs_ff.lib
-LVD_ECO_ACS_LEF := $(LVD_BUILD)/views/eco/lvd_acs.lef
-LVD_THREADS_eco = $(LVD_ROUTE_THREADS)
-
-$(LVD_ECO_ACS_LEF): $(LVD_ECO_ACS_ABSTRACT) $(LVD_ECO_ACS_NETLIST) scripts/antenna_view.py
-	@mkdir -p $(dir $@)
-	python3 scripts/antenna_view.py $(LVD_ECO_ACS_ABSTRACT) $(LVD_ECO_ACS_NETLIST) \
-		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $@ --unread test_mode
-
-$(LVD_BUILD)/stamps/eco: $(LVD_BUILD)/6_final.def flow/lvd/eco.tcl flow/lvd/picture.tcl $(LVD_SETUP) $(LVD_SDC) \
-	flow/common/open.tcl flow/common/eco_route.tcl flow/common/route_clean.tcl flow/common/eco_detail_route.tcl \
-	flow/common/eco_extract.tcl flow/common/rename_cells.tcl \
-	$(LVD_ECO_ACS_LEF) $(LVD_ECO_ACS_LIB_SLOW) $(LVD_ECO_ACS_LIB_FAST) $(LVD_SRAM_LEF) $(LVD_SRAM_LIB)
-
-LVD_ECO_ENV = LVD_SRAM=$(LVD_SRAM) LVD_ECO_ACS_LEF=$(LVD_ECO_ACS_LEF) \
-	LVD_ECO_ACS_LIB_SLOW=$(LVD_ECO_ACS_LIB_SLOW) LVD_ECO_ACS_LIB_FAST=$(LVD_ECO_ACS_LIB_FAST)
-
-$(LVD_BUILD)/7_eco.odb: $(LVD_BUILD)/stamps/eco
-	@mkdir -p $(LVD_BUILD)/logs $(LVD_BUILD)/reports
-	ECO_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(LVD_SRAM_LIB) $(LVD_ECO_ACS_LIB_SLOW)" \
-		ECO_LEFS="$(LVD_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(LVD_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(LVD_SRAM_LEF) $(LVD_ECO_ACS_LEF)" \
-		ECO_DEF=$(LVD_BUILD)/6_final.def ECO_SPEF_SS=$(LVD_BUILD)/eco_in_ss.spef ECO_SPEF_FF=$(LVD_BUILD)/eco_in_ff.spef \
-		$(call LVD_OPENROAD,eco) flow/common/eco_extract.tcl > $(LVD_BUILD)/logs/eco_extract.log 2>&1 || \
-		{ tail -30 $(LVD_BUILD)/logs/eco_extract.log; exit 1; }
-	/usr/bin/time -f "eco: %e s, %M kB" -o $(LVD_BUILD)/logs/eco.time \
-		env $(LVD_ECO_ENV) $(call LVD_OPENROAD,eco) flow/lvd/eco.tcl > $(LVD_BUILD)/logs/eco.log 2>&1 || \
-		{ tail -30 $(LVD_BUILD)/logs/eco.log; exit 1; }
-	PICTURE_DB=$@ PICTURE_PNG=$(LVD_BUILD)/reports/eco.png $(LVD_PICTURE) > $(LVD_BUILD)/logs/eco_picture.log 2>&1
-	test -s $(LVD_BUILD)/reports/eco.png
-	@cat $(LVD_BUILD)/logs/eco.time
-
-$(LVD_BUILD)/7_eco.def $(LVD_BUILD)/7_eco.v: $(LVD_BUILD)/7_eco.odb ;
 
 # GDS
 # The stream merges the standard cells, the SRAM and the partition's own GDS
