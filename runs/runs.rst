@@ -56,6 +56,6 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 42   lvd 2nd slew pass, antenna  sign-off        +0.931         0.00         +0.0578        0            0 (it. 14)      241,475
 43   lvd_acs long list buffers   grt, stopped    -              -            -              4            -               -
 44   lvd antenna round from DEF  trial, stopped  -              -            -              -            7,488 (it. 20)  -
-45   lvd_acs long-net repeaters  route           +0.044 (grt)   0.00 (grt)   +0.084 (grt)   0            -               -
+45   lvd_acs long-net repeaters  route, stopped  +0.044 (grt)   0.00 (grt)   +0.084 (grt)   0            -               -
 46   lvd SRAM views, balance     grt, trial      -              -            -              0            -               -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============
