@@ -27,7 +27,7 @@ port                 dir  width  clock      reset   meaning
 ``ring_in_valid``    in   1      ring_clk   .       a ring byte arrives
 ``ring_in_data``     in   8      ring_clk   .       ring byte
 ``ring_out_valid``   out  1      ring_clk   0       a ring byte leaves
-``ring_out_data``    out  8      ring_clk   0       ring byte
+``ring_out_data``    out  8      ring_clk   0       ring byte, free while ``ring_out_valid`` is low
 ``scan_en``          in   1      both       .       scan shift enable
 ``test_mode``        in   1      static     .       test mode, 0 in functional use
 ``scan_in``          in   12     both       .       chain inputs (bits 0 to 7 partitions, 8 to 10 core, 11 ring)
@@ -86,12 +86,13 @@ byte  contents
 3     data bits 7:0
 ====  ============================================================
 
-This node's address is 4'h1. A packet addressed to another node, a packet of
-another operation, and a run of any other length are forwarded unchanged and
-not acted on. For a write to this node the register is written when the idle
-cycle after byte 3 is sampled, and the packet is forwarded unchanged. For a
-read the node forwards byte 0 with operation 11 and bytes 2 and 3 replaced by
-the register's value at that same moment.
+This node's address is 4'h1. A packet addressed to another node, a packet to
+this node whose byte 0 bits 5:4 are not zero, a packet of another operation,
+and a run of any other length are forwarded unchanged and not acted on. For a
+write to this node the register is written when the idle cycle after byte 3 is
+sampled, and the packet is forwarded unchanged. For a read the node forwards
+byte 0 with operation 11 and bytes 2 and 3 replaced by the register's value at
+that same moment.
 
 Registers
 ~~~~~~~~~
@@ -109,16 +110,20 @@ address  name            access  reset        meaning
 
 Other addresses read as 0 and ignore writes. Unused bits read as 0. A write
 of a length outside 32 to 256, or of a rate code above 4, is ignored and the
-register keeps its value.
+register keeps its value. The check takes the whole 16-bit value, so a write
+with any bit set above the field is ignored.
 
 After a ring reset ``FRAME_LEN`` and ``RATE`` take the core's active
 configuration when the core has one, and otherwise the defaults 256 and 0.
 A counter counts a frame when the transfer of its last byte takes place.
 ``PASS_COUNT`` and ``FAIL_COUNT`` read a snapshot that the core sends
 continuously, and both come from one snapshot. A frame is counted in a read
-that starts 20 ``ring_clk`` cycles or more after its last byte transferred.
-``STATUS`` bit 0 is set when the latest snapshot shows a valid core
-configuration equal to ``FRAME_LEN`` and ``RATE``.
+that starts 20 ``ring_clk`` cycles or more after its last byte transferred. A
+read starts at the edge that samples its byte 0. ``STATUS`` bit 0 is set when
+the latest snapshot shows a valid core configuration equal to ``FRAME_LEN``
+and ``RATE``. While neither reset is asserted, it reads 1 in every read that
+starts 40 ``ring_clk`` cycles or more after the last register write or release
+of either reset.
 
 A written configuration reaches the core within 20 ``ring_clk`` cycles
 unless the core is in reset, and is used from the next frame that opens
@@ -190,7 +195,7 @@ still delivers its decisions. The metric register resets to the start values,
 which depend on ``part_index``: entry (0, 0) of copy 0 is 0, every other entry
 of every copy is 128. The strap is taken through a register, so ``list_out``
 shows these values from the first rising edge of ``clk`` after ``rst_n``
-falls.
+falls. ``dec_valid`` is 0 while ``rst_n`` is low.
 
 Conflicts
 ---------
@@ -206,8 +211,10 @@ the candidate buffer                            a traceback starts only after th
                                                 has transferred, so the buffer is never written while read
 a configuration write during a frame            the open frame keeps its descriptor; the change applies
                                                 from the next frame that opens after it reaches the core
-a write and a ``sym_first`` beat that reach     order is free: the frame takes either configuration, and
-the core in the same window                     ``STATUS`` tells software when the new one is in force
+a ``sym_first`` beat taken at the pins from     a frame takes the configuration in force when its
+the edge that samples a write's closing idle    ``sym_first`` beat is taken at the pins, so this frame takes
+cycle to 20 ``ring_clk`` cycles later           either one, and ``STATUS`` tells software when the new one
+                                                is in force
 two writes to one register in quick succession  the later value wins and reaches the core last
 a read of ``FRAME_LEN`` or ``RATE`` after a     returns the written value at once, before the core uses it
 write

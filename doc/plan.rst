@@ -210,11 +210,14 @@ so a beat in the input register always has room.
 Framing
 ~~~~~~~
 
-A beat with ``sym_first`` set opens a frame. At that moment the front end
-latches the active frame length and rate into the frame's descriptor, which
-travels with the frame to the sequencer, its bank half, the traceback, the CRC
-and the output. Nothing downstream reads the live configuration, so a
-configuration change takes effect at the next ``sym_first``.
+A beat with ``sym_first`` set opens a frame. The frame takes the frame length
+and rate in force when that beat is taken at the pins, and the front end keeps
+them in the frame's descriptor, which travels with the frame to the sequencer,
+its bank half, the traceback, the CRC and the output. Nothing downstream reads
+the live configuration, so a configuration change takes effect at the next
+``sym_first``. A ``sym_first`` beat taken from the edge that samples a write's
+closing idle cycle to 20 ``ring_clk`` cycles later may take either
+configuration.
 
 A frame takes ceil(S/2) beats. When S is odd the second symbol of the last
 beat is ignored. The next beat must carry ``sym_first``:
@@ -352,8 +355,10 @@ in flight. While it is asserted ``sym_ready`` and ``m_axis_tvalid`` are low. A
 packet being sent is cut without ``m_axis_tlast``. After release the core
 fetches the ring's configuration and holds ``sym_ready`` low until it has it,
 then drops beats until one carries ``sym_first``. The ring node keeps its
-registers and keeps forwarding, and its counter snapshots read zero once the
-core has sent a new one.
+registers and keeps forwarding. While ``rst_n`` is low, reads of
+``PASS_COUNT``, ``FAIL_COUNT`` and ``STATUS`` are free, and a counter read that
+starts 20 ``ring_clk`` cycles or more after ``rst_n`` rises counts only the
+frames delivered since then.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
