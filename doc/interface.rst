@@ -62,9 +62,16 @@ once. One frame is one packet of ceil((N-6)/8) bytes in frame order.
 ``m_axis_tuser`` has the same value on every byte of a packet. There is no
 ``tkeep``: the last byte is padded with zero bits.
 
-Frames leave in the order in which they opened. The latency from a frame's
-last beat to its first byte is not fixed; it is about N + 20 cycles while the
-sink is ready.
+Frames leave in the order in which they opened. Decode latency is counted from
+the edge at which a frame's last beat transfers to the edge at which its first
+byte transfers. While the sink is ready, and the previous frame's last byte
+has transferred no later than that beat, it is at most N + 15 cycles plus 2
+cycles for each earlier beat that is in the symbol FIFO after that edge. At
+the punctured rates, where a beat can carry two steps, it is at most N + 19
+cycles plus 4 cycles for each such beat. For example, a 256-step frame at rate
+1/2 whose last beat finds the FIFO empty delivers its first byte within 271
+cycles (3.4 us). The specification derives these figures (Throughput, Decode
+latency).
 
 Register ring
 ~~~~~~~~~~~~~

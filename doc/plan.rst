@@ -237,7 +237,10 @@ Step sequencer
 The sequencer issues a trellis step (``step_start`` with the step's
 ``bm_data``) every second cycle while the depuncturer holds the step's symbols
 and the frame's bank half is free. The step that ends a frame also carries
-``step_last``. Steps of consecutive frames follow with no gap.
+``step_last``. Steps of consecutive frames of one length follow with no gap.
+A frame's first step waits until the traceback of the frame two before it,
+which used the same bank half, has read its last row, so shorter frames after
+a long one leave a gap.
 
 Survivor memory and read pipeline
 ---------------------------------
@@ -270,16 +273,50 @@ Throughput
 ----------
 
 The recursion takes two cycles a step, so a frame of N steps takes 2N cycles
-of the ACS and frames follow with no gap. Traceback takes N cycles plus about
-ten of pipeline, and selection and output ceil((N-6)/8) cycles more while the
-sink is ready, together about 1.2N + 20 cycles, which is below 2N for every
-legal N. The decoder therefore sustains 40 decoded bits per microsecond at
-80 MHz, counted as N per frame with tail and CRC included, and measured from
-one ``m_axis_tlast`` transfer to the next over whole frames in steady state.
+of the ACS and frames of one length follow with no gap. Traceback takes N
+cycles plus about ten of pipeline, and selection and output ceil((N-6)/8)
+cycles more while the sink is ready, together about 1.2N + 20 cycles, which is
+below 2N for every legal N. The decoder therefore sustains 40 decoded bits per
+microsecond at 80 MHz for back-to-back frames of one length, counted as N per
+frame with tail and CRC included, and measured from one ``m_axis_tlast``
+transfer to the next over whole frames in steady state. Shorter frames after a
+long one leave a gap in the recursion (see Step sequencer).
 
 A stalled sink stalls the next traceback, then the recursion once both bank
 halves hold decoded frames, and then ``sym_ready`` once the FIFO fills. No
 frame is lost.
+
+Decode latency
+~~~~~~~~~~~~~~
+
+The bound on decode latency in the interface description (Decoded output)
+follows from the pipeline. A last beat that carries only the frame's last step
+and finds the FIFO and the depuncturer empty passes these stages, from the
+edge at which it transfers to the edge at which the first byte transfers:
+
+==============================================================  ======
+stage                                                           cycles
+==============================================================  ======
+input register to the head of the FIFO                          1
+head of the FIFO to the depuncturer's symbol buffer             1
+step issue (``step_start``)                                     1
+partition, to its decision register                             2
+last row into the bank (W = 2), trace request, row address      4
+rows N-1 down to 0, one a cycle                                 N - 1
+read pipeline, row address register to tracer registers         4
+selection                                                       1
+output register (``m_axis_tvalid`` rises)                       1
+transfer of the first byte                                      1
+==============================================================  ======
+
+The traceback takes the frame at once because the previous frame's last byte
+has left. Steps issue at most every second cycle, so each step still waiting
+when the last beat transfers adds 2 cycles, except one step held in the
+depuncturer, which issues while the last beat passes the input register and
+the FIFO. A beat carries one step at rate 1/2. At the punctured rates a step
+can keep a single symbol, so a beat can carry two steps. The last beat can
+then bring a second step and the depuncturer can hold a second one, which adds
+4 cycles to the fixed figure.
 
 Configuration, counters and the ring
 ------------------------------------
