@@ -347,6 +347,24 @@ def cut_set():
     return frames
 
 
+# Frames whose configuration changes while their first beat waits in the FIFO, or around a core reset
+def config_set():
+    frames = [Frame(256, 3, 0.0, 11000, 1), search(256, 3, RATE_SIGMA[3], 11001, passes)]
+    frames.append(search(79, 3, RATE_SIGMA[3], 11100, passes))
+    seed = 11200
+    for _ in range(3):
+        frame = search(64, 0, RATE_SIGMA[0], seed, passes)
+        frames.append(frame)
+        seed = frame.seed + 1
+    frames.append(Frame(64, 0, RATE_SIGMA[0], seed, 1))
+    frames.append(search(64, 0, RATE_SIGMA[0], seed + 1, passes))
+    frames.append(search(200, 2, RATE_SIGMA[2], 11300, passes))
+    frames.append(search(192, 3, RATE_SIGMA[3], 11400, passes))
+    frames.append(search(200, 3, RATE_SIGMA[3], 11500, passes))
+    frames.append(search(256, 0, RATE_SIGMA[0], 11600, passes))
+    return frames
+
+
 HEAVY_SIGMA = (1.5, 2.0, 2.5)
 
 
@@ -394,6 +412,7 @@ SETS = (
     ("cut", cut_set),
     ("noise", noise_set),
     ("start", start_set),
+    ("config", config_set),
 )
 
 
