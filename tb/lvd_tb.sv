@@ -110,14 +110,15 @@ module lvd_tb;
   // Run bookkeeping
   string test_name = "";
   int error_count = 0;
+  int error_limit = MAX_ERRORS;
   int ring_reads = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= MAX_ERRORS)
+    if (error_count <= error_limit)
       $display("BENCH FAIL %0.1f ns %s: %s", $realtime, test_name, message);
-    if (error_count == MAX_ERRORS) begin
+    if (error_count == error_limit) begin
       $display("BENCH FAIL %s: stopped after %0d errors", test_name, error_count);
       $finish;
     end
@@ -242,6 +243,13 @@ module lvd_tb;
         return id;
     for (int id = 0; id < after && id < frame_total; id++)
       if (frame_n[id] == n && frame_rate[id] == rate && frame_complete(id))
+        return id;
+    return -1;
+  endfunction
+
+  function automatic int find_cut(int n, int rate, int after);
+    for (int id = after; id < frame_total; id++)
+      if (frame_n[id] == n && frame_rate[id] == rate && !frame_complete(id))
         return id;
     return -1;
   endfunction
@@ -1555,6 +1563,93 @@ module lvd_tb;
     check_counters();
   endtask
 
+  // A frame keeps the configuration in force when its first beat was taken at the pins
+  task automatic run_config_at_pins();
+    int first;
+    int count;
+    int cut256;
+    int whole256;
+    int whole79;
+    int stalled [3];
+    int cut64;
+    int waiting64;
+    int whole200;
+    int sent [$];
+    int failures;
+    int last_taken;
+    load_set("config.hex", first, count);
+    cut256 = find_cut(256, 3, first);
+    whole256 = find_frame(256, 3, first);
+    whole79 = find_frame(79, 3, first);
+    stalled[0] = find_frame(64, 0, first);
+    stalled[1] = find_frame(64, 0, stalled[0] + 1);
+    stalled[2] = find_frame(64, 0, stalled[1] + 1);
+    cut64 = find_cut(64, 0, first);
+    waiting64 = find_frame(64, 0, stalled[2] + 1);
+    whole200 = find_frame(200, 2, first);
+    if (cut256 < 0 || whole256 < 0 || whole79 < 0 || cut64 < 0 || whole200 < 0 || stalled[0] < 0
+        || !(stalled[0] < stalled[1] && stalled[1] < stalled[2] && stalled[2] < waiting64)) begin
+      fail("config.hex lacks the frames at 256 and 79 steps at 5/6, four at 64 steps at 1/2 or one at 200 at 3/4");
+      return;
+    end
+
+    // A one-beat frame holds the next frame's first beat in the FIFO for 256 steps
+    configure(256, 3);
+    fork
+      begin
+        send_frame(cut256);
+        send_frame(whole256);
+      end
+      begin
+        wait (source_frame == whole256 && source_started);
+        ring_write(REG_FRAME_LEN, 79);
+        wait_status();
+        if (clk_cycle - source_first_cycle >= 2 * frame_n[cut256])
+          fail("bench: FRAME_LEN 79 came into force after the cut frame's steps could have ended");
+      end
+    join
+    drain();
+    send_frame(whole79);
+    drain();
+    sent = '{cut256, whole256, whole79};
+
+    // The fifth frame's first beat waits behind a stalled sink while both registers change
+    configure(64, 0);
+    sink_mode = SINK_STALLED;
+    fork
+      begin
+        foreach (stalled[i])
+          send_frame(stalled[i]);
+        send_frame(cut64);
+        send_frame(waiting64);
+      end
+      begin
+        wait (source_frame == waiting64 && source_started);
+        wait (refused_streak >= 500);
+        last_taken = clk_cycle - refused_streak;
+        ring_write(REG_FRAME_LEN, 200);
+        ring_write(REG_RATE, 2);
+        wait_status();
+        if (clk_cycle - refused_streak != last_taken)
+          fail("bench: the decoder took a beat while the configuration changed");
+        sink_mode = SINK_READY;
+      end
+    join
+    send_frame(whole200);
+    drain();
+    sent = {sent, stalled[0], stalled[1], stalled[2], cut64, waiting64, whole200};
+
+    failures = 0;
+    foreach (sent[i])
+      failures += frame_tuser[sent[i]];
+    if (frames_checked != sent.size())
+      fail($sformatf("%0d of %0d frames delivered", frames_checked, sent.size()));
+    if (passed_frames != sent.size() - failures || failed_frames != failures)
+      fail($sformatf("%0d frames passed and %0d failed, expected %0d and %0d", passed_frames, failed_frames,
+                     sent.size() - failures, failures));
+    check_counters();
+  endtask
+
   initial begin : main
     int seed;
     real watchdog_ns;
@@ -1562,6 +1657,8 @@ module lvd_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("max_errors=%d", error_limit))
+      error_limit = MAX_ERRORS;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 12.5;
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0001_0dcd);
@@ -1595,6 +1692,7 @@ module lvd_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
+      "config_at_pins": run_config_at_pins();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
