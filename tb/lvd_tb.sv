@@ -1650,6 +1650,98 @@ module lvd_tb;
     check_counters();
   endtask
 
+  // Offers a frame during a core reset, releases the reset once it has lasted hold_ns, and sends the frame again.
+  // The second copy cuts the first one short if that opened with more steps, so a wrong configuration shows up
+  // as wrong bytes rather than as a frame that never ends.
+  task automatic release_into_frame(input int id, input real reset_start, input real hold_ns);
+    if ($realtime >= reset_start + hold_ns - RING_PERIOD_NS)
+      fail("bench: the writes outlasted the core reset");
+    source_abort = 1'b0;
+    fork
+      send_frame(id);
+      begin
+        #(reset_start + hold_ns - $realtime);
+        release_core_reset();
+        expect_core_restart(CONFIG_CYCLES * RING_PERIOD_NS + 2.0 * clk_period_ns);
+      end
+    join
+    send_frame(id);
+    drain();
+  endtask
+
+  // Writes FRAME_LEN and RATE in consecutive packets, with rst_n falling delay_ns after the node takes the first
+  task automatic reset_after_write(input int length, input int rate, input real delay_ns, output real reset_start);
+    real write_time;
+    int starts [2];
+    ring_acquire();
+    @(negedge ring_clk);
+    write_time = $realtime + 5.5 * RING_PERIOD_NS;
+    fork
+      begin
+        ring_bytes[0] = NODE_WRITE;
+        ring_bytes[1] = REG_FRAME_LEN;
+        ring_bytes[2] = 8'(length >> 8);
+        ring_bytes[3] = 8'(length);
+        ring_run(4, starts[0]);
+        ring_bytes[1] = REG_RATE;
+        ring_bytes[2] = 8'(rate >> 8);
+        ring_bytes[3] = 8'(rate);
+        ring_run(4, starts[1]);
+      end
+      begin
+        #(write_time + delay_ns - $realtime);
+        reset_start = $realtime;
+        assert_core_reset();
+      end
+    join
+    ring_busy = 1'b0;
+    if (history_time[slot(starts[0] + 4)] != write_time)
+      fail("bench: the reset lost its reference edge");
+    note_write(REG_FRAME_LEN, length, starts[0]);
+    note_write(REG_RATE, rate, starts[1]);
+  endtask
+
+  // A transfer cut by a core reset must not deliver its data after the release
+  task automatic run_reset_in_config();
+    localparam real HOLD_NS = 1400.0;
+    int first;
+    int count;
+    int id;
+    int sent;
+    real reset_start;
+    load_set("config.hex", first, count);
+    id = find_frame(192, 3, first);
+    if (id < 0) begin
+      fail("config.hex holds no frame of 192 steps at 5/6");
+      return;
+    end
+
+    // Both writes inside the reset
+    configure(256, 0);
+    align_clk();
+    reset_start = $realtime;
+    assert_core_reset();
+    repeat (10) @(posedge ring_clk);
+    ring_write_burst('{REG_FRAME_LEN, REG_RATE}, '{192, 3});
+    release_into_frame(id, reset_start, HOLD_NS);
+    sent = 2;
+
+    // The first write still in transfer as rst_n falls
+    for (int offset = 0; offset < 8; offset++) begin
+      configure(256, 0);
+      reset_after_write(192, 3, (offset + 0.2) * clk_period_ns, reset_start);
+      release_into_frame(id, reset_start, HOLD_NS);
+      sent += 2;
+    end
+
+    expect_register(REG_FRAME_LEN, 16'd192);
+    expect_register(REG_RATE, 16'd3);
+    wait_status();
+    if (frames_checked != sent)
+      fail($sformatf("%0d of %0d frames delivered", frames_checked, sent));
+    check_counters();
+  endtask
+
   initial begin : main
     int seed;
     real watchdog_ns;
@@ -1693,6 +1785,7 @@ module lvd_tb;
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
       "config_at_pins": run_config_at_pins();
+      "reset_in_config": run_reset_in_config();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
