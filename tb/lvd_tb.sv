@@ -434,6 +434,39 @@ module lvd_tb;
       check_ring_edge(ring_edge);
   end
 
+`ifdef WHITE_BOX
+  // Held data at the crossings
+  // These read registers inside the design, so they are built only with WHITE_BOX on the RTL. The netlist runs
+  // have no hierarchy, and the sign-off bench keeps to the pins.
+  // A register's value before an edge is compared with its value before the next edge, against the receiver's
+  // synchronizer as it stood at the first edge; at the bench's clock phases no clk edge meets a ring_clk edge.
+  logic [44:0] snapshot_before;
+  bit snapshot_exposed = 1'b0;
+  logic [11:0] config_before;
+  bit config_exposed = 1'b0;
+
+  always @(posedge clk) begin
+    if (snapshot_exposed && dut.u_core_config.snap_data !== snapshot_before)
+      fail($sformatf("snap_data changed from %h to %h while the ring node's request synchronizer was high",
+                     snapshot_before, dut.u_core_config.snap_data));
+    snapshot_before = dut.u_core_config.snap_data;
+    snapshot_exposed = dut.u_ring_node.snap_req_sync || dut.u_ring_node.u_snap_req_sync.stage;
+  end
+
+  always @(posedge ring_clk) begin
+    if (config_exposed && dut.u_ring_node.cfg_data !== config_before)
+      fail($sformatf("cfg_data changed from %h to %h while the core's request synchronizer was high", config_before,
+                     dut.u_ring_node.cfg_data));
+    config_before = dut.u_ring_node.cfg_data;
+    config_exposed = dut.u_core_config.cfg_req_sync || dut.u_core_config.u_cfg_req_sync.stage;
+  end
+
+  // The ring node captures a snapshot at its next edge
+  function automatic bit snapshot_capture_next();
+    return dut.u_ring_node.snap_req_sync && !dut.u_ring_node.snap_ack;
+  endfunction
+`endif
+
   // Output sink
   int sink_mode = SINK_READY;
   int sink_hold = 0;
@@ -1742,6 +1775,74 @@ module lvd_tb;
     check_counters();
   endtask
 
+  // A core reset at the ring node's snapshot capture while it reloads
+  task automatic run_snapshot_hold();
+    int first;
+    int count;
+    int whole200;
+    int whole256;
+    int kept;
+    int tries;
+    int captures;
+    logic [15:0] length;
+    logic [15:0] rate;
+    load_set("config.hex", first, count);
+    whole200 = find_frame(200, 3, first);
+    whole256 = find_frame(256, 0, first);
+    if (whole200 < 0 || whole256 < 0) begin
+      fail("config.hex lacks a frame of 200 steps at 5/6 or of 256 steps at 1/2");
+      return;
+    end
+
+    // rst_n falls 8 ns or 4 ns ahead of each ring_clk edge of the reload, so before or after the clk edge that
+    // precedes it by 5.6 ns
+    kept = 0;
+    tries = 0;
+    captures = 0;
+    for (int edge_index = 1; edge_index <= 12; edge_index++) begin
+      for (int lead = 8; lead >= 4; lead -= 4) begin
+        if (ring_frame_len != 200 || ring_rate != 3)
+          configure(200, 3);
+        @(negedge ring_clk);
+        ring_reset_pulse();
+        repeat (edge_index) @(posedge ring_clk);
+        #(RING_PERIOD_NS - lead);
+`ifdef WHITE_BOX
+        captures += snapshot_capture_next();
+`endif
+        core_reset_pulse();
+        source_abort = 1'b0;
+        expect_core_restart((RELOAD_CYCLES + CONFIG_CYCLES) * RING_PERIOD_NS + reset_length_ns);
+        wait_ring_ready();
+        ring_read(REG_FRAME_LEN, length);
+        ring_read(REG_RATE, rate);
+        tries++;
+        if (length == 16'd200 && rate == 16'd3) begin
+          kept++;
+        end else if (length != 16'd256 || rate != 16'd0) begin
+          fail($sformatf("FRAME_LEN %0d and RATE %0d after a core reset in the reload, expected 200 and 3 or 256 and 0",
+                         length, rate));
+          configure(200, 3);
+          continue;
+        end
+        ring_frame_len = int'(length);
+        ring_rate = int'(rate);
+        wait_status();
+        send_frame(length == 16'd200 ? whole200 : whole256);
+        drain();
+      end
+    end
+    $display("core resets across the ring node's reload: %0d of %0d kept the snapshot", kept, tries);
+`ifdef WHITE_BOX
+    $display("%0d of them fell just ahead of a snapshot capture", captures);
+    if (captures == 0)
+      fail("bench: no core reset fell just ahead of a snapshot capture");
+`endif
+    if (frames_checked != tries)
+      fail($sformatf("%0d of %0d frames delivered", frames_checked, tries));
+    check_counters();
+  endtask
+
   initial begin : main
     int seed;
     real watchdog_ns;
@@ -1759,6 +1860,7 @@ module lvd_tb;
     reset_length_ns = 16.0 * clk_period_ns > 4.0 * RING_PERIOD_NS ? 16.0 * clk_period_ns : 4.0 * RING_PERIOD_NS;
     case (test_name)
       "both_resets": watchdog_ns = 3000000.0;
+      "snapshot_hold": watchdog_ns = 1000000.0;
       "stalls": watchdog_ns = 600000.0;
       "noise": watchdog_ns = 800000.0;
       default: watchdog_ns = 400000.0;
@@ -1786,6 +1888,7 @@ module lvd_tb;
       "both_resets": run_both_resets();
       "config_at_pins": run_config_at_pins();
       "reset_in_config": run_reset_in_config();
+      "snapshot_hold": run_snapshot_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
