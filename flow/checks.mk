@@ -10,10 +10,15 @@ CHECKS_BUILD := build/checks
 SCAN_ACS_NETLIST ?= build/signoff/lvd_acs/layout/final.v
 SCAN_LVD_NETLIST ?= build/signoff/lvd/layout/final.v
 
-.PHONY: check-reset check-scan-lvd_acs check-scan-lvd ci-reset checks-force
+.PHONY: check-reset check-white-box check-scan-lvd_acs check-scan-lvd ci-reset ci-white-box checks-force
 
 check-reset:
 	python3 scripts/reset_xsim.py --work $(CHECKS_BUILD)/reset
+
+# The bench's checks inside the design are built only here, on the RTL, since
+# the sign-off bench also runs on the netlists.
+check-white-box:
+	python3 scripts/bench_white_box.py --work $(CHECKS_BUILD)/white-box
 
 check-scan-lvd_acs:
 	python3 scripts/scan_flush.py --top lvd_acs --work $(CHECKS_BUILD)/scan-lvd_acs \
@@ -67,5 +72,8 @@ check-budgets:
 # Landing checks
 ci-reset:
 	@$(call CI_RECORD,python3 scripts/reset_xsim.py --work build/ci/reset > build/ci/reset.log 2>&1,reset)
+
+ci-white-box:
+	@$(call CI_RECORD,python3 scripts/bench_white_box.py --work build/ci/white-box > build/ci/white-box.log 2>&1,white-box)
 
 checks-force:

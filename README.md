@@ -155,19 +155,25 @@ every result and is the project's sign-off. The PDK is sky130A in
 | `make lvd-grt`, `make lvd-final` | the top through its global route, and to GDS |
 | `make lvd-eco` | the top's trial ECO on its routed DEF, outside the sign-off chain (run 36) |
 | `make check-reset` | the four-state reset simulation in Icarus |
+| `make check-white-box` | the top's bench on the RTL with its checks inside the design, in Verilator |
 | `make check-scan-lvd_acs`, `check-scan-lvd` | the scan flush through every chain of a final netlist |
 | `make check-flat-timing`, `check-traceback`, `check-hierarchy` | flat timing across both levels, the traceback read at every bank, utilization, clock pins and IR split |
 | `make model`, `make cases` | the model's self-checks, and `tests/cases/` from the model |
 
 `make test` runs the model checks, the vector regeneration check, the
-four-state reset simulation, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the partition flow
-through global placement with its floorplan and scan check, `signoff run
---early` at both levels, and prints `ci: N passed, M failed`.
+four-state reset simulation, the bench with its checks inside the design,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+partition flow through global placement with its floorplan and scan check,
+`signoff run --early` at both levels, and prints `ci: N passed, M failed`.
 
 The own checks cover only what `signoff` does not: the scan flush, the
 four-state reset, flat timing across the hierarchy, the traceback latency and
 the hierarchy's own targets. Each was seen to fail on a bad input (run 10).
+
+The bench's checks on the held data of the clock crossings read registers
+inside the design, so they are built only with `WHITE_BOX` and run on the RTL
+alone (`make check-white-box`). Sign-off keeps the bench at the design's
+ports, since it also runs it on the flat netlists.
 
 ## Layout of the repository
 
