@@ -16,7 +16,7 @@
     "seconds": 15,
     "plusargs": ["+test=workload", "+test=rates", "+test=lists", "+test=noise", "+test=short", "+test=stalls",
                  "+test=framing", "+test=ring", "+test=core_reset", "+test=ring_reset", "+test=both_resets",
-                 "+test=config_at_pins", "+test=reset_in_config", "+test=snapshot_hold"]
+                 "+test=configuration"]
   },
   "spec": "doc/plan.rst",
   "model": "model/lvd_model.py",

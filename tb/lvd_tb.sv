@@ -1845,6 +1845,7 @@ module lvd_tb;
 
   initial begin : main
     int seed;
+    int case_frames;
     real watchdog_ns;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1861,6 +1862,7 @@ module lvd_tb;
     case (test_name)
       "both_resets": watchdog_ns = 3000000.0;
       "snapshot_hold": watchdog_ns = 1000000.0;
+      "configuration": watchdog_ns = 1500000.0;
       "stalls": watchdog_ns = 600000.0;
       "noise": watchdog_ns = 800000.0;
       default: watchdog_ns = 400000.0;
@@ -1889,6 +1891,17 @@ module lvd_tb;
       "config_at_pins": run_config_at_pins();
       "reset_in_config": run_reset_in_config();
       "snapshot_hold": run_snapshot_hold();
+      "configuration": begin
+        // Each case counts its own frames
+        run_config_at_pins();
+        case_frames = frames_checked;
+        frames_checked = 0;
+        run_reset_in_config();
+        case_frames += frames_checked;
+        frames_checked = 0;
+        run_snapshot_hold();
+        frames_checked += case_frames;
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
