@@ -1,10 +1,11 @@
 # Decoder top: synthesis through ORFS, then our own OpenROAD stages
 
 LVD_BUILD := build/lvd
-LVD_THREADS ?= 6
-# Detailed routing is most of the top's run time, so it runs at a thread count
-# of its own, pinned like the others.
-LVD_ROUTE_THREADS ?= 8
+# The top is built once the partition is done, so it has the machine to
+# itself. Detailed routing is most of its run time and runs at a thread
+# count of its own, pinned like the others.
+LVD_THREADS ?= 12
+LVD_ROUTE_THREADS ?= 14
 LVD_THREADS_route = $(LVD_ROUTE_THREADS)
 lvd_threads = $(or $(LVD_THREADS_$(1)),$(LVD_THREADS))
 LVD_RTL ?= $(sort $(wildcard rtl/*.sv))
