@@ -251,3 +251,29 @@ Lesser
      - The interface description states it and the frame processor discards
        the partial packet.
      - bench ``core_reset`` (reset during output)
+   * - L14
+     - The survivor SRAM has a typical view only, taken at 10% either way.
+       The kit's own flip-flop and buffer are 1.6 to 2.0 times slower at ss
+       and 0.59 to 0.76 times as slow at ff, so the bank read register
+       after the falling edge and the write paths were timed far too kindly
+       at both corners.
+     - Slow and fast SRAM views scaled from the typical one by the kit
+       cells' largest ratio at ss (1.975) and smallest at ff (0.592), checks
+       made harder in the same step (the specification's SRAM timing views
+       section, ``scripts/sram_derate.py``).
+     - run 42's data with the scaled views: bank read +3.018 ns at ss, write
+       hold +0.119 ns at ff, traceback address flight +6.939 ns at
+       ``u_bank7``; the top's global route on them (run 46); no routed top
+       on them has been signed off yet
+   * - L15
+     - The top's clock tree balances its registers on partition paths to
+       the partition view's clock tree path, written with an ideal edge at
+       the clock pin. The top's leg buffers give 0.37 ns there at ss, and
+       flat timing read those registers 245 ps before the partitions'
+       registers at ss (run 42).
+     - The partition's views are written with the top's clock pin
+       transition, the balance is measured again on the global routes, and
+       the hierarchy check holds the two within 100 ps at ss and ff.
+     - ``make check-hierarchy`` (run 42: -245 ps at ss, a miss, and -53 ps
+       at ff); on the global routes of run 46 the balance read +38 ps, and
+       no routed top has been measured since
