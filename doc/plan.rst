@@ -466,9 +466,9 @@ counted at the size of their scan twins:
 =================  ======  ========  =========  =============
 fence              cells   cell um2  fence um2  size (um)
 =================  ======  ========  =========  =============
-``crossbar_core``  6,603   58,150    126,541    541.0 x 233.9
-``front_end``      1,827   16,689    36,285     266.8 x 136.0
-``output_ring``    1,076   12,028    26,185     300.8 x 87.0
+``crossbar_core``  6,620   58,385    126,972    542.8 x 233.9
+``front_end``      2,932   27,606    60,058     441.6 x 136.0
+``output_ring``    1,119   12,269    26,746     307.3 x 87.0
 ``bankN_write``    39      1,082     2,357      288.9 x 8.2
 ``bankN_read``     104     1,160     2,526      309.6 x 8.2
 =================  ======  ========  =========  =============
@@ -505,7 +505,7 @@ cluster measures 2 x 473.8 + 520.7 = 1,468.3 um across and 2 x 473.3 + 522.2
 notch 3,049.8 - 1,479.4 = 1,570.4 um wide and 1,474.2 um high. The bounding
 box of 3,049.8 x 2,842.4 um (8.67 mm2) is the locked die area goal, at most
 8.67e6 um2. The L holds 6.35 mm2, of which the partitions take 0.90 mm2, the
-banks 2.28 mm2 and the logic fences 0.23 mm2. The remaining 2.95 mm2 is
+banks 2.28 mm2 and the logic fences 0.25 mm2. The remaining 2.92 mm2 is
 routing space, 1.26 mm2 of it in the spine.
 
 The floorplan check measures every figure of the table on the database that

@@ -58,4 +58,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 44   lvd antenna round from DEF  trial, stopped  -              -            -              -            7,488 (it. 20)  -
 45   lvd_acs long-net repeaters  route, stopped  +0.044 (grt)   0.00 (grt)   +0.084 (grt)   0            -               -
 46   lvd SRAM views, balance     grt, trial      -              -            -              0            -               -
+48   lvd mended, trial views     grt, trial      +1.24 (grt)    0.00 (grt)   +0.11 (grt)    0            -               -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============
