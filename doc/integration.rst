@@ -10,8 +10,9 @@ passes. Its west arm holds four placed copies of the hardened partition
 logic (front end, traceback, output and register ring node) around them.
 The outline is an L whose north-east notch is left free for the
 demodulator.
-The figures below come from the top's run 42 and the partition's run 35c.
-Neither level is signed off yet (see Open items).
+The figures below come from the top's run 42 and the partition's run 35c,
+which predate the present RTL and the partition's present flow. Neither
+level is signed off yet (see Open items).
 
 Outline
 -------
@@ -202,7 +203,8 @@ reset alone     effect
                 ``m_axis_tvalid`` stay low, and a packet being sent ends
                 without ``m_axis_tlast``. After release the core fetches the
                 ring's configuration (within 20 ``ring_clk`` cycles while the
-                ring node runs) and drops beats until one has ``sym_first``.
+                ring node runs), as the registers stand then, and drops beats
+                until one has ``sym_first``.
 ``ring_rst_n``  Holds ``ring_out_valid`` low while the core keeps decoding.
                 After release the node reloads its registers from the core and
                 forwards nothing until ``ring_in_valid`` has been low a cycle.
@@ -337,6 +339,12 @@ Open items
 ----------
 
 These are open or unchecked, from the sign-off pending list and the README:
+
+- The present RTL has not been laid out. It takes a frame's length and rate
+  at the pins, which widens the symbol FIFO and the front end's fence (441.6
+  x 136.0 um at the floorplan, run 48, against 266.8 x 136.0 um in run 42),
+  and it mends the configuration handshakes across a core reset. The
+  outline, pins and supply are unchanged.
 
 - The partition (run 35c) is open on its electrical check at ss, with 24
   pins over 1.5 ns of slew (worst 2.047 ns) and 3 over their capacitance
