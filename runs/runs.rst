@@ -58,5 +58,7 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 44   lvd antenna round from DEF  trial, stopped  -              -            -              -            7,488 (it. 20)  -
 45   lvd_acs long-net repeaters  route, stopped  +0.044 (grt)   0.00 (grt)   +0.084 (grt)   0            -               -
 46   lvd SRAM views, balance     grt, trial      -              -            -              0            -               -
+47   lvd_acs head flow           route, stopped  +0.114 (grt)   0.00 (grt)   +0.104 (grt)   0            1,552 (it. 10)  -
 48   lvd mended, trial views     grt, trial      +1.24 (grt)    0.00 (grt)   +0.11 (grt)    0            -               -
+49   lvd_acs head flow, trials   route, stopped  +0.114 (grt)   0.00 (grt)   +0.104 (grt)   0            236 (it. 33)    -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

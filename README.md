@@ -23,9 +23,9 @@ carries three mends to the top's configuration path (a frame's descriptor
 taken at the pins, a configuration transfer abandoned across a core reset,
 and the core's snapshot register held while the ring node can capture it),
 and the partition's flow buffers every net over 200 um from placement on.
-Neither has been laid out and signed off: the partition's route of that
-flow (run 47) was still converging when these figures were written, and the
-top waits for its views. The layout rows below are therefore from runs 42
+Neither has been laid out and signed off: the partition's detailed route
+of that flow has not yet converged (runs 47 and 49, flow of commit
+`b710f8c`), and the top waits for its views. The layout rows below are therefore from runs 42
 (top, flow of commit `1ea459b`) and 35c (partition, ECO stage of commit
 `b7d9e95`, since retired), whose RTL lacks the three mends and whose
 partition flow differs from the head's. They are kept as the last signed-off
@@ -68,11 +68,19 @@ and 42); the own checks listed below, each seen to fail on a bad input.
 Open:
 
 - No layout of the head. The partition's flow of the head (repeaters on
-  every net over 200 um) routed its global route without overflow (run 47),
-  but its detailed route converged slowly, with about 10 minutes an
-  iteration and markers clustered in a few 25 um tiles of small gates,
-  clock buffers and repeaters at 60 to 80% local utilization. The top waits
-  for the partition's views, and `make signoff` has not run on the head.
+  every net over 200 um) routes globally without overflow, with +0.114 ns
+  setup and +0.104 ns hold (runs 47 and 49), but its detailed route
+  converges slowly: run 49 was stopped at 236 markers after
+  iteration 33, 4 h 52 min into the route, with one to three of its twelve
+  threads busy in the later iterations, so the top was not built on it.
+  The markers sit on the compare-select gates,
+  `nand3_1` above all (0.269 markers a cell at iteration 10, against 0.076
+  for `nand2_1`). A trial with one free site each side of `nand3_1` and
+  `nand4_1` cut them to 0.075 a cell and the route's count at iteration 10
+  from 1,552 to 1,131, but missed setup by 0.056 ns at global route on a
+  port path; a placement density of 0.55 gave 1,317. Neither was routed to
+  its end (run 49). The top waits for the partition's views, and `make
+  signoff` has not run on the head.
 - The pending rows in `signoff/pending` describe runs 35c and 42 and will be
   rewritten for the next signed-off layout.
 - From runs 35c and 42, to be judged again on the head's layout: the
