@@ -90,6 +90,9 @@ placement density 0.55 (0.60)          59.80%; setup +0.044 ns, hold +0.084 ns; 
                                                                                            it. 14; stopped
 one site each side of ``nand3_1`` and  60.34%; setup -0.056 ns at the port of              26,368, 20,242, 19,301;
 ``nand4_1``                            ``dec_data[46]``; none over slew                    1,131 at it. 10; stopped
+the two above together                 60.29%; setup +0.159 ns, hold +0.104 ns; none       25,743, 19,743, 19,311;
+                                                                                           stopped
+                                       over slew
 =====================================  ==================================================  ==============================
 
 The placement density of 0.55 repeated run 45's global route figures and
@@ -109,7 +112,10 @@ gates beside their neighbours rather than by the densest tiles. That
 trial missed setup by 0.056 ns at global route, on a port path that the
 padding does not touch, and neither trial was routed to its end.
 
-The partition therefore has no routed database of the head flow yet, and
-the top and ``make signoff`` wait for it. The next build takes the padding
-of ``nand3_1`` and ``nand4_1`` with the placement density of 0.55, judged
-at global route for setup and at the route's tenth iteration for markers.
+The two together met setup at global route with 0.159 ns to spare and no
+pin over slew or capacitance, so the partition's flow takes both from
+this run on. Its route was stopped after iteration 2, level with the
+flow's own route so far, so whether it converges faster is still open.
+
+The partition therefore has no routed database yet, and the top and
+``make signoff`` wait for it.

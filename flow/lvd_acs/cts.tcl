@@ -7,6 +7,7 @@ set build $::env(BUILD_DIR)
 open_design -db $build/place.odb -sdc constraints/lvd_acs.func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters [lmap m $padded_masters {string cat sky130_fd_sc_hd__ $m}] -left 1 -right 1
 
 # Clock gates at the centre of their registers
 # Placement leaves both gates by the clock pin in the south-east corner, from

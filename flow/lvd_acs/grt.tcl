@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 open_design -db $build/cts.odb -sdc constraints/lvd_acs.func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters [lmap m $padded_masters {string cat sky130_fd_sc_hd__ $m}] -left 1 -right 1
 
 # Design repair with the long-net limit
 # A buffer can go ahead of a clock gate's enable only while the gate is free.

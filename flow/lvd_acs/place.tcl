@@ -77,6 +77,7 @@ global_connect
 
 # Detailed placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters [lmap m $padded_masters {string cat sky130_fd_sc_hd__ $m}] -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -26,7 +26,12 @@ set strap_pitch 55.2
 set strap_offset 27.6
 
 # Placement
-set place_density 0.60
+# nand3_1 and nand4_1 keep a free site on each side at every legalization:
+# abutted, they carried the most detailed-route markers per cell, and the
+# route stalled above 200 markers (run 49). With the padding, the
+# density of 0.55 met setup at global route where 0.60 missed it (run 49).
+set place_density 0.55
+set padded_masters {nand3_1 nand4_1}
 set signal_layers met1-met4
 set clock_layers met3-met4
 set list_input_buffer sky130_fd_sc_hd__buf_1

@@ -78,9 +78,11 @@ Open:
   for `nand2_1`). A trial with one free site each side of `nand3_1` and
   `nand4_1` cut them to 0.075 a cell and the route's count at iteration 10
   from 1,552 to 1,131, but missed setup by 0.056 ns at global route on a
-  port path; a placement density of 0.55 gave 1,317. Neither was routed to
-  its end (run 49). The top waits for the partition's views, and `make
-  signoff` has not run on the head.
+  port path; a placement density of 0.55 gave 1,317. The head's partition
+  flow takes both, which met +0.159 ns setup and +0.104 ns hold at global
+  route with no overflow and no pin over slew (run 49); its detailed route
+  has not been run past iteration 2. The top waits for the partition's
+  views, and `make signoff` has not run on the head.
 - The pending rows in `signoff/pending` describe runs 35c and 42 and will be
   rewritten for the next signed-off layout.
 - From runs 35c and 42, to be judged again on the head's layout: the
