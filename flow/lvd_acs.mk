@@ -127,7 +127,7 @@ $(ACS_BUILD)/grt.odb: $(ACS_BUILD)/stamps/grt | $(ACS_BUILD)/logs
 	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/grt.tcl $(ACS_LOG)/grt.log
 
 # Detailed routing, antennas and fill
-$(ACS_BUILD)/stamps/route: $(ACS_BUILD)/grt.odb flow/lvd_acs/route.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+$(ACS_BUILD)/stamps/route: $(ACS_BUILD)/grt.odb flow/lvd_acs/route.tcl flow/common/route_clean.tcl flow/common/marker_eco.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
 ACS_SETTINGS_route = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
 
 $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final.def $(ACS_BUILD)/6_final.v $(ACS_BUILD)/6_final_ss.spef $(ACS_BUILD)/6_final_ff.spef &: $(ACS_BUILD)/stamps/route | $(ACS_BUILD)/logs
