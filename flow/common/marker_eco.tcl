@@ -79,9 +79,15 @@ proc marker_eco {report} {
         dict set where [$inst getName] [$inst getLocation]
     }
     global_route -start_incremental
-    set padded [get_cells [lmap inst $cells {$inst getName}]]
-    if {[llength $padded] != [llength $cells]} {
-        error "marker_eco: [llength $cells] cells at markers, [llength $padded] found by name"
+    # sta::find_instance takes the database's name as it stands; get_cells
+    # on a list of them lost four escaped bus names (run 50).
+    set padded {}
+    foreach inst $cells {
+        set found [sta::find_instance [$inst getName]]
+        if {$found eq "NULL" || $found eq ""} {
+            error "marker_eco: no timing instance for [$inst getName]"
+        }
+        lappend padded $found
     }
     set_placement_padding -instances $padded -left 1 -right 1
     set locked {}

@@ -42,6 +42,8 @@ proc marker_count {report} {
 set drc $build/route_drc.rpt
 detailed_route -output_drc $drc -output_maze $build/route_maze.log -drc_report_iter_step 10 \
     -droute_end_iter $route_iterations -verbose 1
+# Kept so that the ECO rounds can be run again without the first route
+write_db $build/route_first.odb
 for {set round 1} {$round <= $eco_rounds && [marker_count $drc] > 0} {incr round} {
     puts "route: ECO round $round on [marker_count $drc] markers"
     marker_eco $drc
