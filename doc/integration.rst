@@ -360,8 +360,10 @@ These are open or unchecked, from the sign-off pending list and the README:
   flat timing across both levels.
 - No top run has been signed off with the SRAM's scaled views.
 - The partition's flow has changed since run 35c and has not yet produced
-  a signed-off layout, since its detailed route has not converged (runs 47
-  and 49), so the partition in these notes is run 35c's.
+  a signed-off layout: its detailed route has not converged (runs 47 and
+  49), and the bounded route with placement ECO rounds (run 50) stood at
+  593 markers after its first 16 iterations and has not yet finished. The
+  partition in these notes is therefore run 35c's.
 - ``make signoff`` has not run whole since run 42's change to the global
   route stage, and the die area goal (at most 8.67e6 um2, run 42 has
   8,668,751.52 um2) was locked after run 42's sign-off.

@@ -61,4 +61,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 47   lvd_acs head flow           route, stopped  +0.114 (grt)   0.00 (grt)   +0.104 (grt)   0            1,552 (it. 10)  -
 48   lvd mended, trial views     grt, trial      +1.24 (grt)    0.00 (grt)   +0.11 (grt)    0            -               -
 49   lvd_acs head flow, trials   route, stopped  +0.114 (grt)   0.00 (grt)   +0.104 (grt)   0            236 (it. 33)    -
+50   lvd_acs route to it. 16     route, stopped  +0.159 (grt)   0.00 (grt)   +0.104 (grt)   0            593 (it. 16)    -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

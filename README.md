@@ -25,7 +25,8 @@ and the core's snapshot register held while the ring node can capture it),
 and the partition's flow buffers every net over 200 um from placement on.
 Neither has been laid out and signed off: the partition's detailed route
 of that flow has not yet converged (runs 47 and 49, flow of commit
-`b710f8c`), and the top waits for its views. The layout rows below are therefore from runs 42
+`b710f8c`; run 50, flow of commits `d449e8e` and `8d9e385`), and the top
+waits for its views. The layout rows below are therefore from runs 42
 (top, flow of commit `1ea459b`) and 35c (partition, ECO stage of commit
 `b7d9e95`, since retired), whose RTL lacks the three mends and whose
 partition flow differs from the head's. They are kept as the last signed-off
@@ -80,9 +81,14 @@ Open:
   from 1,552 to 1,131, but missed setup by 0.056 ns at global route on a
   port path; a placement density of 0.55 gave 1,317. The head's partition
   flow takes both, which met +0.159 ns setup and +0.104 ns hold at global
-  route with no overflow and no pin over slew (run 49); its detailed route
-  has not been run past iteration 2. The top waits for the partition's
-  views, and `make signoff` has not run on the head.
+  route with no overflow and no pin over slew (runs 49 and 50). Its route
+  stage now stops the router at iteration 16 and follows it with up to
+  three placement ECO rounds, which move the cells under the last markers
+  to gaps with a free site each side and route their nets again. Run 50
+  reached 593 markers at iteration 16 (run 49: 670) in 2 h 1 min, and its
+  first ECO round stopped on a name lookup, since mended; the stage's
+  second run has not finished. The top waits for the partition's views,
+  and `make signoff` has not run on the head.
 - The pending rows in `signoff/pending` describe runs 35c and 42 and will be
   rewritten for the next signed-off layout.
 - From runs 35c and 42, to be judged again on the head's layout: the
