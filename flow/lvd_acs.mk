@@ -126,8 +126,15 @@ ACS_SETTINGS_grt = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
 $(ACS_BUILD)/grt.odb: $(ACS_BUILD)/stamps/grt | $(ACS_BUILD)/logs
 	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/grt.tcl $(ACS_LOG)/grt.log
 
-# Detailed routing, antennas and fill
-$(ACS_BUILD)/stamps/route: $(ACS_BUILD)/grt.odb flow/lvd_acs/route.tcl flow/common/route_clean.tcl flow/common/marker_eco.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+# Detailed routing up to a fixed iteration
+$(ACS_BUILD)/stamps/route_first: $(ACS_BUILD)/grt.odb flow/lvd_acs/route_first.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+ACS_SETTINGS_route_first = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
+
+$(ACS_BUILD)/route_first.odb $(ACS_BUILD)/route_first_drc.rpt &: $(ACS_BUILD)/stamps/route_first | $(ACS_BUILD)/logs
+	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/route_first.tcl $(ACS_LOG)/route_first.log
+
+# ECO rounds at the last markers, antennas and fill
+$(ACS_BUILD)/stamps/route: $(ACS_BUILD)/route_first.odb $(ACS_BUILD)/route_first_drc.rpt flow/lvd_acs/route.tcl flow/common/route_clean.tcl flow/common/marker_eco.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
 ACS_SETTINGS_route = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
 
 $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final.def $(ACS_BUILD)/6_final.v $(ACS_BUILD)/6_final_ss.spef $(ACS_BUILD)/6_final_ff.spef &: $(ACS_BUILD)/stamps/route | $(ACS_BUILD)/logs

@@ -1,4 +1,4 @@
-# lvd_acs detailed routing: detailed route, antennas and fill
+# lvd_acs detailed routing, second part: ECO rounds, antennas and fill
 
 source flow/common/open.tcl
 source flow/common/rename_cells.tcl
@@ -6,48 +6,39 @@ source flow/lvd_acs/settings.tcl
 set build $::env(BUILD_DIR)
 
 set ::clock_tree_built 1
-open_design -db $build/grt.odb -sdc constraints/lvd_acs.func.sdc
+open_design -db $build/route_first.odb -sdc constraints/lvd_acs.func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters [lmap m $padded_masters {string cat sky130_fd_sc_hd__ $m}] -left 1 -right 1
 
-# Detailed route
-# The route stops at the router's iteration route_iterations
-# (-droute_end_iter), so that the stage ends in bounded time. Left to run,
-# the route of the flow before the nand3_1 and nand4_1 padding took 4 to 8
-# minutes an iteration up to iteration 16, and from iteration 17 1 to 31
-# minutes on one to three of twelve threads; it fell to 378 markers by
-# iteration 20 and was stopped at 236 after iteration 33 (run 49). Its markers
-# were met1 shorts and spacing between abutted small gates, and the count
-# stood at 236 over the last three iterations, so up to
-# eco_rounds placement ECO rounds follow: the cells under the markers move
-# to the nearest gap with a free site on each side, the nets on them and at
-# the markers lose their wires and are routed again.
-set route_iterations 16
+# Placement ECO rounds at the router's last markers
+# The first part's markers were met1 shorts and spacing between abutted
+# small gates, which the router meets again on every pass over the same
+# placement (run 49), so up to eco_rounds rounds follow: the cells under the
+# markers move to the nearest gap with a free site on each side, and the
+# nets on them and at the markers lose their wires and are routed again, to
+# the router's iteration eco_route_iterations.
 set eco_rounds 3
+set eco_route_iterations 16
 source flow/common/route_clean.tcl
 source flow/common/marker_eco.tcl
 proc marker_count {report} {
     set count 0
-    if {[file exists $report]} {
-        set channel [open $report]
-        while {[gets $channel line] >= 0} {
-            if {[string match "violation type:*" $line]} {
-                incr count
-            }
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
         }
-        close $channel
     }
+    close $channel
     return $count
 }
 set drc $build/route_drc.rpt
-detailed_route -output_drc $drc -output_maze $build/route_maze.log -drc_report_iter_step 10 \
-    -droute_end_iter $route_iterations -verbose 1
-# Kept so that the ECO rounds can be run again without the first route
-write_db $build/route_first.odb
+file copy -force $build/route_first_drc.rpt $drc
 for {set round 1} {$round <= $eco_rounds && [marker_count $drc] > 0} {incr round} {
     puts "route: ECO round $round on [marker_count $drc] markers"
     marker_eco $drc
-    marker_eco_route -output_drc $drc -output_maze $build/route_maze.log -droute_end_iter $route_iterations -verbose 1
+    marker_eco_route -output_drc $drc -output_maze $build/route_maze.log -droute_end_iter $eco_route_iterations -verbose 1
 }
 puts "route: [marker_count $drc] markers after the ECO rounds"
 
@@ -55,7 +46,7 @@ puts "route: [marker_count $drc] markers after the ECO rounds"
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    marker_eco_route -output_drc $drc -output_maze $build/route_maze.log -droute_end_iter $route_iterations -verbose 1
+    marker_eco_route -output_drc $drc -output_maze $build/route_maze.log -droute_end_iter $eco_route_iterations -verbose 1
     incr rounds
 }
 check_antennas -report_file $build/route_antennas.rpt
