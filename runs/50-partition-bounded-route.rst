@@ -74,6 +74,15 @@ Detailed route again (run 50b)
 ------------------------------
 
 Commit ``8d9e385`` finds each cell's timing instance by
-``sta::find_instance`` and writes the first route's database
-(``route_first.odb``) before the rounds. The stage was started again from
-the same global route; its results are in the table of runs when recorded.
+``sta::find_instance`` and writes the first route's database before the
+rounds, and the stage was started again from the same global route at the
+same thread count. Its router repeated run 50a's count at every iteration
+read so far (25,743, 19,743, 19,311, 10,341, ...), so the first route
+repeats exactly at twelve threads.
+
+Commit ``ca47dea`` splits the stage in two: ``route_first.tcl`` runs the
+router to iteration 16 and writes ``route_first.odb`` and its marker report,
+and ``route.tcl`` takes the ECO rounds, antennas and fill from there, so a
+change to the rounds no longer reruns the two-hour first route. The ECO
+rounds have not yet been run to their end on a routed database, so whether
+they clear the markers is not yet known.

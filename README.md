@@ -81,13 +81,14 @@ Open:
   from 1,552 to 1,131, but missed setup by 0.056 ns at global route on a
   port path; a placement density of 0.55 gave 1,317. The head's partition
   flow takes both, which met +0.159 ns setup and +0.104 ns hold at global
-  route with no overflow and no pin over slew (runs 49 and 50). Its route
-  stage now stops the router at iteration 16 and follows it with up to
-  three placement ECO rounds, which move the cells under the last markers
-  to gaps with a free site each side and route their nets again. Run 50
-  reached 593 markers at iteration 16 (run 49: 670) in 2 h 1 min, and its
-  first ECO round stopped on a name lookup, since mended; the stage's
-  second run has not finished. The top waits for the partition's views,
+  route with no overflow and no pin over slew (runs 49 and 50). Its
+  detailed route now runs in two stages: the router to iteration 16
+  (`route_first.tcl`), then up to three placement ECO rounds (`route.tcl`)
+  that move the cells under the last markers to gaps with a free site each
+  side and route their nets again. Run 50 reached 593 markers at iteration
+  16 (run 49: 670) in 2 h 1 min, and its first ECO round stopped on a name
+  lookup, since mended; no ECO round has yet run to its end, so whether
+  they clear the markers is not known. The top waits for the partition's views,
   and `make signoff` has not run on the head.
 - The pending rows in `signoff/pending` describe runs 35c and 42 and will be
   rewritten for the next signed-off layout.
