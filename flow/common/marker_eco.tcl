@@ -123,7 +123,14 @@ proc marker_eco {report} {
             incr destroyed
         }
     }
-    global_route -end_incremental
+    # On a routed database the global router counts the detailed wires as
+    # used capacity, which leaves it little room: with no net changed it
+    # reports under a fifth of the partition's met1 and met2 tracks free
+    # (run 50). The new guides therefore overflow where the moved nets cross
+    # routed areas, and the detailed router, which rips up and routes again
+    # inside and beside its guides, resolves them; without
+    # -allow_congestion the global router stops with GRT-0232 (run 50).
+    global_route -end_incremental -allow_congestion
     puts "marker_eco: [llength $cells] cells at markers, $moved moved, $destroyed wires destroyed on [dict size $nets] nets"
     return $moved
 }
