@@ -14,11 +14,16 @@ set_placement_padding -masters [lmap m $padded_masters {string cat sky130_fd_sc_
 # Placement ECO rounds at the router's last markers
 # The first part's markers were met1 shorts and spacing between abutted
 # small gates, which the router meets again on every pass over the same
-# placement (run 49), so up to eco_rounds rounds follow: the cells under the
-# markers move to the nearest gap with a free site on each side, and the
-# nets on them and at the markers lose their wires and are routed again, to
-# the router's iteration eco_route_iterations.
-set eco_rounds 3
+# placement (run 49). An ECO round moves the cells under the markers to the
+# nearest gap with a free site on each side, and the nets on them and at the
+# markers lose their wires and are routed again, to the router's iteration
+# eco_route_iterations. In run 51 one round on run 50's first route moved
+# 133 of 170 marked cells and routed 1,402 nets again; the router then stood
+# at 9,809, 6,009, 5,209, 4,763 and 4,136 markers after iterations 0 to 4,
+# at four to five minutes an iteration, against 593 before the round, and
+# was stopped. The rounds are therefore off (eco_rounds 0) and the stage
+# goes on from the first route.
+set eco_rounds 0
 set eco_route_iterations 16
 source flow/common/route_clean.tcl
 source flow/common/marker_eco.tcl
@@ -43,8 +48,13 @@ for {set round 1} {$round <= $eco_rounds && [marker_count $drc] > 0} {incr round
 puts "route: [marker_count $drc] markers after the ECO rounds"
 
 # Antennas
+# Each round routes again over the first route's markers, whose last
+# iterations took 7 to 14 minutes each (run 50), so the rounds are off too
+# (antenna_rounds 0): the first route (run 50) left 73 nets over an antenna
+# ratio, which route_antennas.rpt lists.
+set antenna_rounds 0
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {$rounds < $antenna_rounds && [check_antennas]} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     marker_eco_route -output_drc $drc -output_maze $build/route_maze.log -droute_end_iter $eco_route_iterations -verbose 1
     incr rounds
