@@ -121,6 +121,7 @@ proc remove_delay {inst} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
+    balance_reroute
     estimate_parasitics -$::balance_parasitics
 }
 
@@ -136,14 +137,32 @@ proc root_pins {net skip} {
 
 # Delay cells ahead of the pins while the gap, positive where they are early,
 # stays on its side of the tolerance
+# Routes the nets that a delay cell changed, where the gap is read on the
+# global routes; the caller holds an incremental global route open.
+proc balance_reroute {} {
+    if {$::balance_parasitics eq "global_routing"} {
+        global_route -end_incremental -allow_congestion
+        global_route -start_incremental -allow_congestion
+    }
+}
+
 proc add_delay {pins location gap_command} {
     global clock_delay_cells balance_tolerance max_delay_cells
     set gap [{*}$gap_command]
     set count 0
     foreach cell $clock_delay_cells {
         while {$gap > $balance_tolerance && $count < $max_delay_cells} {
+            # With the global route's parasitics loaded, insert_buffer stops
+            # with EST-0104 (inconsistent parasitics state; run 51), so the
+            # cell goes in on placement estimates and the incremental global
+            # route is closed and opened again to route its nets before the
+            # gap is read on the global routes.
+            if {$::balance_parasitics eq "global_routing"} {
+                estimate_parasitics -placement
+            }
             set delay [insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
                 -buffer_name clk_delay_buffer -net_name clk_delay]
+            balance_reroute
             set next [{*}$gap_command]
             puts [format "balance: %s, gap %.3f ns" $cell $next]
             if {$next < -$balance_tolerance} {
