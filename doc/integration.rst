@@ -10,9 +10,11 @@ passes. Its west arm holds four placed copies of the hardened partition
 logic (front end, traceback, output and register ring node) around them.
 The outline is an L whose north-east notch is left free for the
 demodulator.
-The figures below come from the top's run 42 and the partition's run 35c,
-which predate the present RTL and the partition's present flow. Neither
-level is signed off yet (see Open items).
+The present RTL and flows were laid out at both levels in run 52 and went
+through one recorded ``make signoff``; both levels fail (see Open items).
+The detailed figures below, unless they name run 52, come from the top's
+run 42 and the partition's run 35c, which predate the present RTL and the
+partition's present flow, and have not been measured again on run 52.
 
 Outline
 -------
@@ -340,33 +342,24 @@ Open items
 
 These are open or unchecked, from the sign-off pending list and the README:
 
-- The present RTL has not been laid out. It takes a frame's length and rate
-  at the pins, which widens the symbol FIFO and the front end's fence (441.6
-  x 136.0 um at the floorplan, run 48, against 266.8 x 136.0 um in run 42),
-  and it mends the configuration handshakes across a core reset. The
-  outline, pins and supply are unchanged.
-
-- The partition (run 35c) is open on its electrical check at ss, with 24
-  pins over 1.5 ns of slew (worst 2.047 ns) and 3 over their capacitance
-  limit (worst 266.1 fF against 198.7 fF) on three list input nets. The top
-  cannot pass its levels check until the partition does.
-- The top (run 42) is open on antennas, with 451 nets over a ratio (283 on
-  met3, 209 at partition pins and 12 at SRAM pins, worst ``u_bank3``'s
-  ``addr1[6]`` at 7,785 against 400). A post-route antenna round has not
-  converged (runs 42 and 44).
-- The top's registers on partition paths reach their clock 245 ps before
-  the partitions' registers at ss, against the 100 ps of the specification
-  (Budgets, Clock tree), and 54 ps before at ff. Setup and hold pass in
-  flat timing across both levels.
-- No top run has been signed off with the SRAM's scaled views.
-- The partition's flow has changed since run 35c and has not yet produced
-  a signed-off layout: its detailed route has not converged (runs 47 and
-  49), and the bounded route with placement ECO rounds (run 50) stood at
-  593 markers after its first 16 iterations and has not yet finished. The
-  partition in these notes is therefore run 35c's.
-- ``make signoff`` has not run whole since run 42's change to the global
-  route stage, and the die area goal (at most 8.67e6 um2, run 42 has
-  8,668,751.52 um2) was locked after run 42's sign-off.
+- Run 52 (the present RTL and flows) fails sign-off at both levels. The
+  partition keeps the first detailed route of run 50, 593 router markers
+  after iteration 16, from which its routing (161 shorts), DRC (166 items)
+  and LVS (38 shorts) checks fail; 73 nets are over an antenna ratio, and
+  setup at ss misses by 0.185 ns on ``rst_n`` to the merge clock gate's
+  enable. The top's route left 295 markers in the traceback's tracers
+  (103 shorts, 15 LVS shorts); 397 nets are over an antenna ratio and 28
+  antenna diode pins over the 1 ns slew limit at ss (worst 1.046 ns). Its
+  setup and hold pass at every corner and mode. Each failing item is a row
+  in the sign-off pending list.
+- The front end's fence is 441.6 x 136.0 um at the floorplan (run 48),
+  against 266.8 x 136.0 um in run 42, since the symbol FIFO carries each
+  beat's frame length and rate. The outline, pins and supply are unchanged.
+- The clock balance on the top's global routes (run 52) left the
+  partitions' registers 173 ps ahead of the top's registers on partition
+  paths by the flow's own measure, against the 100 ps of the specification
+  (Budgets, Clock tree); each delay cell tried overshot the 50 ps
+  tolerance. Run 42 read 245 ps at ss in flat timing.
 - Metal density was not checked. The top's DRC treats the partition and the
   SRAM as black boxes, and the partition passed its own.
 - Port slacks in ``shift`` were not read port by port, only as the

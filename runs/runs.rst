@@ -62,4 +62,6 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 48   lvd mended, trial views     grt, trial      +1.24 (grt)    0.00 (grt)   +0.11 (grt)    0            -               -
 49   lvd_acs head flow, trials   route, stopped  +0.114 (grt)   0.00 (grt)   +0.104 (grt)   0            236 (it. 33)    -
 50   lvd_acs route to it. 16     route, stopped  +0.159 (grt)   0.00 (grt)   +0.104 (grt)   0            593 (it. 16)    -
+51   lvd_acs layout, no ECO      route (51b)     -0.221         -0.55        +0.092         0            593 (it. 16)    133,723
+52   both, make signoff          sign-off        -0.185 (acs)   -0.47 (acs)  +0.082 (acs)   6            295 (it. 24)    -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -14,15 +14,15 @@ lvd,synth_cells,10663
 lvd,timed_endpoints,20489
 lvd,wire_length_um,4.39462e+06
 lvd_acs,bench_decoded_mbps,40
-lvd_acs,cell_area_um2,128665
+lvd_acs,cell_area_um2,130172
 lvd_acs,core_area_um2,213980
 lvd_acs,die_area_um2,224240
 lvd_acs,excepted_endpoints,0
 lvd_acs,exceptions,2
-lvd_acs,hold_slack_ns,0.078642
+lvd_acs,hold_slack_ns,0.082243
 lvd_acs,period_ns,12.5
-lvd_acs,power_mw,9.1441
-lvd_acs,setup_slack_ns,0.102711
+lvd_acs,power_mw,9.49577
+lvd_acs,setup_slack_ns,-0.185431
 lvd_acs,synth_cells,14986
 lvd_acs,timed_endpoints,9152
-lvd_acs,wire_length_um,751977
+lvd_acs,wire_length_um,745733

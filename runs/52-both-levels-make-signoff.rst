@@ -1,0 +1,67 @@
+Run 52: the mended top on run 51's partition, and one recorded make signoff
+===========================================================================
+
+The top was built from its synthesis to GDS (``make lvd-final``) on the
+views of run 51's partition, with the RTL that carries the three
+configuration mends, and both levels then went through one
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` at commit
+``356378b``. The top's stages ran at twelve threads, its detailed route at
+fourteen.
+
+Top flow
+--------
+
+The first try of the global route stage stopped in the clock balance: the
+gap on the global routes was 0.173 ns (partners 4.465 ns, partition pins
+1.977 ns, view latency 2.316 ns), the first delay cell was due, and
+``insert_buffer`` stopped with EST-0104 (inconsistent parasitics state)
+while the global route's parasitics were loaded. Commit ``356378b``
+inserts each delay cell on placement estimates and routes its nets by
+closing and opening the incremental global route. The stage then tried
+each delay cell in turn and removed it, since each overshot the 50 ps
+tolerance::
+
+   clkdlybuf4s50_2  gap -0.803 ns
+   clkdlybuf4s25_2  gap -0.374 ns
+   clkbuf_2         gap -0.060 ns
+   clkbuf_1         gap -0.142 ns
+   balance: 0 delay cells on the global routes, gap 0.173 ns
+
+Stage times: place 339 s, tree 127 s, global route 533 s, detailed route
+11,067 s. The global route left an overflow of 6 tracks. The detailed
+router's markers by iteration::
+
+   iteration   0..8     33,696  21,511  19,793  6,387  3,869  3,100  2,508  2,305  2,264
+   iteration   9..16     2,218   1,715   1,086    823    731    616    424    334
+   iteration  17..24       953     555     377    377    377    298    298    295
+
+The route stage ended at 295 markers with no antenna round (its rule above
+1,000 markers did not apply; the stage takes none). Of the 295, 209 are
+shorts. They lie in the traceback's tracers, near x 1,765 to 1,780 um and
+y 620 to 705 um.
+
+.. image:: img/lvd_route_52.png
+   :width: 600
+
+Sign-off
+--------
+
+The partition (``signoff run signoff/lvd_acs.toml``): FAIL, 21 checks
+passed; failed routing, antenna, drc, lvs, slack and electrical. The
+electrical failure is only the two pending rows of run 35c (slew and
+capacitance), under which nothing now fails; they are removed. Figures:
+setup -0.185 ns at ss, hold +0.082 ns at ff, 14,986 cells from synthesis,
+130,172 um2 of cells, 745,733 um of wire, 9.50 mW.
+
+The top (``signoff run signoff/lvd.toml``): failed antenna (397 nets),
+electrical (28 pins over the slew limit at ss in each mode, worst
+1.046 ns at antenna diodes), routing (103 shorts, 59 met1 and 23 met2
+spacing, 1 met4 spacing, 1 cut short) and LVS (15 shorts, and the
+partition not shown clean inside). Slack passed all 45 items, and ir,
+power, macros, crossings, gatesim, bench, coverage, mutants and the
+timing configuration checks passed.
+
+``signoff/pending`` lists each failing item of both levels with its
+figure.
+
+``make lvd-check`` on run 52's placement database: floorplan check PASS.

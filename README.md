@@ -10,28 +10,22 @@ survivor SRAMs around their crossbar, the traceback, CRC, output and a register
 ring node, and places four copies of one hardened partition `lvd_acs`, each
 holding 16 of the 64 states.
 
-<img src="runs/img/lvd_route_42.png" alt="lvd routed" width="480">
+<img src="runs/img/lvd_route_52.png" alt="lvd routed" width="480">
 
-The routed top of run 42: the four partition copies around the spine in the
+The routed top of run 52: the four partition copies around the spine in the
 west arm, the eight banks in two rows in the south arm, and the notch left
 free for the demodulator.
 
 ## Results
 
-Nothing is signed off, and the head has no layout yet. The RTL at the head
-carries three mends to the top's configuration path (a frame's descriptor
-taken at the pins, a configuration transfer abandoned across a core reset,
-and the core's snapshot register held while the ring node can capture it),
-and the partition's flow buffers every net over 200 um from placement on.
-Neither has been laid out and signed off: the partition's detailed route
-of that flow has not yet converged (runs 47 and 49, flow of commit
-`b710f8c`; run 50, flow of commits `d449e8e` and `8d9e385`), and the top
-waits for its views. The layout rows below are therefore from runs 42
-(top, flow of commit `1ea459b`) and 35c (partition, ECO stage of commit
-`b7d9e95`, since retired), whose RTL lacks the three mends and whose
-partition flow differs from the head's. They are kept as the last signed-off
-measurements of the layout, not as results of the head. The function rows
-come from the head's RTL and bench (commit `048075c`).
+Nothing is signed off. The layout rows below are from run 52: one recorded
+`make signoff` at commit `356378b` on the head's RTL (with its three
+configuration mends) and the head's flows of both levels. The partition
+keeps the first detailed route of run 50 (593 router markers after
+iteration 16; runs 50 and 51), and the top routed on its views to 295
+markers after 25 iterations. Both levels' verdicts are FAIL; every failing
+item has its row in `signoff/pending`. The function rows come from the
+head's RTL and bench (commit `048075c`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -40,21 +34,18 @@ come from the head's RTL and bench (commit `048075c`).
 | coverage of lines and branches, top | at least 90% | 100% (532 lines), 99.6% (246 of 247 branches; the test-mode arm of the reset synchronizer) | head RTL, `048075c` |
 | mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | head RTL, `048075c` |
 | mutants caught, partition (all / control) | 85% / 70% | 29 of 30 / 14 of 20 with the partition's own bench | run 30 |
-| partition setup at ss and hold at ff | at least 0 | +0.1027 ns and +0.0786 ns | run 35c, `b7d9e95` |
-| partition slew and capacitance at ss | within the limits | 24 pins over 1.5 ns (worst 2.047 ns) and 3 over the capacitance limit (worst 266.1 fF against 198.7 fF) on three list input nets (open) | run 35c, `b7d9e95` |
-| partition DRC, LVS, antennas, routing, IR | clean, IR within 1.0% | clean, IR 0.016% (VDD) and 0.018% (VSS) | run 35c, `b7d9e95` |
-| top global and detailed route | no overflow, no marker | no overflow; no marker at the router's 14th iteration | run 42, `1ea459b` |
-| top setup at ss and hold at ff | at least 0 | +0.931 ns and +0.0578 ns | run 42, `1ea459b` |
-| top slew, capacitance, clock slew | within the limits | none over; clock slew 128.89 ps at tt against 150 ps | run 42, `1ea459b` |
-| top antennas | no violation | 451 nets over a ratio (open) | run 42, `1ea459b` |
-| top static IR drop | 2.0% of the supply | 0.49% worst (VDD, `u_bank0`'s SRAM) | run 42, `1ea459b` |
-| top registers on partition paths against the partitions' registers | within 100 ps | 245 ps early at ss (open), 54 ps at ff | run 42, `1ea459b` |
-| traceback read latency at the farthest bank | four cycles | four cycles at every bank, least address-flight slack +7.039 ns at `u_bank7` | run 42, `1ea459b` |
-| flat timing across both levels | at least 0 | func +0.103 ns at ss and +0.058 ns at ff, shift passes | run 42, `1ea459b` |
-| port budgets in the four placements | within budget | every port group within budget, worst `u_acs2` 1.788 ns setup at `list_hi` | run 42, `1ea459b` |
-| scan shift through every chain | every bit | partition 1,384 bits in 2 chains, top 7,676 bits in 12 chains | runs 35c, 42 |
-| four-state reset simulation | no control output unknown | pass | head RTL, CI |
-| floorplan against the specification's outline | within 1% | pass (`make lvd-check`) | run 42, `1ea459b` |
+| partition setup at ss and hold at ff | at least 0 | -0.185 ns (open: `rst_n` to the merge clock gate's enable, 3 endpoints) and +0.082 ns | run 52, `356378b` |
+| partition slew and capacitance at ss | within the limits | none over | run 52, `356378b` |
+| partition routing, DRC, LVS | clean | 593 router markers; 161 shorts between nets; 166 DRC items (129 `m1.2`); 38 LVS shorts (open) | run 52, `356378b` |
+| partition antennas | no violation | 73 nets over a ratio (open) | run 52, `356378b` |
+| top global and detailed route | no overflow, no marker | overflow of 6 tracks at global route; 295 markers at the router's 25th iteration (open) | run 52, `356378b` |
+| top setup and hold | at least 0 | every mode and corner passes (sign-off's slack check) | run 52, `356378b` |
+| top slew | within the limits | 28 pins over 1 ns at ss, worst 1.046 ns at antenna diodes (open) | run 52, `356378b` |
+| top antennas | no violation | 397 nets over a ratio (open) | run 52, `356378b` |
+| top routing and LVS | clean | 103 shorts between nets in the traceback; 15 LVS shorts (open) | run 52, `356378b` |
+| top static IR drop | 2.0% of the supply | passes (sign-off's ir check) | run 52, `356378b` |
+| scan shift, four-state reset, flat timing, budgets, traceback latency, hierarchy | as each check states | see run 52's record | run 52, `356378b` |
+| floorplan against the specification's outline | within 1% | pass (`make lvd-check`) | run 52, `356378b` |
 
 ## Closed and open
 
@@ -63,39 +54,28 @@ table, the bit-exact model and its self-checks, the full-size RTL of both
 levels at list depth 3 with the three configuration mends, and the
 self-checking bench on it (12 runs, 40 Mb/s sustained, the checks inside the
 design, coverage and mutants as above); the flows of both levels from
-synthesis to GDS, views and hand-off (`make handoff`, read back on runs 35c
-and 42); the own checks listed below, each seen to fail on a bad input.
+synthesis to GDS and views, run to their end on the head (run 52); the own
+checks listed below, each seen to fail on a bad input.
 
 Open:
 
-- No layout of the head. The partition's flow of the head (repeaters on
-  every net over 200 um) routes globally without overflow, with +0.114 ns
-  setup and +0.104 ns hold (runs 47 and 49), but its detailed route
-  converges slowly: run 49 was stopped at 236 markers after
-  iteration 33, 4 h 52 min into the route, with one to three of its twelve
-  threads busy in the later iterations, so the top was not built on it.
-  The markers sit on the compare-select gates,
-  `nand3_1` above all (0.269 markers a cell at iteration 10, against 0.076
-  for `nand2_1`). A trial with one free site each side of `nand3_1` and
-  `nand4_1` cut them to 0.075 a cell and the route's count at iteration 10
-  from 1,552 to 1,131, but missed setup by 0.056 ns at global route on a
-  port path; a placement density of 0.55 gave 1,317. The head's partition
-  flow takes both, which met +0.159 ns setup and +0.104 ns hold at global
-  route with no overflow and no pin over slew (runs 49 and 50). Its
-  detailed route now runs in two stages: the router to iteration 16
-  (`route_first.tcl`), then up to three placement ECO rounds (`route.tcl`)
-  that move the cells under the last markers to gaps with a free site each
-  side and route their nets again. Run 50 reached 593 markers at iteration
-  16 (run 49: 670) in 2 h 1 min, and its first ECO round stopped on a name
-  lookup, since mended; no ECO round has yet run to its end, so whether
-  they clear the markers is not known. The top waits for the partition's views,
-  and `make signoff` has not run on the head.
-- The pending rows in `signoff/pending` describe runs 35c and 42 and will be
-  rewritten for the next signed-off layout.
-- From runs 35c and 42, to be judged again on the head's layout: the
-  partition's slew and capacitance at ss, the top's antennas, and the clock
-  balance of the top's registers on partition paths (245 ps at ss against
-  100 ps).
+- The partition's detailed route does not converge. The head's flow stops
+  the router at iteration 16 (593 markers, 2 h 1 min, run 50); one placement
+  ECO round at those markers stood at 4,136 markers after five further
+  iterations (run 51), so the rounds and the antenna rounds are off. The
+  markers, shorts and spacing between abutted small gates on met1 and met2,
+  make the routing, DRC and LVS checks fail, and 73 nets are over an
+  antenna ratio.
+- The partition misses setup at ss by 0.185 ns on `rst_n` to the merge
+  clock gate's enable; no timing ECO has been run on the routed partition.
+- The top's route left 295 markers in the traceback's tracers after 25
+  iterations (3 h 4 min); 397 nets are over an antenna ratio and 28 diode
+  pins over the slew limit. Its clock balance on the global routes left
+  the partitions' registers 173 ps ahead of the top's registers on
+  partition paths by the flow's own measure, since each delay cell
+  overshot the 50 ps tolerance.
+- Every failing item of run 52 is a row in `signoff/pending`. Since the
+  partition fails, the top's LVS cannot take the partition as clean.
 
 ## Build, test, sign off and hand off
 
