@@ -359,7 +359,10 @@ These are open or unchecked, from the sign-off pending list and the README:
   partitions' registers 173 ps ahead of the top's registers on partition
   paths by the flow's own measure, against the 100 ps of the specification
   (Budgets, Clock tree); each delay cell tried overshot the 50 ps
-  tolerance. Run 42 read 245 ps at ss in flat timing.
+  tolerance, and none was kept. Flat timing on run 52's routed top reads
+  the top's registers 46 ps after the partitions' at ss (run 42: 245 ps
+  before), and misses setup by 0.140 ns at ss inside ``u_acs3`` on the
+  partition's own ``step_metric[3]`` to ``list_out[337]`` path.
 - Metal density was not checked. The top's DRC treats the partition and the
   SRAM as black boxes, and the partition passed its own.
 - Port slacks in ``shift`` were not read port by port, only as the

@@ -61,7 +61,23 @@ partition not shown clean inside). Slack passed all 45 items, and ir,
 power, macros, crossings, gatesim, bench, coverage, mutants and the
 timing configuration checks passed.
 
+The top's DRC: 176 ``m1.2``, 49 ``m2.2``, 6 ``m1.7``, 2 ``m1.1``, 2
+``m4.2``, 3 via items at the traceback's markers, and the partition's own
+``m2.1`` and ``m3.2`` items. Its verdict: FAIL, 24 checks passed; failed
+routing, drc, lvs and electrical; antenna and levels read OPEN under the
+pending rows of the commit judged (run 42's), which the rows of this run
+replace.
+
 ``signoff/pending`` lists each failing item of both levels with its
 figure.
+
+Own checks in the same ``make signoff``: the four-state reset simulation
+passed; the scan flush passed on both final netlists (1,384 bits in 2
+chains, 7,900 bits in 12 chains); flat timing failed on func setup at ss,
+-0.140 ns inside ``u_acs3`` (``step_metric[3]`` to ``list_out[337]``),
+with hold at ff +0.079 ns, shift passing at both corners, and the top's
+218 registers on partition paths 46 ps after the partitions' registers at
+ss. The port budgets, traceback and hierarchy checks had not finished when
+this record was written, so the run has no summary line.
 
 ``make lvd-check`` on run 52's placement database: floorplan check PASS.

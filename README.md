@@ -44,7 +44,11 @@ head's RTL and bench (commit `048075c`).
 | top antennas | no violation | 397 nets over a ratio (open) | run 52, `356378b` |
 | top routing and LVS | clean | 103 shorts between nets in the traceback; 15 LVS shorts (open) | run 52, `356378b` |
 | top static IR drop | 2.0% of the supply | passes (sign-off's ir check) | run 52, `356378b` |
-| scan shift, four-state reset, flat timing, budgets, traceback latency, hierarchy | as each check states | see run 52's record | run 52, `356378b` |
+| scan shift through every chain | every bit | partition 1,384 bits in 2 chains, top 7,900 bits in 12 chains | run 52, `356378b` |
+| four-state reset simulation | no control output unknown | pass | run 52, `356378b` |
+| flat timing across both levels | at least 0 | func -0.140 ns at ss inside `u_acs3` (`step_metric[3]` to `list_out[337]`, open), +0.079 ns hold at ff; shift passes at ss and ff; worst crossing between partitions +5.714 ns setup, +0.573 ns hold | run 52, `356378b` |
+| top registers on partition paths against the partitions' registers | within 100 ps | 46 ps late at ss in flat timing (218 registers, mean 1.604 ns against 1.558 ns) | run 52, `356378b` |
+| port budgets, traceback latency at the farthest bank, hierarchy figures | as each check states | not finished when these figures were written; run 42 passed all three | run 42, `1ea459b` |
 | floorplan against the specification's outline | within 1% | pass (`make lvd-check`) | run 52, `356378b` |
 
 ## Closed and open
@@ -70,10 +74,16 @@ Open:
   clock gate's enable; no timing ECO has been run on the routed partition.
 - The top's route left 295 markers in the traceback's tracers after 25
   iterations (3 h 4 min); 397 nets are over an antenna ratio and 28 diode
-  pins over the slew limit. Its clock balance on the global routes left
-  the partitions' registers 173 ps ahead of the top's registers on
-  partition paths by the flow's own measure, since each delay cell
-  overshot the 50 ps tolerance.
+  pins over the slew limit. Its clock balance on the global routes read
+  173 ps by the flow's own measure and added no delay cell, since each one
+  overshot the 50 ps tolerance; flat timing on the routed top reads the
+  top's registers on partition paths 46 ps after the partitions' at ss.
+- Flat timing across both levels misses setup by 0.140 ns at ss inside
+  `u_acs3` on the partition's own `step_metric[3]` to `list_out[337]`
+  path (run 52).
+- The port budgets, traceback and hierarchy checks of run 52's
+  `make signoff` had not finished when these figures were written, so
+  that run has no summary line; their rows above are run 42's.
 - Every failing item of run 52 is a row in `signoff/pending`. Since the
   partition fails, the top's LVS cannot take the partition as clean.
 
