@@ -48,7 +48,9 @@ head's RTL and bench (commit `048075c`).
 | four-state reset simulation | no control output unknown | pass | run 52, `356378b` |
 | flat timing across both levels | at least 0 | func -0.140 ns at ss inside `u_acs3` (`step_metric[3]` to `list_out[337]`, open), +0.079 ns hold at ff; shift passes at ss and ff; worst crossing between partitions +5.714 ns setup, +0.573 ns hold | run 52, `356378b` |
 | top registers on partition paths against the partitions' registers | within 100 ps | 46 ps late at ss in flat timing (218 registers, mean 1.604 ns against 1.558 ns) | run 52, `356378b` |
-| port budgets, traceback latency at the farthest bank, hierarchy figures | as each check states | not finished when these figures were written; run 42 passed all three | run 42, `1ea459b` |
+| port budgets in the four placements | within budget | every port group within budget, least slack 0.143 ns (`u_acs2`, hold at `scan_out[0]`) | run 52, `356378b` |
+| traceback read latency at the farthest bank | four cycles | four cycles at every bank (farthest `u_bank7`, 2,178 um), least address-flight slack +6.175 ns at `u_bank3` | run 52, `356378b` |
+| hierarchy figures | within the specification | pass | run 52, `356378b` |
 | floorplan against the specification's outline | within 1% | pass (`make lvd-check`) | run 52, `356378b` |
 
 ## Closed and open
@@ -81,9 +83,9 @@ Open:
 - Flat timing across both levels misses setup by 0.140 ns at ss inside
   `u_acs3` on the partition's own `step_metric[3]` to `list_out[337]`
   path (run 52).
-- The port budgets, traceback and hierarchy checks of run 52's
-  `make signoff` had not finished when these figures were written, so
-  that run has no summary line; their rows above are run 42's.
+- Run 52's `make signoff` summary read `ci: 6 passed, 3 failed`: both
+  levels' sign-off and the flat timing check fail; the reset, both scan,
+  budget, traceback and hierarchy checks pass.
 - Every failing item of run 52 is a row in `signoff/pending`. Since the
   partition fails, the top's LVS cannot take the partition as clean.
 
