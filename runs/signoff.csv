@@ -1,18 +1,18 @@
 name,figure,value
 lvd,bench_decoded_mbps,40
-lvd,cell_area_um2,241475
+lvd,cell_area_um2,263232
 lvd,core_area_um2,8.60431e+06
 lvd,die_area_um2,8.66875e+06
-lvd,excepted_endpoints,6519
+lvd,excepted_endpoints,7252
 lvd,exceptions,18
-lvd,hold_slack_ns,0.057794
+lvd,hold_slack_ns,0.079403
 lvd,max_delays_ns,50
 lvd,period_ns,12.5
-lvd,power_mw,150.409
-lvd,setup_slack_ns,0.930918
-lvd,synth_cells,10663
-lvd,timed_endpoints,20489
-lvd,wire_length_um,4.39462e+06
+lvd,power_mw,154.438
+lvd,setup_slack_ns,1.07471
+lvd,synth_cells,11828
+lvd,timed_endpoints,21814
+lvd,wire_length_um,4.55607e+06
 lvd_acs,bench_decoded_mbps,40
 lvd_acs,cell_area_um2,130172
 lvd_acs,core_area_um2,213980
