@@ -39,7 +39,7 @@ head's RTL and bench (commit `048075c`).
 | partition routing, DRC, LVS | clean | 593 router markers; 161 shorts between nets; 166 DRC items (129 `m1.2`); 38 LVS shorts (open) | run 52, `356378b` |
 | partition antennas | no violation | 73 nets over a ratio (open) | run 52, `356378b` |
 | top global and detailed route | no overflow, no marker | overflow of 6 tracks at global route; 295 markers at the router's 25th iteration (open) | run 52, `356378b` |
-| top setup and hold | at least 0 | every mode and corner passes (sign-off's slack check) | run 52, `356378b` |
+| top setup at ss and hold at ff | at least 0 | +1.075 ns and +0.079 ns; every mode and corner passes | run 52, `356378b` |
 | top slew | within the limits | 28 pins over 1 ns at ss, worst 1.046 ns at antenna diodes (open) | run 52, `356378b` |
 | top antennas | no violation | 397 nets over a ratio (open) | run 52, `356378b` |
 | top routing and LVS | clean | 103 shorts between nets in the traceback; 15 LVS shorts (open) | run 52, `356378b` |
