@@ -10,11 +10,12 @@ passes. Its west arm holds four placed copies of the hardened partition
 logic (front end, traceback, output and register ring node) around them.
 The outline is an L whose north-east notch is left free for the
 demodulator.
-The present RTL and flows were laid out at both levels in run 52 and went
-through one recorded ``make signoff``; both levels fail (see Open items).
-The detailed figures below, unless they name run 52, come from the top's
-run 42 and the partition's run 35c, which predate the present RTL and the
-partition's present flow, and have not been measured again on run 52.
+The present RTL and flows were laid out at both levels in run 52 (commit
+``356378b``) and went through one recorded ``make signoff``; both levels
+fail (see Open items). Every figure below is of run 52's layout: from its
+sign-off reports, from the project's own checks in the same ``make
+signoff``, or from ``scripts/port_figures.tcl``, which times the sign-off
+run's database with its parasitics at each pin.
 
 Outline
 -------
@@ -95,11 +96,11 @@ met5   west (x = 0)           78        78        y 19.04 to 2,834.24
 met5   east (x = 3,049.80)    49        50        y 19.04 to 1,351.84
 =====  =====================  ========  ========  ============================
 
-The sign-off power figure is 150.41 mW at tt on the bench's workload run
-(run 42), about 84 mA at 1.8 V, with each partition at the 9.144 mW of its
-own run (run 35c). The SRAM's power is only what its view and the limits'
-5 mW per bank state, so power and IR drop are estimates, and glitch power
-is left out.
+The sign-off power figure is 154.44 mW at tt on the bench's workload run,
+about 86 mA at 1.8 V. Of it, 113.55 mW is the eight SRAMs', whose power is
+only what their view and the limits' 5 mW per bank state, and each
+partition counts with the 9.496 mW of its own sign-off. Power and IR drop
+are therefore estimates, and glitch power is left out.
 
 The static drop was computed with ideal supplies at every feed point, so
 the chip's grid must hold each strap end at the supply. The specification
@@ -107,12 +108,16 @@ the chip's grid must hold each strap end at the supply. The specification
 partition's.
 
 =====  =================================  ======================  ================
-rail   top, worst (run 42)                at the partition pins   in all, with the
+rail   top, worst                         at the partition pins   in all, with the
                                                                   partition's own
 =====  =================================  ======================  ================
-VDD    0.49% (8.87 mV), ``u_bank0`` SRAM  0.38%                   0.39%
-VSS    0.40% (7.27 mV), ``u_bank6`` SRAM  0.40%                   0.42%
+VDD    0.50% (9.02 mV), ``u_bank0`` SRAM  0.40% (``u_acs3``)      0.41%
+VSS    0.42% (7.62 mV), ``u_acs3``        0.42% (``u_acs3``)      0.44%
 =====  =================================  ======================  ================
+
+The first column is the sign-off ir check; the other two are the hierarchy
+check, which adds the partition's own worst drop (0.01% on VDD, 0.02% on
+VSS) to the top's drop at the partition's pins.
 
 Clocks
 ------
@@ -123,7 +128,8 @@ both modes and is asynchronous to ``clk``. The constraints put 0.4 ns of
 setup and 0.05 ns of hold uncertainty on both clocks in both modes, with
 5% early and late derates on cells and nets, a ``buf_4`` driving every
 input (the clock ports included) and 10 fF on every output. With that
-driver the ``clk`` pin sees 31.3 fF and 0.153 ns of slew at ss.
+driver the ``clk`` pin sees 46.2 fF (its clock buffer and an antenna diode)
+and 0.214 ns of slew at ss, and the ``ring_clk`` pin 18.1 fF and 0.101 ns.
 
 Each clock port feeds a ``clkbuf_16`` root buffer. The insertion delays
 from the clock pins are:
@@ -131,19 +137,20 @@ from the clock pins are:
 ================================================  ===========  ============  ===========
 clock arrival (ns)                                ss           tt            ff
 ================================================  ===========  ============  ===========
-``clk``, mean of the top's 37 port registers      3.838        2.184         1.445
-``ring_clk``, mean of the 51 port registers       4.658        2.580         1.714
-``clk``, at the four partition clock pins         1.989 to     not measured  0.758 to
-                                                  1.998                      0.762
-``clk``, mean of the partitions' registers        4.255        not measured  1.566
-``clk``, mean of the top's 219 registers on       4.010        not measured  1.513
+``clk``, mean of the top's 49 port registers      4.006        2.264         1.496
+``ring_clk``, mean of the 53 port registers       4.625        2.561         1.704
+``clk``, at the four partition clock pins         2.006 to     not measured  0.759 to
+                                                  2.035                      0.769
+``clk``, mean of the partitions' registers        4.238        not measured  1.558
+``clk``, mean of the top's 219 registers on       4.288        not measured  1.603
 partition paths
 ================================================  ===========  ============  ===========
 
 The first two rows are the sign-off clocks check. The clk port registers
-spread 0.279 ns about their mean at ss, against 0.5 ns. The other rows are
-the hierarchy check and flat timing across both levels on the sign-off
-data, which cover ss and ff only.
+lie within 0.274 ns of their mean at ss, against 0.5 ns. The other rows are
+the hierarchy check and flat timing across both levels in ``func`` on the
+sign-off data, which cover ss and ff only; the copies' own means lie
+between 4.223 and 4.257 ns at ss.
 
 Port budgets
 ------------
@@ -152,7 +159,7 @@ Every budget counts from the mean clock arrival at the block's own port
 registers, not from the clock pin. The chip's registers on these paths
 must therefore be clocked level with that mean, so the chip's tree must
 reach each clock pin earlier than those registers by the port registers'
-insertion delay above (3.838 ns for ``clk`` at ss). Any other balance moves
+insertion delay above (4.006 ns for ``clk`` at ss). Any other balance moves
 the difference into the budgets.
 
 The specification (Budgets, Top ports) gives 5.0 ns for inputs, 6.2 ns of
@@ -161,29 +168,32 @@ with 0.4 ns of uncertainty, an input has 5.0 ns outside and leaves 7.1 ns to
 the block, and an output has 6.2 ns outside and must be at its pin 5.9 ns
 after the clock. The scan ports and test controls get 2.0 ns in both
 modes, since the tester drives them and shift runs at 20 MHz. Minimum
-delays are 0 ns everywhere. The slacks below were read with OpenSTA in
-``func`` on run 42's sign-off netlist and parasitics.
+delays are 0 ns everywhere. The slacks below are the worst over each
+group's pins, from ``scripts/port_figures.tcl`` on run 52's sign-off
+database and parasitics: the functional ports in ``func``, the chain pins
+in ``shift``.
 
 =============================================  ==========  =======  ==============  ============
 ports                                          clock       budget   setup, ss (ns)  hold, ff (ns)
 =============================================  ==========  =======  ==============  ============
-``sym_valid``, ``sym_first``, ``sym_data``     clk         in 5.0   +4.024          +0.104
-``m_axis_tready``                              clk         in 5.0   +3.001          +0.100
-``sym_ready``                                  clk         out 6.2  +4.442          +0.360
-``m_axis_tvalid``, ``tdata``, ``tlast``,       clk         out 6.2  +3.135          +0.420
+``sym_valid``, ``sym_first``, ``sym_data``     clk         in 5.0   +3.229          +0.107
+``m_axis_tready``                              clk         in 5.0   +1.465          +0.343
+``sym_ready``                                  clk         out 6.2  +3.598          +0.610
+``m_axis_tvalid``, ``tdata``, ``tlast``,       clk         out 6.2  +3.598          +0.367
 ``tuser``
-``ring_in_valid``, ``ring_in_data``            ring_clk    in 25    +17.810         +0.393
-``ring_out_valid``, ``ring_out_data``          ring_clk    out 25   +22.945         +0.374
-``scan_in``, ``scan_en``, ``test_mode``        both        in 2.0   +6.543          +0.334
-``scan_out``                                   both        out 2.0  +6.250          +0.474
+``ring_in_valid``, ``ring_in_data``            ring_clk    in 25    +20.505         +0.084
+``ring_out_valid``, ``ring_out_data``          ring_clk    out 25   +23.027         +0.361
+``scan_in``                                    both        in 2.0   +44.052         +0.235
+``scan_out``                                   both        out 2.0  +43.714         +0.450
 =============================================  ==========  =======  ==============  ============
 
 ``scan_in[11]`` and ``scan_out[11]`` belong to ``ring_clk``, the other
-chain pins to ``clk``, and ``scan_en`` and ``test_mode`` to both. The
-resets have no clocked budget. Each must reach its reset synchronizer
-within 10 ns in ``func`` (+5.323 ns for ``rst_n`` and +4.549 ns for
-``ring_rst_n`` at ss) and within 40 ns in ``shift``, where it reaches every
-register directly.
+chain pins to ``clk``. ``scan_en`` and ``test_mode`` are held by case
+analysis in both modes (0 in ``func``, 1 in ``shift``), so no path is timed
+from them. The resets have no clocked budget. Each must reach its reset
+synchronizer within 10 ns in ``func`` (slack at ss: ``rst_n`` +5.053 ns,
+``ring_rst_n`` +3.900 ns) and within 40 ns in ``shift``, where it reaches
+every register directly (+28.573 ns and +31.687 ns).
 
 Resets
 ------
@@ -222,15 +232,15 @@ Every flip-flop is a mux-D scan flop, in 12 chains. The partitions' chains
 come out on bits 0 to 7 (chain c of ``u_acsp`` on bit 2p + c), the top's
 core chains on bits 8 to 10 and the ring node's chain on bit 11.
 
-======  =================  ==========  =====
+======  =================  ==========  ==================
 bits    chains             clock       flops
-======  =================  ==========  =====
+======  =================  ==========  ==================
 0-7     two per partition  clk         682 each
-8-10    top core           clk         656 each
-11      ring node          ring_clk    140
-======  =================  ==========  =====
+8-10    top core           clk         729, 729 and 728
+11      ring node          ring_clk    137
+======  =================  ==========  ==================
 
-That is 7,564 scan flops, and no chain is longer than the 1,100 that the
+That is 7,779 scan flops, and no chain is longer than the 1,100 that the
 specification allows. To shift, the tester sets ``test_mode`` and
 ``scan_en`` to 1 and runs both clocks at 20 MHz. ``test_mode`` passes each
 reset straight past its synchronizer and holds the banks' chip selects
@@ -241,9 +251,9 @@ shifting. The tester changes ``rst_n`` and ``ring_rst_n`` only between
 shift bursts, at least one shift cycle before the next clock edge.
 
 The scan flush check shifted a pattern (each chain's length plus at least
-eight bits) through every chain of run 42's routed netlist and compared
-7,676 bits over 1,374 shift cycles without a mismatch. Sign-off times
-``shift`` at +5.159 ns of setup at ss and +0.058 ns of hold at ff. Capture,
+eight bits) through every chain of run 52's routed netlists and compared
+7,900 bits over 1,469 shift cycles without a mismatch. Sign-off times
+``shift`` at +4.992 ns of setup at ss and +0.079 ns of hold at ff. Capture,
 with ``test_mode`` high and ``scan_en`` low, is no mode of the constraints,
 but its register paths are those of ``func``, timed there at 12.5 ns.
 
@@ -256,61 +266,63 @@ with a late derate of 1.975 at ss and an early derate of 0.592 at ff, as
 the specification describes (Budgets, SRAM timing views). Every SRAM figure
 is an estimate, since the macro has not been characterized at any corner.
 
-Run 42's sign-off and the checks on its data predate the scaled views.
-They timed the SRAM with the typical view and a 10% derate each way, and
-the sign-off report marks every SRAM path as an estimate. Run 42's routed
-layout timed again with the scaled views gives these estimates, outside
-any sign-off run:
+Run 52's sign-off and the checks on its data time the SRAM with these
+scaled views. The worst slacks at the eight banks' pins in ``func``, from
+``scripts/port_figures.tcl`` on the sign-off database and parasitics:
 
-==========================================  ===================  ============
-SRAM path on run 42's layout                typical, 10% derate  scaled views
-==========================================  ===================  ============
-read data to ``u_bank1``'s read register,   +3.409 ns            +3.018 ns
-setup at ss
-address flight to ``u_bank7``, setup at ss  +7.039 ns            +6.939 ns
-write data into ``u_bank6``, hold at ff     +0.142 ns            +0.119 ns
-==========================================  ===================  ============
+============================================  ==============================
+SRAM path                                     least slack, bank
+============================================  ==============================
+read data to the read register, setup at ss   +2.850 ns, ``u_bank3``
+address flight into the macro, setup at ss    +6.175 ns, ``u_bank3``
+                                              (+6.667 ns at ``u_bank7``,
+                                              the farthest)
+write data into the macro, hold at ff         +0.112 ns, ``u_bank0``
+write data into the macro, hold at ss         +0.448 ns, ``u_bank0``
+============================================  ==============================
 
-The traceback read takes four cycles at every bank (run 42). The top's
-worst setup (+0.931 ns at ss) and hold (+0.058 ns at ff) are not on SRAM
-paths. The SRAM arcs of the top's hand-off Liberty are estimates as well.
+The traceback check reads the same address-flight and read-data slacks
+stage by stage, and the read takes four cycles at every bank. The top's
+worst setup (+1.075 ns at ss, in the front end) and hold (+0.079 ns at ff,
+in the step sequencer) are not on SRAM paths. The SRAM arcs of the top's
+hand-off Liberty are estimates as well.
 
 Antennas at the pins
 --------------------
 
 The placement stage puts a buffer at every signal port, and the sign-off
-electrical check finds no port that meets logic without one. Placement and repair
-moved many port buffers away from their pins (``scan_out[4]``'s is 711 um
-away), and hold repair put a ``dlygate4sd3_1`` first on 11 inputs.
-No diode is placed at a pin on purpose, but the global route stage's
-antenna repair left a ``diode_2`` on 9 input nets. The first cell behind
-each input is:
+electrical check finds no port that meets logic without one. Hold repair
+put a ``dlygate4sd3_1`` first on 15 inputs. No diode is placed at a pin on
+purpose, but the global route stage's antenna repair left a ``diode_2`` on
+10 input nets. The first cells behind each input, from
+``scripts/port_figures.tcl`` on run 52's sign-off database, with the gate
+area of each cell's input in the kit's LEF:
 
 ====================================================  ===================  ========  ===========================
 inputs                                                first cell           gate um2  diode on
 ====================================================  ===================  ========  ===========================
-``ring_in_valid``, ``ring_in_data``, ``scan_in[8]``,  ``dlygate4sd3_1``    0.126     ``ring_in_data[2,3,5]``
-``scan_in[11]``
-``sym_valid``, ``sym_first``, ``sym_data``,           ``buf_4``            0.2475    ``sym_data[1,2,3,6,7]``
-``m_axis_tready``, ``ring_rst_n``,
-``scan_in[2,3,7,10]``
-``scan_in[0,1,4,5,6]``                                ``buf_8``            0.7425
-``scan_in[9]``                                        ``clkbuf_8``         0.426
-``clk``, ``ring_clk``, ``scan_en``, ``test_mode``     ``clkbuf_16``        0.852     ``test_mode``
-``rst_n``                                             ``buf_12``           0.99
+``ring_in_data``, ``sym_data[1:5]``, ``scan_in[8]``,  ``dlygate4sd3_1``    0.126     ``sym_data[1,3,4]``
+``scan_in[11]``                                                                      (two on ``sym_data[1,4]``)
+``sym_data[7]``                                       ``buf_2``            0.159     ``sym_data[7]``
+``sym_valid``, ``sym_first``, ``sym_data[0]``,        ``buf_4``            0.2475    ``sym_data[0]``
+``ring_in_valid``, ``scan_in[2,3,10]``
+``m_axis_tready``, ``ring_rst_n``, ``sym_data[6]``,   ``buf_6``            0.495     ``m_axis_tready``,
+``scan_in[6,7,9]``                                                                   ``ring_rst_n``,
+                                                                                     ``sym_data[6]``
+``scan_in[0,1,4,5]``                                  ``buf_8``            0.7425
+``clk``, ``ring_clk``, ``scan_en``, ``test_mode``     ``clkbuf_16``        0.852     ``clk``, ``test_mode``
+``rst_n``                                             ``buf_16``           1.485
 ====================================================  ===================  ========  ===========================
 
-Outputs are driven by ``buf_2`` to ``buf_6`` cells, whose drain diffusion
-protects the chip's wire.
+Outputs are driven by buffers, whose drain diffusion protects the chip's
+wire.
 
-The top's own antenna check is open on run 42, with 451 nets over a ratio
-(see Open items). One of them is a port net. ``ring_in_data[4]`` stands at
-a met2 side-area ratio of 525.94 against 400 at ``hold16048/A``, on the
-block's wire alone. The chip must protect every input. Until the hand-off
-abstract has been checked for the gate area behind each pin, take 0.126 um2
-for every input and place a ``diode_2`` beside each input pin on the chip's
-side, or bring the chip's wire up a layer next to the pin.
-``ring_in_data[4]`` needs the diode in any case.
+The top's own antenna check is open on run 52, with 397 nets over a ratio
+(see Open items), none of them a port net. The ratios are those of the
+block's wire alone, so the chip must protect every input. Until the
+hand-off abstract has been checked for the gate area behind each pin, take
+0.126 um2 for every input and place a ``diode_2`` beside each input pin on
+the chip's side, or bring the chip's wire up a layer next to the pin.
 
 Hand-off views
 --------------
@@ -347,23 +359,22 @@ These are open or unchecked, from the sign-off pending list and the README:
   after iteration 16, from which its routing (161 shorts), DRC (166 items)
   and LVS (38 shorts) checks fail; 73 nets are over an antenna ratio, and
   setup at ss misses by 0.185 ns on ``rst_n`` to the merge clock gate's
-  enable. The top's route left 295 markers in the traceback's tracers
-  (103 shorts, 15 LVS shorts); 397 nets are over an antenna ratio and 28
-  antenna diode pins over the 1 ns slew limit at ss (worst 1.046 ns). Its
-  setup and hold pass at every corner and mode. Each failing item is a row
-  in the sign-off pending list.
-- The front end's fence is 441.6 x 136.0 um at the floorplan (run 48),
-  against 266.8 x 136.0 um in run 42, since the symbol FIFO carries each
-  beat's frame length and rate. The outline, pins and supply are unchanged.
-- The clock balance on the top's global routes (run 52) left the
-  partitions' registers 173 ps ahead of the top's registers on partition
-  paths by the flow's own measure, against the 100 ps of the specification
-  (Budgets, Clock tree); each delay cell tried overshot the 50 ps
-  tolerance, and none was kept. Flat timing on run 52's routed top reads
-  the top's registers 46 ps after the partitions' at ss (run 42: 245 ps
-  before), and misses setup by 0.140 ns at ss inside ``u_acs3`` on the
-  partition's own ``step_metric[3]`` to ``list_out[337]`` path.
-- Metal density was not checked. The top's DRC treats the partition and the
-  SRAM as black boxes, and the partition passed its own.
-- Port slacks in ``shift`` were not read port by port, only as the
-  sign-off run's worst figures.
+  enable (3 endpoints). The top's route left 295 markers in the
+  traceback's tracers (103 shorts, 15 LVS shorts); 397 nets are over an
+  antenna ratio and 28 antenna diode pins over the 1 ns slew limit at ss
+  (worst 1.046 ns). Its setup and hold pass at every corner and mode. Each
+  failing item is a row in the sign-off pending list.
+- Flat timing across both levels misses setup by 0.140 ns at ss in
+  ``func`` on the partition's own ``step_metric[3]`` to ``list_out[337]``
+  path, in each of the four copies.
+- The front end's fence is 441.6 x 136.0 um at the floorplan, since the
+  symbol FIFO carries each beat's frame length and rate.
+- The clock balance on the top's global routes left the partitions'
+  registers 173 ps ahead of the top's registers on partition paths by the
+  flow's own measure, against the 100 ps of the specification (Budgets,
+  Clock tree); each delay cell tried overshot the 50 ps tolerance, and
+  none was kept. Flat timing on the routed top reads the top's registers
+  49 ps after the partitions' at ss and 45 ps after them at ff.
+- Metal density was not checked. The top's DRC treats the SRAM as a black
+  box; it reads the partition's GDS, and two of its items (``m2.1`` and
+  ``m3.2``) lie inside the partition.

@@ -74,13 +74,36 @@ figure.
 Own checks in the same ``make signoff``: the four-state reset simulation
 passed; the scan flush passed on both final netlists (1,384 bits in 2
 chains, 7,900 bits in 12 chains); flat timing failed on func setup at ss,
--0.140 ns inside ``u_acs3`` (``step_metric[3]`` to ``list_out[337]``),
-with hold at ff +0.079 ns, shift passing at both corners, and the top's
-218 registers on partition paths 46 ps after the partitions' registers at
-ss. The port budgets passed (least slack 0.143 ns, ``u_acs2`` hold at
+-0.140 ns on ``step_metric[3]`` to ``list_out[337]`` inside each of the
+four copies (4 endpoints, -0.560 ns in all), with hold at ff +0.079 ns,
+shift passing at both corners, and the top's 219 registers on partition
+paths 49 ps after the partitions' registers at ss in ``func`` (45 ps at
+ff). The port budgets passed (least slack 0.143 ns, ``u_acs2`` hold at
 ``scan_out[0]``), the traceback read takes four cycles at every bank
 (farthest ``u_bank7``, 2,178 um; least address-flight slack +6.175 ns at
 ``u_bank3``), and the hierarchy figures passed. The summary line read
 ``ci: 6 passed, 3 failed``.
 
 ``make lvd-check`` on run 52's placement database: floorplan check PASS.
+
+Pin figures for the integration notes
+-------------------------------------
+
+``scripts/port_figures.tcl`` timed the top's sign-off database
+(``build/signoff/lvd/layout/final.odb``) with the sign-off run's parasitics
+and the same views, in ``func`` and ``shift`` at ss, tt and ff, one session
+each, and listed the first cells behind every input::
+
+   env PORT_MODE=func PORT_CORNER=ss_100C_1v60 \
+       openroad -no_init -exit scripts/port_figures.tcl
+
+Worst slacks by port group (setup at ss, hold at ff): symbol inputs
++3.229 / +0.107 ns, ``m_axis_tready`` +1.465 / +0.343 ns, ``sym_ready``
++3.598 / +0.610 ns, stream outputs +3.598 / +0.367 ns, ring inputs
++20.505 / +0.084 ns, ring outputs +23.027 / +0.361 ns; in ``shift`` the
+chain inputs +44.052 / +0.235 ns and outputs +43.714 / +0.450 ns. At the
+SRAM pins: read data +2.850 ns setup at ss (``u_bank3``), address
++6.175 ns setup at ss (``u_bank3``), write data +0.112 ns hold at ff
+(``u_bank0``). The ``clk`` pin carries 46.2 fF with 0.214 ns of slew at ss.
+Ten input nets carry an antenna diode and fifteen start at a hold delay
+cell; no port net is among the antenna check's 397 nets.

@@ -46,8 +46,8 @@ head's RTL and bench (commit `048075c`).
 | top static IR drop | 2.0% of the supply | passes (sign-off's ir check) | run 52, `356378b` |
 | scan shift through every chain | every bit | partition 1,384 bits in 2 chains, top 7,900 bits in 12 chains | run 52, `356378b` |
 | four-state reset simulation | no control output unknown | pass | run 52, `356378b` |
-| flat timing across both levels | at least 0 | func -0.140 ns at ss inside `u_acs3` (`step_metric[3]` to `list_out[337]`, open), +0.079 ns hold at ff; shift passes at ss and ff; worst crossing between partitions +5.714 ns setup, +0.573 ns hold | run 52, `356378b` |
-| top registers on partition paths against the partitions' registers | within 100 ps | 46 ps late at ss in flat timing (218 registers, mean 1.604 ns against 1.558 ns) | run 52, `356378b` |
+| flat timing across both levels | at least 0 | func -0.140 ns at ss inside each of the four copies (`step_metric[3]` to `list_out[337]`, open; row `flat_timing`), +0.079 ns hold at ff; shift passes at ss and ff; worst crossing between partitions +5.714 ns setup, +0.573 ns hold | run 52, `356378b` |
+| top registers on partition paths against the partitions' registers | within 100 ps | 49 ps late at ss and 45 ps at ff in flat timing in `func` (219 registers, mean 4.288 ns against 4.238 ns at ss) | run 52, `356378b` |
 | port budgets in the four placements | within budget | every port group within budget, least slack 0.143 ns (`u_acs2`, hold at `scan_out[0]`) | run 52, `356378b` |
 | traceback read latency at the farthest bank | four cycles | four cycles at every bank (farthest `u_bank7`, 2,178 um), least address-flight slack +6.175 ns at `u_bank3` | run 52, `356378b` |
 | hierarchy figures | within the specification | pass | run 52, `356378b` |
@@ -79,10 +79,10 @@ Open:
   pins over the slew limit. Its clock balance on the global routes read
   173 ps by the flow's own measure and added no delay cell, since each one
   overshot the 50 ps tolerance; flat timing on the routed top reads the
-  top's registers on partition paths 46 ps after the partitions' at ss.
-- Flat timing across both levels misses setup by 0.140 ns at ss inside
-  `u_acs3` on the partition's own `step_metric[3]` to `list_out[337]`
-  path (run 52).
+  top's registers on partition paths 49 ps after the partitions' at ss.
+- Flat timing across both levels misses setup by 0.140 ns at ss on the
+  partition's own `step_metric[3]` to `list_out[337]` path, in each of
+  the four copies (run 52).
 - Run 52's `make signoff` summary read `ci: 6 passed, 3 failed`: both
   levels' sign-off and the flat timing check fail; the reset, both scan,
   budget, traceback and hierarchy checks pass.
@@ -148,5 +148,5 @@ They are outside the build and CI, and run only at the commits named here.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS synthesis settings, our own OpenROAD stages by level, make rules of the checks and the hand-off |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and pending items |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and `port_figures.tcl`, which gives the integration notes their figures at the top's pins and SRAM pins from a sign-off run's database |
 | `runs/` | the table of runs, run records, layout pictures, `signoff.csv` |
