@@ -13,7 +13,7 @@ FIRST_FLAG = 0x100
 
 
 class Frame:
-    def __init__(self, steps, rate, sigma, seed, sent_beats=None):
+    def __init__(self, steps, rate, sigma, seed, sent_beats=None, weak=()):
         rng = random.Random(seed)
         self.steps = steps
         self.rate = rate
@@ -21,6 +21,8 @@ class Frame:
         self.payload = [rng.getrandbits(1) for _ in range(model.payload_length(steps))]
         self.sent = model.transmit(self.payload, rate)
         self.symbols = model.channel(self.sent, sigma, rng)
+        for position in weak:
+            self.symbols[position] = 8 if self.sent[position] else 7
         self.beats = model.to_beats(self.symbols)
         self.sent_beats = len(self.beats) if sent_beats is None else sent_beats
         self.received = model.from_beats(self.beats[:self.sent_beats], min(2 * self.sent_beats, len(self.symbols)))
@@ -53,11 +55,11 @@ class Frame:
         return header + beats + self.result.output
 
 
-def search(steps, rate, sigma, first_seed, accept):
+def search(steps, rate, sigma, first_seed, accept, weak=()):
     """Returns the first frame from first_seed on that the predicate accepts."""
     seed = first_seed
     while True:
-        frame = Frame(steps, rate, sigma, seed)
+        frame = Frame(steps, rate, sigma, seed, weak=weak)
         if accept(frame):
             return frame
         seed += 1
@@ -240,6 +242,32 @@ def search_outcomes(steps, rate, sigma, first_seed, quota):
     return frames
 
 
+# Received symbols that the depuncturer holds in the third slot of its buffer. A step that keeps both
+# symbols and starts at an odd position fetches a beat into slots 1 and 2, and the beat's second symbol
+# waits there to open the next step.
+def slot_two_positions(steps, rate):
+    pattern = model.PATTERNS[rate]
+    count = model.symbol_count(steps, rate)
+    positions = []
+    position = 0
+    for step in range(steps):
+        keep_first, keep_second = pattern[step % len(pattern)]
+        if keep_first and keep_second and position % 2 and position + 2 < count:
+            positions.append(position + 2)
+        position += keep_first + keep_second
+    return positions
+
+
+# Slot 2 loaded from beat bits 6 to 3 instead of 7 to 4: it takes the low three bits of its symbol over the
+# hard decision of the beat's first symbol
+def decode_shifted_slot(frame):
+    received = list(frame.received)
+    for position in slot_two_positions(frame.steps, frame.rate):
+        received[position] = ((received[position] << 1) & 15) | (received[position - 1] >> 3)
+    result = model.decode(received, frame.steps, frame.rate)
+    return result.failed, result.output
+
+
 # Vector sets
 
 def workload_set():
@@ -347,6 +375,24 @@ def cut_set():
     return frames
 
 
+WEAK_FRAMES = ((32, 0.0, 12000), (35, 0.0, 12100), (97, RATE_SIGMA[1], 12200), (256, 0.0, 12300))
+
+
+# Rate 2/3 frames whose symbols through slot 2 are sent at confidence 0, 8 for a one and 7 for a zero.
+# Only rate 2/3 fills that slot: every pattern keeps both symbols in its first step alone, and only the
+# 2/3 pattern keeps an odd number of symbols per period. A slot that drops a bit of its symbol turns these
+# symbols into strong wrong ones, which the CRC then sees.
+def weak_set():
+    frames = []
+    for steps, sigma, seed in WEAK_FRAMES:
+        accept = passes_with_errors if sigma else passes
+        frame = search(steps, 1, sigma, seed, accept, weak=slot_two_positions(steps, 1))
+        assert decode_shifted_slot(frame) != (frame.result.failed, frame.result.output), \
+            "frame of %d steps decodes the same with slot 2 shifted" % steps
+        frames.append(frame)
+    return frames
+
+
 # Frames whose configuration changes while their first beat waits in the FIFO, or around a core reset
 def config_set():
     frames = [Frame(256, 3, 0.0, 11000, 1), search(256, 3, RATE_SIGMA[3], 11001, passes)]
@@ -413,6 +459,7 @@ SETS = (
     ("noise", noise_set),
     ("start", start_set),
     ("config", config_set),
+    ("weak", weak_set),
 )
 
 

@@ -923,6 +923,54 @@ module lvd_tb;
     check_counters();
   endtask
 
+  // At rate 2/3 the steps at 2 mod 4 keep both symbols from an odd position, so the second symbol of every
+  // third beat from beat 2 waits in the depuncturer's third slot. These must be the set's weak symbols.
+  task automatic run_weak();
+    int first;
+    int count;
+    int checked_before;
+    int passed_before;
+    int failed_before;
+    bit [1:0] weak_seen;
+    load_set("weak.hex", first, count);
+    plan.delete();
+    weak_seen = '0;
+    for (int id = first; id < first + count; id++) begin
+      int slot_symbols;
+      plan.push_back(id);
+      if (frame_rate[id] != 1 || !frame_complete(id) || frame_tuser[id] != 0)
+        fail($sformatf("weak.hex frame %0d: rate code %0d, %0d of %0d beats, tuser %0d, not a whole 2/3 pass", id,
+                       frame_rate[id], frame_sent[id], frame_beats[id], frame_tuser[id]));
+      slot_symbols = 0;
+      for (int b = 2; 2 * b + 1 < symbol_count(frame_n[id], frame_rate[id]); b += 3) begin
+        logic [3:0] symbol;
+        symbol = vectors[frame_beat_base[id] + b][7:4];
+        if (symbol == 4'd7 || symbol == 4'd8)
+          weak_seen[symbol[3]] = 1'b1;
+        else
+          fail($sformatf("weak.hex frame %0d beat %0d: second symbol %0d, expected 7 or 8", id, b, symbol));
+        slot_symbols++;
+      end
+      if (slot_symbols < 8)
+        fail($sformatf("weak.hex frame %0d: %0d symbols through the third slot, expected at least 8", id,
+                       slot_symbols));
+    end
+    if (weak_seen != 2'b11)
+      fail("weak.hex lacks a weak symbol of each polarity");
+
+    checked_before = frames_checked;
+    passed_before = passed_frames;
+    failed_before = failed_frames;
+    run_plan(1'b0);
+    drain();
+    if (frames_checked - checked_before != count)
+      fail($sformatf("weak.hex: %0d of %0d frames delivered", frames_checked - checked_before, count));
+    if (passed_frames - passed_before != count || failed_frames != failed_before)
+      fail($sformatf("weak.hex: %0d frames passed and %0d failed, expected %0d and 0", passed_frames - passed_before,
+                     failed_frames - failed_before, count));
+    check_counters();
+  endtask
+
   task automatic run_lists();
     int first;
     int count;
@@ -1878,7 +1926,12 @@ module lvd_tb;
     power_up();
     case (test_name)
       "workload": run_workload();
-      "rates": run_rates();
+      // The weak-symbol frames share the rates run, since sign-off allows the bench twelve runs
+      "rates": begin
+        run_rates();
+        run_weak();
+      end
+      "weak": run_weak();
       "lists": run_lists();
       "noise": run_noise();
       "short": run_short();
