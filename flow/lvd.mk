@@ -11,12 +11,17 @@ lvd_threads = $(or $(LVD_THREADS_$(1)),$(LVD_THREADS))
 LVD_RTL ?= $(sort $(wildcard rtl/*.sv))
 
 # Partition views
-# The top reads a run-time copy of the partition's abstract that states the
-# gate and diffusion areas behind each pin, summed from the partition's final
-# netlist, so that antenna repair and the antenna check see the nets into it.
+# The top reads a run-time copy of the partition's abstract whose antenna
+# values come from the partition's final netlist and routed wires (see
+# scripts/antenna_view.py), so that antenna repair and the antenna check at
+# the top leave room for the partition's own metal on the nets across its
+# edge. The outputs whose driver joins the pin only above the pin's layer
+# are listed for the diodes that the global route stage puts at their gates.
 LVD_ACS_ABSTRACT ?= build/lvd_acs/lvd_acs.lef
 LVD_ACS_NETLIST ?= build/lvd_acs/6_final.v
+LVD_ACS_DEF ?= build/lvd_acs/6_final.def
 LVD_ACS_LEF := $(LVD_BUILD)/views/lvd_acs.lef
+LVD_ACS_DIODES := $(LVD_BUILD)/views/lvd_acs.diodes
 LVD_ACS_LIB_SLOW ?= build/lvd_acs/lvd_acs_ss.lib
 LVD_ACS_LIB_FAST ?= build/lvd_acs/lvd_acs_ff.lib
 
@@ -35,7 +40,7 @@ LVD_SRAM_LIB_FAST := $(LVD_BUILD)/views/$(LVD_SRAM)_ff_n40C_1v95.lib
 LVD_SRAM_DERATES := scripts/sram_derate.txt
 
 LVD_SDC := constraints/lvd.func.sdc constraints/lvd.shift.sdc constraints/lvd.ports.sdc
-LVD_VIEWS := $(LVD_ACS_LEF) $(LVD_ACS_LIB_SLOW) $(LVD_ACS_LIB_FAST) $(LVD_SRAM_LEF) $(LVD_SRAM_LIB) \
+LVD_VIEWS := $(LVD_ACS_LEF) $(LVD_ACS_DIODES) $(LVD_ACS_LIB_SLOW) $(LVD_ACS_LIB_FAST) $(LVD_SRAM_LEF) $(LVD_SRAM_LIB) \
 	$(LVD_SRAM_LIB_SLOW) $(LVD_SRAM_LIB_FAST)
 LVD_SETUP := flow/lvd/setup.tcl flow/lvd/settings.tcl
 
@@ -47,7 +52,7 @@ LVD_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LVD_OPENROAD = env LVD_BUILD=$(LVD_BUILD) NUM_CORES=$(call lvd_threads,$(1)) QT_QPA_PLATFORM=offscreen \
 	LVD_SRAM_LEF=$(LVD_SRAM_LEF) LVD_SRAM_LIB=$(LVD_SRAM_LIB) LVD_ACS_LEF=$(LVD_ACS_LEF) \
 	LVD_SRAM_LIB_SLOW=$(LVD_SRAM_LIB_SLOW) LVD_SRAM_LIB_FAST=$(LVD_SRAM_LIB_FAST) \
-	LVD_ACS_LIB_SLOW=$(LVD_ACS_LIB_SLOW) LVD_ACS_LIB_FAST=$(LVD_ACS_LIB_FAST) \
+	LVD_ACS_LIB_SLOW=$(LVD_ACS_LIB_SLOW) LVD_ACS_LIB_FAST=$(LVD_ACS_LIB_FAST) LVD_ACS_DIODES=$(LVD_ACS_DIODES) \
 	openroad -no_init -no_splash -threads $(call lvd_threads,$(1)) -exit
 LVD_PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/lvd/picture.tcl
 
@@ -98,10 +103,11 @@ $(LVD_SRAM_LIB_SLOW) $(LVD_SRAM_LIB_FAST): $(LVD_BUILD)/views/$(LVD_SRAM)_%.lib:
 	python3 scripts/sram_derate.py report --check $(LVD_SRAM_DERATES)
 	python3 scripts/sram_derate.py view --corner $* --derates $(LVD_SRAM_DERATES) $< $@
 
-$(LVD_ACS_LEF): $(LVD_ACS_ABSTRACT) $(LVD_ACS_NETLIST) scripts/antenna_view.py
+$(LVD_ACS_LEF) $(LVD_ACS_DIODES) &: $(LVD_ACS_ABSTRACT) $(LVD_ACS_NETLIST) $(LVD_ACS_DEF) scripts/antenna_view.py
 	@mkdir -p $(dir $@)
 	python3 scripts/antenna_view.py $(LVD_ACS_ABSTRACT) $(LVD_ACS_NETLIST) \
-		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $@ --unread test_mode
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		$(LVD_ACS_DEF) $(LVD_ACS_LEF) --diodes $(LVD_ACS_DIODES) --report $(LVD_BUILD)/views/lvd_acs.antenna.rpt --unread test_mode
 
 # Synthesis
 $(LVD_BUILD)/stamps/synth: $(LVD_RTL) flow/lvd/config.mk flow/lvd/canonicalize.tcl $(LVD_SRAM_LIB)

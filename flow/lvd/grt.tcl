@@ -9,6 +9,57 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Diodes at partition pins
+# Where a partition's driver joins an output pin only above the pin's layer,
+# the pin's wire inside the partition and the top's wire meet on that layer
+# with no diffusion, and neither level's antenna check sees both. Each gate
+# on such a net gets a diode beside it, in its fence where it has one. An
+# input whose wire inside the partition leaves no room for the top's gets a
+# diode beside the pin, which its stated gate area counts on.
+set channel [open $::env(LVD_ACS_DIODES)]
+set diode_lines [split [string trim [read $channel]] "\n"]
+close $channel
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set partition_diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lvd_acs"} {
+        continue
+    }
+    foreach line $diode_lines {
+        lassign $line pin where
+        set pin_iterm [$inst findITerm $pin]
+        set net [$pin_iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {$where eq "pin"} {
+            set sinks [list $pin_iterm]
+        } else {
+            set sinks [lsearch -all -inline -not -exact [$net getITerms] $pin_iterm]
+        }
+        foreach iterm $sinks {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set diode [odb::dbInst_create $block $diode_master partition_diode_$partition_diodes]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            set group [[$iterm getInst] getGroup]
+            if {$group ne "NULL"} {
+                $group addInst $diode
+            }
+            incr partition_diodes
+        }
+    }
+}
+puts "grt: $partition_diodes diodes for [llength $diode_lines] partition pins"
+if {$partition_diodes > 0} {
+    global_connect
+    legalize
+}
+
 # Layers
 routing_setup
 

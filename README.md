@@ -25,14 +25,16 @@ keeps the first detailed route of run 50 (593 router markers after
 iteration 16; runs 50 and 51), and the top routed on its views to 295
 markers after 25 iterations. Both levels' verdicts are FAIL; every failing
 item has its row in `signoff/pending`. The function rows come from the
-head's RTL and bench (commit `048075c`).
+head's RTL and bench (commit `64b49ca`). The top's view of the partition
+has changed since run 52 (run 53, below), and the top has been taken only
+to global route on it.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | decoded throughput | at least 40 Mb/s | 40.00 Mb/s, bench `workload` on RTL | head RTL, `048075c` |
-| bench on RTL | every run passes | 12 of 12 runs, and all 12 again with the checks inside the design (`make check-white-box`) | head RTL, `048075c` |
-| coverage of lines and branches, top | at least 90% | 100% (532 lines), 99.6% (246 of 247 branches; the test-mode arm of the reset synchronizer) | head RTL, `048075c` |
-| mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | head RTL, `048075c` |
+| bench on RTL | every run passes | 12 of 12 runs (the `rates` run also sends the weak-symbol frames of `tests/cases/weak.hex`); the checks inside the design (`make check-white-box`) last ran at `048075c` | head RTL, `64b49ca` |
+| coverage of lines and branches, top | at least 90% | 100% (532 lines), 99.6% (246 of 247 branches; the test-mode arm of the reset synchronizer) | head RTL, `64b49ca` |
+| mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | head RTL, `64b49ca` |
 | mutants caught, partition (all / control) | 85% / 70% | 29 of 30 / 14 of 20 with the partition's own bench | run 30 |
 | partition setup at ss and hold at ff | at least 0 | -0.185 ns (open: `rst_n` to the merge clock gate's enable, 3 endpoints) and +0.082 ns | run 52, `356378b` |
 | partition slew and capacitance at ss | within the limits | none over | run 52, `356378b` |
@@ -41,7 +43,7 @@ head's RTL and bench (commit `048075c`).
 | top global and detailed route | no overflow, no marker | overflow of 6 tracks at global route; 295 markers at the router's 25th iteration (open) | run 52, `356378b` |
 | top setup at ss and hold at ff | at least 0 | +1.075 ns and +0.079 ns; every mode and corner passes | run 52, `356378b` |
 | top slew | within the limits | 28 pins over 1 ns at ss, worst 1.046 ns at antenna diodes (open) | run 52, `356378b` |
-| top antennas | no violation | 397 nets over a ratio (open) | run 52, `356378b` |
+| top antennas | no violation | 397 nets over a ratio on run 52's view of the partition (open); on the present view the global route's repair left 34 violations (run 53, not routed further) | run 52, `356378b`; run 53 |
 | top routing and LVS | clean | 103 shorts between nets in the traceback; 15 LVS shorts (open) | run 52, `356378b` |
 | top static IR drop | 2.0% of the supply | passes (sign-off's ir check) | run 52, `356378b` |
 | scan shift through every chain | every bit | partition 1,384 bits in 2 chains, top 7,900 bits in 12 chains | run 52, `356378b` |
@@ -86,6 +88,17 @@ Open:
 - Run 52's `make signoff` summary read `ci: 6 passed, 3 failed`: both
   levels' sign-off and the flat timing check fail; the reset, both scan,
   budget, traceback and hierarchy checks pass.
+- The top's antenna check and repair see the partition through its view.
+  Run 52's view left out the partition's own metal on the nets across its
+  edge and credited its drivers from the pin's layer up. The present view
+  (`scripts/antenna_view.py`) gives each input only the gate area that the
+  partition's wire leaves, states a pin's diffusion only where the
+  partition's wire stays at or below the pin's layer, and lists 15 pins for
+  diodes that the top's global route stage places (run 53). The top has
+  not been routed or signed off on this view, and no check of the project
+  measures antennas on the merged GDS, with the metal inside the partition
+  and the SRAMs. The SRAM view states 0.06 um2 on every input and nothing
+  of the macro's own wiring.
 - Every failing item of run 52 is a row in `signoff/pending`. Since the
   partition fails, the top's LVS cannot take the partition as clean.
 
