@@ -32,7 +32,7 @@ to global route on it.
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
 | decoded throughput | at least 40 Mb/s | 40.00 Mb/s, bench `workload` on RTL | head RTL, `048075c` |
-| bench on RTL | every run passes | 12 of 12 runs (the `rates` run also sends the weak-symbol frames of `tests/cases/weak.hex`); the checks inside the design (`make check-white-box`) last ran at `048075c` | head RTL, `64b49ca` |
+| bench on RTL | every run passes | 12 of 12 runs (the `rates` run also sends the weak-symbol frames of `tests/cases/weak.hex`), and all 12 again with the checks inside the design (`make check-white-box`, in CI on a clean clone at `96481e3`) | head RTL, `64b49ca` |
 | coverage of lines and branches, top | at least 90% | 100% (532 lines), 99.6% (246 of 247 branches; the test-mode arm of the reset synchronizer) | head RTL, `64b49ca` |
 | mutants caught, top (all / control) | 85% / 70% | 27 of 30 / 19 of 20 | head RTL, `64b49ca` |
 | mutants caught, partition (all / control) | 85% / 70% | 29 of 30 / 14 of 20 with the partition's own bench | run 30 |
