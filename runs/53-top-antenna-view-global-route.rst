@@ -100,11 +100,28 @@ gap of 149 ps and added no delay cell (173 ps in run 52).
 .. image:: img/lvd_grt_53.png
    :width: 600
 
+Detailed route, stopped
+-----------------------
+
+The route stage (fourteen threads) was started on this global route and
+stopped in its iteration 15 after 2 h 5 min, for the landing. Its markers
+against run 52's::
+
+   iteration      0       1       2      3      4      5      6      7
+   run 53    33,813  21,307  19,812  7,376  4,184  3,248  2,723  2,445
+   run 52    33,696  21,511  19,793  6,387  3,869  3,100  2,508  2,305
+
+   iteration      8       9      10     11     12     13     14
+   run 53     2,409   2,274   1,625  1,217    952    929    826
+   run 52     2,264   2,218   1,715  1,086    823    731    616
+
+The route follows run 52's closely and stands 210 markers higher at
+iteration 14, with about 8,000 more diodes in the layout.
+
 Not done
 --------
 
-The top's detailed route on these views was started after global route and
-stopped at the landing (see below), so no sign-off of the top ran and the
-top's antenna figure in the README is still run 52's. No check of the
-project measures the merged GDS, with the metal inside the partition and
-the SRAMs; the sign-off antenna check reads the views above.
+No route of the top on these views reached its end, so no sign-off of the
+top ran and the top's antenna figure in the README is still run 52's. No
+check of the project measures the merged GDS, with the metal inside the
+partition and the SRAMs; the sign-off antenna check reads the views above.

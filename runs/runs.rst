@@ -64,5 +64,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 50   lvd_acs route to it. 16     route, stopped  +0.159 (grt)   0.00 (grt)   +0.104 (grt)   0            593 (it. 16)    -
 51   lvd_acs layout, no ECO      route (51b)     -0.221         -0.55        +0.092         0            593 (it. 16)    133,723
 52   both, make signoff          sign-off        -0.185 (acs)   -0.47 (acs)  +0.082 (acs)   6            295 (it. 24)    -
-53   lvd antenna views           grt             +1.66 (grt)    0.00 (grt)   +0.10 (grt)    6            -               -
+53   lvd antenna views           route, stopped  +1.66 (grt)    0.00 (grt)   +0.10 (grt)    6            826 (it. 14)    -
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -43,7 +43,7 @@ to global route on it.
 | top global and detailed route | no overflow, no marker | overflow of 6 tracks at global route; 295 markers at the router's 25th iteration (open) | run 52, `356378b` |
 | top setup at ss and hold at ff | at least 0 | +1.075 ns and +0.079 ns; every mode and corner passes | run 52, `356378b` |
 | top slew | within the limits | 28 pins over 1 ns at ss, worst 1.046 ns at antenna diodes (open) | run 52, `356378b` |
-| top antennas | no violation | 397 nets over a ratio on run 52's view of the partition (open); on the present view the global route's repair left 34 violations (run 53, not routed further) | run 52, `356378b`; run 53 |
+| top antennas | no violation | 397 nets over a ratio on run 52's view of the partition (open); on the present view the global route's repair left 34 violations (run 53, whose route was stopped at its iteration 15) | run 52, `356378b`; run 53 |
 | top routing and LVS | clean | 103 shorts between nets in the traceback; 15 LVS shorts (open) | run 52, `356378b` |
 | top static IR drop | 2.0% of the supply | passes (sign-off's ir check) | run 52, `356378b` |
 | scan shift through every chain | every bit | partition 1,384 bits in 2 chains, top 7,900 bits in 12 chains | run 52, `356378b` |
@@ -94,8 +94,9 @@ Open:
   (`scripts/antenna_view.py`) gives each input only the gate area that the
   partition's wire leaves, states a pin's diffusion only where the
   partition's wire stays at or below the pin's layer, and lists 15 pins for
-  diodes that the top's global route stage places (run 53). The top has
-  not been routed or signed off on this view, and no check of the project
+  diodes that the top's global route stage places (run 53). The top's
+  route on this view was stopped at 826 markers after iteration 14 (run
+  52: 616), so it has not been signed off on this view, and no check of the project
   measures antennas on the merged GDS, with the metal inside the partition
   and the SRAMs. The SRAM view states 0.06 um2 on every input and nothing
   of the macro's own wiring.
