@@ -65,7 +65,7 @@ COMMA := ,
 # level's verdict from its report.json and passes the level only on PASS.
 SIGNOFF_LEVELS := lvd_acs lvd
 SIGNOFF_PARTS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-reset check-scan-lvd_acs check-scan-lvd \
-	check-flat-timing check-budgets check-traceback check-hierarchy
+	check-flat-timing check-budgets check-traceback check-hierarchy check-antenna-gds
 SIGNOFF_VERDICTS := $(foreach level,$(SIGNOFF_LEVELS),--level signoff-$(level)=build/signoff/$(level)/report.json)
 
 signoff:

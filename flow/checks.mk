@@ -28,6 +28,23 @@ check-scan-lvd:
 	python3 scripts/scan_flush.py --top lvd --work $(CHECKS_BUILD)/scan-lvd \
 		$(SCAN_LVD_NETLIST) $(SCAN_ACS_NETLIST)
 
+# Antennas on the merged GDS
+# Magic extracts the top's GDS flat, with the partitions' own metal and gates,
+# and reckons each gate's ratio by the kit's rules; the SRAMs are cleared
+# first (scripts/antenna_gds.py says what that leaves out). The sign-off
+# antenna check reads the partitions' and SRAMs' LEF views instead.
+ANTENNA_GDS ?= build/lvd/6_final.gds
+ANTENNA_DEF ?= build/lvd/6_final.def
+
+.PHONY: check-antenna-gds
+
+check-antenna-gds:
+	python3 scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top lvd --def $(ANTENNA_DEF) \
+		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+		--lef $(LVD_SRAM_DIR)/lef/$(LVD_SRAM).lef --lef $(LVD_ACS_LEF) \
+		--block lvd_acs=$(LVD_ACS_DEF) --empty $(LVD_SRAM) \
+		--work $(CHECKS_BUILD)/antenna-gds --report $(CHECKS_BUILD)/antenna-gds.rpt
+
 # The database is no prerequisite, so that make never rebuilds a flow stage
 # for it, and the netlist is written afresh each time.
 $(CHECKS_BUILD)/netlists/%.v: checks-force
