@@ -10,9 +10,9 @@ survivor SRAMs around their crossbar, the traceback, CRC, output and a register
 ring node, and places four copies of one hardened partition `lvd_acs`, each
 holding 16 of the 64 states.
 
-<img src="runs/img/lvd_route_52.png" alt="lvd routed" width="480">
+<img src="runs/img/lvd_route_54.png" alt="lvd routed" width="480">
 
-The routed top of run 52: the four partition copies around the spine in the
+The routed top of run 54: the four partition copies around the spine in the
 west arm, the eight banks in two rows in the south arm, and the notch left
 free for the demodulator.
 
@@ -26,8 +26,10 @@ iteration 16; runs 50 and 51), and the top routed on its views to 295
 markers after 25 iterations. Both levels' verdicts are FAIL; every failing
 item has its row in `signoff/pending`. The function rows come from the
 head's RTL and bench (commit `64b49ca`). The top's view of the partition
-has changed since run 52 (run 53, below), and the top has been taken only
-to global route on it.
+has changed since run 52 (run 53): the rows marked run 54 are from the top
+routed on the present view at commit `5ea7260` (`make lvd-final`) and
+judged by `signoff run signoff/lvd.toml --only` with the checks named
+there; the top's other rows are still run 52's.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -40,11 +42,13 @@ to global route on it.
 | partition slew and capacitance at ss | within the limits | none over | run 52, `356378b` |
 | partition routing, DRC, LVS | clean | 593 router markers; 161 shorts between nets; 166 DRC items (129 `m1.2`); 38 LVS shorts (open) | run 52, `356378b` |
 | partition antennas | no violation | 73 nets over a ratio (open) | run 52, `356378b` |
-| top global and detailed route | no overflow, no marker | overflow of 6 tracks at global route; 295 markers at the router's 25th iteration (open) | run 52, `356378b` |
-| top setup at ss and hold at ff | at least 0 | +1.075 ns and +0.079 ns; every mode and corner passes | run 52, `356378b` |
-| top slew | within the limits | 28 pins over 1 ns at ss, worst 1.046 ns at antenna diodes (open) | run 52, `356378b` |
-| top antennas | no violation | 397 nets over a ratio on run 52's view of the partition (open); on the present view the global route's repair left 34 violations (run 53, whose route was stopped at its iteration 15) | run 52, `356378b`; run 53 |
-| top routing and LVS | clean | 103 shorts between nets in the traceback; 15 LVS shorts (open) | run 52, `356378b` |
+| top global and detailed route | no overflow, no marker | overflow of 6 tracks at global route; 347 markers at the router's 25th iteration (open) | run 54, `5ea7260` |
+| top setup at ss and hold at ff | at least 0 | +1.147 ns and +0.084 ns; every mode and corner passes (`--only slack`) | run 54, `5ea7260` |
+| top slew | within the limits | 12 pins over 1 ns at ss, worst 1.006 ns at antenna diodes (open) | run 54, `5ea7260` |
+| top antennas | no violation | 459 nets over a ratio (open): 192 partition inputs, which the present view shows with the partition's own metal, and 289 top cells; the global route's repair had left 34 (run 53) | run 54, `5ea7260` |
+| top antennas on the merged GDS, partitions' metal inside (`make check-antenna-gds`) | no violation | not yet measured on the top; on the partition's own GDS 77 gates over their limit, worst 1,660 against 400 on met3 (open) | run 54, `acf53e5` |
+| top routing | clean | 111 shorts between nets in the traceback (open) | run 54, `5ea7260` |
+| top LVS | clean | 15 LVS shorts (open) | run 52, `356378b` |
 | top static IR drop | 2.0% of the supply | passes (sign-off's ir check) | run 52, `356378b` |
 | scan shift through every chain | every bit | partition 1,384 bits in 2 chains, top 7,900 bits in 12 chains | run 52, `356378b` |
 | four-state reset simulation | no control output unknown | pass | run 52, `356378b` |
@@ -76,9 +80,9 @@ Open:
   antenna ratio.
 - The partition misses setup at ss by 0.185 ns on `rst_n` to the merge
   clock gate's enable; no timing ECO has been run on the routed partition.
-- The top's route left 295 markers in the traceback's tracers after 25
-  iterations (3 h 4 min); 397 nets are over an antenna ratio and 28 diode
-  pins over the slew limit. Its clock balance on the global routes read
+- The top's route left 347 markers in the traceback's tracers after 25
+  iterations (4 h 5 min, run 54); 459 nets are over an antenna ratio and
+  12 diode pins over the slew limit. Its clock balance on the global routes read
   173 ps by the flow's own measure and added no delay cell, since each one
   overshot the 50 ps tolerance; flat timing on the routed top reads the
   top's registers on partition paths 49 ps after the partitions' at ss.
@@ -94,12 +98,16 @@ Open:
   (`scripts/antenna_view.py`) gives each input only the gate area that the
   partition's wire leaves, states a pin's diffusion only where the
   partition's wire stays at or below the pin's layer, and lists 15 pins for
-  diodes that the top's global route stage places (run 53). The top's
-  route on this view was stopped at 826 markers after iteration 14 (run
-  52: 616), so it has not been signed off on this view, and no check of the project
-  measures antennas on the merged GDS, with the metal inside the partition
-  and the SRAMs. The SRAM view states 0.06 um2 on every input and nothing
-  of the macro's own wiring.
+  diodes that the top's global route stage places (run 53). Routed on
+  this view (run 54), the top has 459 nets over a ratio, 192 of them
+  partition inputs that run 52's view passed, since the route stage takes
+  no antenna round. A post-route antenna ECO that locks every cell
+  (`flow/lvd/eco_antenna.tcl`, outside the build) took the partition from
+  73 nets to 1 in a trial, but its router went from 593 markers to 1,009
+  (run 54); it has not been run on the top. `make check-antenna-gds`
+  measures the merged GDS with Magic, the partitions' metal and gates
+  inside, but with the SRAMs cleared, so nothing measures an SRAM's own
+  wiring; the SRAM view states 0.06 um2 on every input.
 - Every failing item of run 52 is a row in `signoff/pending`. Since the
   partition fails, the top's LVS cannot take the partition as clean.
 
@@ -120,6 +128,7 @@ rebuilt from the committed files.
 | `make lvd_acs-final`, `make lvd-final` | the partition, or the top, to GDS and views |
 | `make check-reset`, `check-white-box` | the four-state reset simulation, and the bench with its checks inside the design |
 | `make check-scan-lvd_acs`, `check-scan-lvd` | the scan flush through every chain of a final netlist |
+| `make check-antenna-gds` | antennas on the top's merged GDS by Magic's `antennacheck`, with the partitions' metal and gates and without the SRAMs (about an hour) |
 | `make check-flat-timing`, `check-budgets`, `check-traceback`, `check-hierarchy`, `lvd-check` | flat timing across both levels, the port budgets in each placement, the traceback read at every bank, the hierarchy's figures, the floorplan |
 | `make model`, `make cases` | the model's self-checks, and `tests/cases/` from the model |
 
@@ -131,7 +140,9 @@ partition flow through global placement with its floorplan and scan check,
 
 The own checks cover only what `signoff` does not: the scan flush, the
 four-state reset, flat timing across the hierarchy, the port budgets, the
-traceback latency, the hierarchy's own targets and the floorplan. Each was
+traceback latency, the hierarchy's own targets, the floorplan, and antennas
+on the merged GDS, which the sign-off antenna check reads through the
+partitions' and SRAMs' LEF views. Each was
 seen to fail on a bad input. The bench's checks on the held data of the
 clock crossings read registers inside the design, so they are built only
 with `WHITE_BOX` and run on the RTL alone (`make check-white-box`), since
