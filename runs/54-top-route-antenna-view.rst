@@ -70,5 +70,20 @@ at ``ANTENNA_5014`` and ``ANTENNA_5016``; routing FAIL, 111 shorts between
 nets and the router's items in the traceback's tracers (46 met1 and 38
 met2 spacing, 4 met3 spacing, 137 met1, 84 met2, 4 met3 and 2 met4
 shorts), where run 52's via cut short and met4 spacing item are gone. The
-pending list follows these figures. DRC and LVS are given below where
-they were run; the rest of sign-off was not run on this layout.
+pending list follows these figures. The rest of sign-off was not run on this layout.
+
+``signoff run signoff/lvd.toml --only drc,lvs``: DRC FAIL, 237 items
+(172 ``m1.2``, 51 ``m2.2``, 7 ``m3.2``, 2 ``m2.7`` in the traceback's
+tracers, and the partition's own 3 ``m1.7`` and 2 ``m2.1``), where run 52's
+``m1.1``, ``m4.2``, ``via.1a`` and ``via.1a_a`` items are gone; LVS OPEN, 18
+shorts in the extracted netlist from the router's shorts, and the
+partition not shown clean inside (its own sign-off fails). DRC took
+1,082 s and LVS 535 s.
+
+Top: antenna measure on the merged GDS
+--------------------------------------
+
+``make check-antenna-gds`` on this layout, with the SRAMs cleared, had
+extracted the top and analyzed 200 gates after about 80 minutes of its
+antenna pass, and was stopped without a result. As written, the measure
+does not serve the top in bounded time; it has no figure for the top.

@@ -46,9 +46,9 @@ there; the top's other rows are still run 52's.
 | top setup at ss and hold at ff | at least 0 | +1.147 ns and +0.084 ns; every mode and corner passes (`--only slack`) | run 54, `5ea7260` |
 | top slew | within the limits | 12 pins over 1 ns at ss, worst 1.006 ns at antenna diodes (open) | run 54, `5ea7260` |
 | top antennas | no violation | 459 nets over a ratio (open): 192 partition inputs, which the present view shows with the partition's own metal, and 289 top cells; the global route's repair had left 34 (run 53) | run 54, `5ea7260` |
-| top antennas on the merged GDS, partitions' metal inside (`make check-antenna-gds`) | no violation | not yet measured on the top; on the partition's own GDS 77 gates over their limit, worst 1,660 against 400 on met3 (open) | run 54, `acf53e5` |
+| top antennas on the merged GDS, partitions' metal inside (`make check-antenna-gds`) | no violation | not measured on the top: Magic had analyzed 200 gates after about 80 minutes and was stopped; on the partition's own GDS 77 gates over their limit, worst 1,660 against 400 on met3 (open) | run 54, `acf53e5` |
 | top routing | clean | 111 shorts between nets in the traceback (open) | run 54, `5ea7260` |
-| top LVS | clean | 15 LVS shorts (open) | run 52, `356378b` |
+| top DRC and LVS | clean | 237 DRC items (172 `m1.2`, 51 `m2.2`, most in the traceback's tracers, 5 inside the partition); 18 LVS shorts (open) | run 54, `5ea7260` |
 | top static IR drop | 2.0% of the supply | passes (sign-off's ir check) | run 52, `356378b` |
 | scan shift through every chain | every bit | partition 1,384 bits in 2 chains, top 7,900 bits in 12 chains | run 52, `356378b` |
 | four-state reset simulation | no control output unknown | pass | run 52, `356378b` |
