@@ -24,7 +24,7 @@ cases:
 # Landing checks
 # Each part leaves build/ci/PART.pass or PART.fail, and the summary counts
 # them, so one failing part does not hide the others.
-CI_PARTS := model cases reset white-box function-lvd function-lvd_acs flow-lvd_acs early-lvd
+CI_PARTS := model cases reset white-box antenna-measure function-lvd function-lvd_acs flow-lvd_acs early-lvd
 CI_RECORD = { $(1) && touch build/ci/$(2).pass || touch build/ci/$(2).fail; }
 
 test:

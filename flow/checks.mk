@@ -10,7 +10,7 @@ CHECKS_BUILD := build/checks
 SCAN_ACS_NETLIST ?= build/signoff/lvd_acs/layout/final.v
 SCAN_LVD_NETLIST ?= build/signoff/lvd/layout/final.v
 
-.PHONY: check-reset check-white-box check-scan-lvd_acs check-scan-lvd ci-reset ci-white-box checks-force
+.PHONY: check-reset check-white-box check-scan-lvd_acs check-scan-lvd ci-reset ci-white-box ci-antenna-measure checks-force
 
 check-reset:
 	python3 scripts/reset_xsim.py --work $(CHECKS_BUILD)/reset
@@ -29,20 +29,23 @@ check-scan-lvd:
 		$(SCAN_LVD_NETLIST) $(SCAN_ACS_NETLIST)
 
 # Antennas on the merged GDS
-# Magic extracts the top's GDS flat, with the partitions' own metal and gates,
-# and reckons each gate's ratio by the kit's rules; the SRAMs are cleared
-# first (scripts/antenna_gds.py says what that leaves out). The sign-off
-# antenna check reads the partitions' and SRAMs' LEF views instead.
+# KLayout's antenna check on the top's GDS, with the metal and gates inside
+# the partitions and the SRAMs, layer by layer in the order of manufacture, by
+# the technology LEF's ratios (scripts/antenna_gds.py). The sign-off antenna
+# check reads the partitions' and SRAMs' LEF views instead.
 ANTENNA_GDS ?= build/lvd/6_final.gds
 ANTENNA_DEF ?= build/lvd/6_final.def
+ANTENNA_TOP ?= lvd
+ANTENNA_THREADS ?= 8
 
 .PHONY: check-antenna-gds
 
 check-antenna-gds:
-	python3 scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top lvd --def $(ANTENNA_DEF) \
+	python3 scripts/antenna_gds.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) --def $(ANTENNA_DEF) \
+		--tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		--lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 		--lef $(LVD_SRAM_DIR)/lef/$(LVD_SRAM).lef --lef $(LVD_ACS_LEF) \
-		--block lvd_acs=$(LVD_ACS_DEF) --empty $(LVD_SRAM) \
+		--block lvd_acs=$(LVD_ACS_DEF) --threads $(ANTENNA_THREADS) \
 		--work $(CHECKS_BUILD)/antenna-gds --report $(CHECKS_BUILD)/antenna-gds.rpt
 
 # The database is no prerequisite, so that make never rebuilds a flow stage
@@ -92,5 +95,10 @@ ci-reset:
 
 ci-white-box:
 	@$(call CI_RECORD,python3 scripts/bench_white_box.py --work build/ci/white-box > build/ci/white-box.log 2>&1,white-box)
+
+# The merged-GDS antenna measure on its drawn test layout (tests/cases/antenna)
+ci-antenna-measure:
+	@$(call CI_RECORD,python3 scripts/test_antenna_gds.py --work build/ci/antenna-measure \
+		--tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef > build/ci/antenna-measure.log 2>&1,antenna-measure)
 
 checks-force:

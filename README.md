@@ -105,9 +105,8 @@ Open:
   (`flow/lvd/eco_antenna.tcl`, outside the build) took the partition from
   73 nets to 1 in a trial, but its router went from 593 markers to 1,009
   (run 54); it has not been run on the top. `make check-antenna-gds`
-  measures the merged GDS with Magic, the partitions' metal and gates
-  inside, but with the SRAMs cleared, so nothing measures an SRAM's own
-  wiring; the SRAM view states 0.06 um2 on every input.
+  measures the merged GDS with KLayout's antenna check, the partitions' and
+  SRAMs' metal and gates inside; it has not yet run on a top layout.
 - Every failing item of run 52 is a row in `signoff/pending`. Since the
   partition fails, the top's LVS cannot take the partition as clean.
 
@@ -128,12 +127,14 @@ rebuilt from the committed files.
 | `make lvd_acs-final`, `make lvd-final` | the partition, or the top, to GDS and views |
 | `make check-reset`, `check-white-box` | the four-state reset simulation, and the bench with its checks inside the design |
 | `make check-scan-lvd_acs`, `check-scan-lvd` | the scan flush through every chain of a final netlist |
-| `make check-antenna-gds` | antennas on the top's merged GDS by Magic's `antennacheck`, with the partitions' metal and gates and without the SRAMs (about an hour) |
+| `make check-antenna-gds` | antennas on the top's merged GDS by KLayout's antenna check, with the metal and gates inside the partitions and the SRAMs, against the technology LEF's ratios |
 | `make check-flat-timing`, `check-budgets`, `check-traceback`, `check-hierarchy`, `lvd-check` | flat timing across both levels, the port budgets in each placement, the traceback read at every bank, the hierarchy's figures, the floorplan |
 | `make model`, `make cases` | the model's self-checks, and `tests/cases/` from the model |
 
 `make test` runs the model checks, the vector regeneration check, the
 four-state reset simulation, the bench with its checks inside the design,
+the merged-GDS antenna measure on its drawn test layout
+(`tests/cases/antenna`, five runs with their exits, violations and ratios),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 partition flow through global placement with its floorplan and scan check,
 `signoff run --early` at both levels, and prints `ci: N passed, M failed`.
