@@ -53,7 +53,13 @@ detailed_placement
 global_route -end_incremental
 
 # Antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# The repair mends with diodes only. A jumper is a hop to the layer above in
+# the global route, and the detailed router, free to stay on one layer within
+# its guides, need not keep it. This stage left no net over a ratio on the
+# global routes (run 47), and the routed partition of run 50 had 73. A diode
+# is a cell beside the gate, and its protection holds whatever layers the
+# router takes.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only
 
 # Repair after the antennas
 # The antenna repair's diodes and jumpers lengthen the list input nets, and
@@ -68,7 +74,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 if {[check_antennas]} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -diode_only
 }
 estimate_parasitics -global_routing
 repair_long_nets
