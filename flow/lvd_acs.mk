@@ -134,7 +134,7 @@ $(ACS_BUILD)/route_first.odb $(ACS_BUILD)/route_first_drc.rpt &: $(ACS_BUILD)/st
 	set -o pipefail; $(ACS_ROUTE_OPENROAD) flow/lvd_acs/route_first.tcl $(ACS_LOG)/route_first.log
 
 # ECO rounds at the last markers, antennas and fill
-$(ACS_BUILD)/stamps/route: $(ACS_BUILD)/route_first.odb $(ACS_BUILD)/route_first_drc.rpt flow/lvd_acs/route.tcl flow/common/route_clean.tcl flow/common/marker_eco.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
+$(ACS_BUILD)/stamps/route: $(ACS_BUILD)/route_first.odb $(ACS_BUILD)/route_first_drc.rpt flow/lvd_acs/route.tcl flow/common/route_clean.tcl flow/common/marker_eco.tcl flow/common/antenna_eco.tcl flow/common/picture.tcl $(ACS_COMMON) $(ACS_FUNC_SDC)
 ACS_SETTINGS_route = ROUTE_THREADS=$(ACS_ROUTE_THREADS)
 
 $(ACS_BUILD)/6_final.odb $(ACS_BUILD)/6_final.def $(ACS_BUILD)/6_final.v $(ACS_BUILD)/6_final_ss.spef $(ACS_BUILD)/6_final_ff.spef &: $(ACS_BUILD)/stamps/route | $(ACS_BUILD)/logs

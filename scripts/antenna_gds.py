@@ -22,10 +22,12 @@ net. The limits are the technology LEF's:
   0.05 um2, a diode_2 is 0.43 um2), so only supply nets are read on the
   lenient side.
 
-Each violation is located by its net's label point and named by the
-top-level component whose outline holds it, and inside a hardened block by
-the block's component there, from the DEFs. Inside a hardened block, a
-violating net is counted once in each placed copy.
+KLayout marks each violating net at one point of its metal on the layer
+judged. The report names the top-level component whose outline holds that
+point, and inside a hardened block the block's component there, from the
+DEFs; this tells the top's own wires from those inside a block or a macro,
+but the component named is the one under the wire, not the gate's. Inside
+a hardened block, a violating net is counted once in each placed copy.
 
     antenna_gds.py --gds GDS --top CELL --tech-lef TECH.lef --def TOP.def \
         --lef CELLS.lef ... [--block NAME=BLOCK.def]... [--empty CELL]... \
@@ -316,7 +318,7 @@ def main():
         out.write(f"# nets over their limit: {len(rows)}\n")
         by_layer = Counter(row[1] for row in rows)
         out.write("# by layer: " + (", ".join(f"{k} {v}" for k, v in sorted(by_layer.items())) or "none") + "\n")
-        out.write("# ratio limit layer gate_um2 diffusion_um2 where x_um y_um\n")
+        out.write("# ratio limit layer gate_um2 diffusion_um2 component_under_metal x_um y_um\n")
         for _, layer, ratio, limit, gate, diffusion, where, x, y in rows:
             out.write(f"{ratio:.1f} {limit:.0f} {layer} {gate:.4f} {diffusion:.4f} {where} {x:.3f} {y:.3f}\n")
     print(f"antenna_gds: {len(rows)} nets over their limit ({seconds:.0f} s); report {args.report}")

@@ -48,16 +48,24 @@ for {set round 1} {$round <= $eco_rounds && [marker_count $drc] > 0} {incr round
 puts "route: [marker_count $drc] markers after the ECO rounds"
 
 # Antennas
-# Each round routes again over the first route's markers, whose last
-# iterations took 7 to 14 minutes each (run 50), so the rounds are off too
-# (antenna_rounds 0): the first route (run 50) left 73 nets over an antenna
-# ratio, which route_antennas.rpt lists.
-set antenna_rounds 0
-set rounds 0
-while {$rounds < $antenna_rounds && [check_antennas]} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    marker_eco_route -output_drc $drc -output_maze $build/route_maze.log -droute_end_iter $eco_route_iterations -verbose 1
-    incr rounds
+# The global route stage leaves no net over a ratio on its routes, but the
+# detailed router's wires break some: 74 nets in run 55, 73 in run 50, nearly
+# all one gate each (a register's D or a wire buffer's input) on met3. One
+# antenna round puts a diode beside each such gate with every other cell
+# locked, and routes only those nets again, to the router's iteration
+# antenna_route_iterations.
+source flow/common/antenna_eco.tcl
+set antenna_rounds 1
+set antenna_route_iterations 16
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas]
+    puts "route: antenna round $round on $violations nets over a ratio"
+    if {$violations == 0} {
+        break
+    }
+    antenna_eco sky130_fd_sc_hd__diode_2 10
+    marker_eco_route -output_drc $drc -output_maze $build/route_maze.log -droute_end_iter $antenna_route_iterations -verbose 1
+    puts "route: [marker_count $drc] markers after antenna round $round"
 }
 check_antennas -report_file $build/route_antennas.rpt
 
