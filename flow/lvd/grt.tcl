@@ -75,13 +75,14 @@ save_image -width 2000 -display_option {"Heat Maps/Routing Congestion" true} \
 # overflow left by the global route: in run 13 it ran single-threaded for an
 # hour of reroute passes over 3,660 nets after inserting 7,091 diodes.
 #
-# Each repair mends with diodes only. A jumper is a hop to the layer above in
-# the global route, which the detailed router, free to stay on one layer
-# within its guides, need not keep: run 53's repairs put in 7,344 jumpers
-# and left 34 nets over a ratio, and the same global route detailed-routed
-# (run 54) had 459. A diode is a cell beside the gate and holds whatever
-# layers the router takes.
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion -diode_only
+# The repairs use jumpers as well as diodes. A trial with diodes only (run
+# 55, on run 55's first-route partition views) put in 14,279, 7,323, 4,699
+# and 3,334 diodes in the first repair's first four iterations and still
+# stood at 492 violations, where run 53's first repair had put in 7,121
+# diodes in its first iteration and stood at 156 after its fifth: one
+# diode_2 lifts a net's limit to about 2,770, and the top's long nets need
+# more than that.
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
 
 # Repair after the antennas
 # Run 18 repaired nothing here, and sign-off read 12,239 pins over the slew
@@ -114,12 +115,12 @@ global_route -verbose -allow_congestion -congestion_iterations $congestion_itera
 # zero (run 46: GRT-0229, usage 65535 at u_acs2's pin edge, after 1,404
 # diodes). The global route is then done again from the start, which keeps
 # the diodes in, and the repair goes on from there.
-if {[catch {repair_antennas $diode_cell -iterations 10 -ratio_margin 30 -allow_congestion -diode_only} message]} {
+if {[catch {repair_antennas $diode_cell -iterations 10 -ratio_margin 30 -allow_congestion} message]} {
     puts "grt: antenna repair stopped ($message), routing again"
     file delete -force $report.congestion.rpt
     global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
         -congestion_report_file $report.congestion.rpt
-    repair_antennas $diode_cell -iterations 10 -ratio_margin 30 -allow_congestion -diode_only
+    repair_antennas $diode_cell -iterations 10 -ratio_margin 30 -allow_congestion
 }
 
 # Clock balance on the global routes
@@ -249,11 +250,10 @@ foreach pass {1 2} {
     legalize
     global_route -end_incremental -allow_congestion -congestion_report_file $report.congestion.rpt
 }
-# Antennas after the repairs
+# Antennas on the final global routes
 # The clock balance and the slew passes add cells, legalize and reroute after
-# the second antenna repair has judged the routes, so the stage's last repair
-# comes after them, and check_antennas reports what the global routes leave.
-repair_antennas $diode_cell -iterations 3 -ratio_margin 30 -allow_congestion -diode_only
+# the second antenna repair has judged the routes; the report gives what the
+# stage hands to the detailed router.
 check_antennas -report_file $report.antenna.rpt
 check_placement
 global_connect
