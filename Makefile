@@ -35,8 +35,10 @@ test:
 ci-model:
 	@$(call CI_RECORD,python3 model/check_model.py > build/ci/model.log 2>&1,model)
 
+# tests/cases/antenna comes from scripts/antenna_cases.py, which the
+# antenna-measure part checks.
 ci-cases:
-	@$(call CI_RECORD,python3 model/gen_cases.py --output build/ci/cases > build/ci/cases.log 2>&1 && diff -r tests/cases build/ci/cases >> build/ci/cases.log,cases)
+	@$(call CI_RECORD,python3 model/gen_cases.py --output build/ci/cases > build/ci/cases.log 2>&1 && diff -r --exclude=antenna tests/cases build/ci/cases >> build/ci/cases.log,cases)
 
 ci-function-lvd:
 	@$(call CI_RECORD,signoff run signoff/lvd.toml -j $(SIGNOFF_JOBS) --only lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants --out build/ci/function-lvd > build/ci/function-lvd.log 2>&1,function-lvd)
