@@ -1,19 +1,18 @@
-# Antenna ECO on the routed top
+# Antenna ECO on a routed database (retired)
 #
-# The route stage takes no antenna round, since a round that legalizes the
-# whole top reroutes it at more than the cost of the first route (runs 27 and
-# 42). This ECO keeps every placed cell where it is: the fillers come out,
-# every cell is locked, repair_antennas puts one diode beside each violating
-# gate, detailed placement moves only the new diodes onto free sites, and
-# only the nets that gained a diode lose their wires and are routed again
-# inside an incremental global route.
+# Fillers out, every cell locked, repair_antennas puts one diode beside each
+# violating gate, detailed placement moves only the new diodes onto free
+# sites, and only the nets that gained a diode lose their wires and are
+# routed again inside an incremental global route.
 #
 # In:  ECO_IN (routed database), ECO_OUT (folder), ECO_ITERATIONS (router)
 #
-# Outside the build: no make rule runs it. It has been run only on the
+# Outside the build and CI. It ran once, at commit b257056, on the
 # partition (run 54), in a copy whose first lines open the partition's
 # database with open_design from flow/common/open.tcl and set the diode
-# cell and the partition's layers (met1-met4, clock met3-met4).
+# cell and the partition's layers (met1-met4, clock met3-met4). The
+# partition's route stage now takes the same steps from
+# flow/common/antenna_eco.tcl.
 
 source flow/lvd/setup.tcl
 
