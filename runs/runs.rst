@@ -66,4 +66,5 @@ run  level and change            stage reached   WNS (ns)       TNS (ns)     hol
 52   both, make signoff          sign-off        -0.185 (acs)   -0.47 (acs)  +0.082 (acs)   6            295 (it. 24)    -
 53   lvd antenna views           route, stopped  +1.66 (grt)    0.00 (grt)   +0.10 (grt)    6            826 (it. 14)    -
 54   lvd routed on run 53 views  route, checks   +1.147         0.00         +0.084         6            347 (it. 24)    -
+55   lvd_acs antenna repairs     first route     -0.237 (flow)  -0.39        +0.083 (flow)  0            426 (it. 16)    134,179
 ===  ==========================  ==============  =============  ===========  =============  ===========  ==============  =============

@@ -18,18 +18,30 @@ free for the demodulator.
 
 ## Results
 
-Nothing is signed off. The layout rows below are from run 52: one recorded
-`make signoff` at commit `356378b` on the head's RTL (with its three
-configuration mends) and the head's flows of both levels. The partition
-keeps the first detailed route of run 50 (593 router markers after
-iteration 16; runs 50 and 51), and the top routed on its views to 295
-markers after 25 iterations. Both levels' verdicts are FAIL; every failing
-item has its row in `signoff/pending`. The function rows come from the
-head's RTL and bench (commit `64b49ca`). The top's view of the partition
-has changed since run 52 (run 53): the rows marked run 54 are from the top
-routed on the present view at commit `5ea7260` (`make lvd-final`) and
-judged by `signoff run signoff/lvd.toml --only` with the checks named
-there; the top's other rows are still run 52's.
+Nothing is signed off. The layout rows below come from the last layouts
+that ran to their end, and neither was made by the head's flow:
+
+- The partition rows are run 52's: one recorded `make signoff` at commit
+  `356378b`, on the partition flow of that commit, which keeps the first
+  detailed route of run 50 (593 router markers after iteration 16; runs 50
+  and 51). The partition's flow has changed since: its global route stage
+  repairs antennas with diodes only (`63be855`), and its route stage takes
+  one antenna round by a locked-placement ECO (`d6c16ad`). Run 55 builds
+  the partition on the head's flow; its figures are in its record, and no
+  sign-off has run on it.
+- The top rows marked run 54 are from the top routed at commit `5ea7260`
+  on the views of run 53's partition (`make lvd-final`) and judged by
+  `signoff run signoff/lvd.toml --only` with the checks named there; that
+  layout is not kept. The top rows marked run 52 are from run 52's top, on
+  run 51's partition, in the recorded `make signoff` at `356378b`. The
+  top's flow has changed since `356378b` (`flow/lvd.mk`, `flow/lvd/grt.tcl`,
+  `scripts/antenna_view.py`), and again at `086b027` (`flow/lvd/grt.tcl`).
+
+Run 52's verdicts were FAIL at both levels. `signoff/pending` holds the
+partition's failing items of run 52, the top's failing items of the checks
+that run 54 ran and of run 52's for the rest, and a row for each own check
+that fails or has no figure. The function rows come from the head's RTL and
+bench (commit `64b49ca`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -46,7 +58,7 @@ there; the top's other rows are still run 52's.
 | top setup at ss and hold at ff | at least 0 | +1.147 ns and +0.084 ns; every mode and corner passes (`--only slack`) | run 54, `5ea7260` |
 | top slew | within the limits | 12 pins over 1 ns at ss, worst 1.006 ns at antenna diodes (open) | run 54, `5ea7260` |
 | top antennas | no violation | 459 nets over a ratio (open): 192 partition inputs, which the present view shows with the partition's own metal, and 289 top cells; the global route's repair had left 34 (run 53) | run 54, `5ea7260` |
-| top antennas on the merged GDS, partitions' metal inside (`make check-antenna-gds`) | no violation | not measured on the top: Magic had analyzed 200 gates after about 80 minutes and was stopped; on the partition's own GDS 77 gates over their limit, worst 1,660 against 400 on met3 (open) | run 54, `acf53e5` |
+| top antennas on the merged GDS, partitions' and SRAMs' metal inside (`make check-antenna-gds`) | no violation | no figure for the top: no top layout has been made since the measure took KLayout's antenna check (open; row `antenna_gds`). On the partition's GDS of run 55's first route: 73 nets over their limit, worst 1,254.9 against 400 on met3, in 189 s at two threads; each ratio matches one that `check_antennas` reports on the same layout (74 nets). On a merged GDS of the top at global route (trial, no top signal wire): 292 nets, those 73 in each copy, in 489 s at four threads | run 55, `d6c16ad` |
 | top routing | clean | 111 shorts between nets in the traceback (open) | run 54, `5ea7260` |
 | top DRC and LVS | clean | 237 DRC items (172 `m1.2`, 51 `m2.2`, most in the traceback's tracers, 5 inside the partition); 18 LVS shorts (open) | run 54, `5ea7260` |
 | top static IR drop | 2.0% of the supply | passes (sign-off's ir check) | run 52, `356378b` |
@@ -66,18 +78,18 @@ table, the bit-exact model and its self-checks, the full-size RTL of both
 levels at list depth 3 with the three configuration mends, and the
 self-checking bench on it (12 runs, 40 Mb/s sustained, the checks inside the
 design, coverage and mutants as above); the flows of both levels from
-synthesis to GDS and views, run to their end on the head (run 52); the own
-checks listed below, each seen to fail on a bad input.
+synthesis to GDS and views, run to their end at commit `356378b` (run 52);
+the own checks listed below, each seen to fail on a bad input.
 
 Open:
 
-- The partition's detailed route does not converge. The head's flow stops
-  the router at iteration 16 (593 markers, 2 h 1 min, run 50); one placement
-  ECO round at those markers stood at 4,136 markers after five further
-  iterations (run 51), so the rounds and the antenna rounds are off. The
-  markers, shorts and spacing between abutted small gates on met1 and met2,
-  make the routing, DRC and LVS checks fail, and 73 nets are over an
-  antenna ratio.
+- The partition's detailed route does not converge. The flow stops the
+  router at iteration 16: run 50 stood there at 593 markers, which run 52
+  signed off, and run 55, on the head's flow, at 426 (3 h 4 min at twelve
+  threads). The markers, shorts and spacing between abutted small gates
+  on met1 and met2, make the routing, DRC and LVS checks fail (run 52).
+  Placement ECO rounds at the markers are off, since one stood at 4,136
+  markers after five further iterations (run 51).
 - The partition misses setup at ss by 0.185 ns on `rst_n` to the merge
   clock gate's enable; no timing ECO has been run on the routed partition.
 - The top's route left 347 markers in the traceback's tracers after 25
@@ -92,23 +104,32 @@ Open:
 - Run 52's `make signoff` summary read `ci: 6 passed, 3 failed`: both
   levels' sign-off and the flat timing check fail; the reset, both scan,
   budget, traceback and hierarchy checks pass.
-- The top's antenna check and repair see the partition through its view.
-  Run 52's view left out the partition's own metal on the nets across its
-  edge and credited its drivers from the pin's layer up. The present view
-  (`scripts/antenna_view.py`) gives each input only the gate area that the
-  partition's wire leaves, states a pin's diffusion only where the
-  partition's wire stays at or below the pin's layer, and lists 15 pins for
-  diodes that the top's global route stage places (run 53). Routed on
-  this view (run 54), the top has 459 nets over a ratio, 192 of them
-  partition inputs that run 52's view passed, since the route stage takes
-  no antenna round. A post-route antenna ECO that locks every cell
-  (`flow/lvd/eco_antenna.tcl`, outside the build) took the partition from
-  73 nets to 1 in a trial, but its router went from 593 markers to 1,009
-  (run 54); it has not been run on the top. `make check-antenna-gds`
-  measures the merged GDS with KLayout's antenna check, the partitions' and
-  SRAMs' metal and gates inside; it has not yet run on a top layout.
-- Every failing item of run 52 is a row in `signoff/pending`. Since the
-  partition fails, the top's LVS cannot take the partition as clean.
+- Antennas. The partition's routed wires break ratios that its global routes
+  keep: 73 nets in run 52's partition and 74 after run 55's first route,
+  nearly all one gate each (a register's D or a wire buffer's input) on
+  met3. The head's partition route stage takes one antenna round
+  (`flow/common/antenna_eco.tcl`): diodes beside those gates with every
+  other cell locked, and only their nets routed again to iteration 16. In
+  run 55 the round put in 94 diodes for the 74 nets, and its route stood at
+  574 markers after iteration 11, against 426 before the round, when it was
+  stopped for the landing: the head's partition flow has no finished layout,
+  and the round's end figures, markers and antennas, are open. The top's
+  route stage takes no antenna round. Routed at `5ea7260` (run 54), the top
+  had 459 nets over a ratio, 192 partition inputs and 289 top cells, where
+  its global routes had left 34 (run 53). A trial of the head's top global
+  route stage on run 55's views left 101 nets over a ratio on its final
+  global routes, after the clock balance and slew passes (run 55, three
+  threads). The top's repair and check read the partition through a view
+  (`scripts/antenna_view.py`) that leaves each input only the gate area that
+  the partition's own wire leaves. `make check-antenna-gds` has no figure
+  for the top (row `antenna_gds`).
+- From synthesis, the partition took 3 h 20 min to its first-route views
+  at twelve threads (run 55), and its antenna round had run 2 h 15 min
+  when it was stopped; the top took 3.5 to 4.5 h to its GDS (runs 52 and
+  54), of which detailed routing is most; sign-off of both levels takes
+  about an hour more (run 52).
+- Since the partition fails its sign-off, the top's LVS cannot take the
+  partition as clean.
 
 ## Build, test, sign off and hand off
 
@@ -161,6 +182,7 @@ They are outside the build and CI, and run only at the commits named here.
 | --- | --- | --- |
 | `lvd_acs/eco.tcl`, `eco_cells.tcl`, `eco_list.tcl`, `common/eco_*.tcl` | `b7d9e95` (run 35c), in the build up to `8a386a2` | the partition's sizing ECO on its routed DEF |
 | `lvd/eco.tcl` and `common/eco_*.tcl` | `5f6ffb8` (run 36), in the build up to `303e4aa` | the top's trial ECO on its routed DEF, which did not converge |
+| `lvd/eco_antenna.tcl` | `b257056` (run 54), on a copy that opens the partition | the antenna ECO trial on the partition's first route; the partition's route stage now takes the same steps from `flow/common/antenna_eco.tcl` |
 
 ## Layout of the repository
 
