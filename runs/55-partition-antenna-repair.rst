@@ -103,12 +103,12 @@ and got new guides. The router, started again to iteration 16, stood at::
    iteration        0      1      2      3      4      5      6      7      8
    markers      2,544  1,425  1,360  1,173  1,146  1,088  1,057  1,057  1,051
 
-   iteration        9     10     11
-   markers      1,051    790    574
+   iteration        9     10     11     12
+   markers      1,051    790    574    533
 
-From iteration 11 it stood below the first route at the same iteration
-(829 there), and below run 50's end of 593. Its iterations took 5 to 12
-minutes, and it was stopped during iteration 12 for the landing, so this
+From iteration 11 it stood below the first route at the same iterations
+(829 and 683 there), and below run 50's end of 593. Its iterations took 5 to 12
+minutes, and it was stopped during iteration 13 for the landing, so this
 round has no routed database, no antenna count after it, no GDS and no
 sign-off. The trial of run 54 (one thread, eight iterations) had stood at
 1,009.

@@ -111,7 +111,7 @@ Open:
   (`flow/common/antenna_eco.tcl`): diodes beside those gates with every
   other cell locked, and only their nets routed again to iteration 16. In
   run 55 the round put in 94 diodes for the 74 nets, and its route stood at
-  574 markers after iteration 11, against 426 before the round, when it was
+  533 markers after iteration 12, against 426 before the round, when it was
   stopped for the landing: the head's partition flow has no finished layout,
   and the round's end figures, markers and antennas, are open. The top's
   route stage takes no antenna round. Routed at `5ea7260` (run 54), the top
